@@ -16,3 +16,12 @@ proc layout_repair_extracted {hold_margin rules hold_percent} {
   repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules] \
     -hold_args [list -max_buffer_percent $hold_percent]
 }
+
+# ECO repair on a routed layout, which moves no placed cell and pads only the ends that miss hold
+proc layout_repair_in_place {args} {
+  set options [list -skip_cell_moves -skip_placing_again]
+  if {"-hold" in $args} {
+    lappend options -hold_missed_only
+  }
+  repair_timing {*}$args {*}$options
+}
