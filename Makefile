@@ -101,7 +101,7 @@ $(L)/synth/pgt_lane.v: $(L)/synth.hash
 	$(TIMED) -o $(L)/logs/synth.time $(RUN_SYNTHESIS) > $(L)/logs/synth.log 2>&1 || { tail -20 $(L)/logs/synth.log; false; }
 	@grep -h "FLOW-040" $(L)/logs/synth.log || true
 
-LANE_STAGES := floorplan scan power global stitched placed cts route final
+LANE_STAGES := floorplan scan power global stitched placed cts route eco final
 lane_script_floorplan := flow/lane/floorplan.tcl
 lane_script_scan      := flow/common/scan_swap.tcl
 lane_script_power     := flow/lane/power.tcl
@@ -116,12 +116,15 @@ lane_input_stitched   := $(L)/global.odb
 lane_input_placed     := $(L)/stitched.odb
 lane_script_cts       := flow/common/cts.tcl
 lane_script_route     := flow/common/route.tcl
+lane_script_eco       := flow/common/eco.tcl
 lane_script_final     := flow/common/finish.tcl
 lane_input_cts        := $(L)/placed.odb flow/common/scenes.tcl
 lane_input_route      := $(L)/cts.odb flow/common/scenes.tcl
-lane_input_final      := $(L)/route.odb flow/common/scenes.tcl
+lane_input_eco        := $(L)/route.odb flow/common/scenes.tcl
+lane_input_final      := $(L)/eco.odb flow/common/scenes.tcl
 lane_settings_cts = $(LANE_CLOSE_SETTINGS) $(LANE_FAST_LIBS)
 lane_settings_route = $(LANE_CLOSE_SETTINGS) $(LANE_FAST_LIBS)
+lane_settings_eco = $(LANE_CLOSE_SETTINGS) $(LANE_FAST_LIBS) $(ECO_MARGINS)
 lane_settings_final = $(LANE_CLOSE_SETTINGS) $(LANE_FAST_LIBS)
 FLOW_COMMON := flow/common/open.tcl flow/common/tracks.tcl flow/common/scan_cells.tcl
 
@@ -133,6 +136,12 @@ LANE_FAST_LIBS := $(call cell_lib,$(cell_corner_fast)) $(call sram_lib,$(STORE_S
 LANE_CLOSE_SETTINGS := FLOW_MODES="func shift capture" CLOCK_PORTS=clk PORT_BUFFER=sg13g2_buf_4 BUFFER_OUTPUTS=0 \
   CTS_CLUSTER_SIZE=8 CTS_BUF_LIST="sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16" CTS_MAX_SKEW=0.15 \
   HOLD_SLACK_MARGIN=0.1 HOLD_BUFFER_PERCENT=10 ANTENNA_MARGIN=10 FILL_CELLS="sg13g2_fill_2 sg13g2_fill_1"
+
+# The ECO after routing repairs to the targets of the routing stage, raised by these margins in ns.
+# Above 0 they force a repair of a layout that meets timing.
+export ECO_SETUP_MARGIN ?= 0
+export ECO_HOLD_MARGIN  ?= 0
+ECO_MARGINS = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 
 define lane_stage
 $(L)/$(1).hash: $$(lane_input_$(1)) $$(lane_script_$(1)) $(FLOW_COMMON) $(LANE_SDC) tools/flow.mk FORCE
@@ -184,12 +193,13 @@ $(L)/views/pgt_lane.lef: $(L)/views/pgt_lane_slow.lib
 
 LANE_VIEWS := $(L)/views/pgt_lane.lef $(foreach corner,slow typ fast,$(L)/views/pgt_lane_$(corner).lib)
 
-.PHONY: lane lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-gds lane-views
+.PHONY: lane lane-synth lane-floorplan lane-place lane-cts lane-route lane-eco lane-final lane-gds lane-views
 lane-synth: $(L)/synth/pgt_lane.v
 lane-floorplan: $(L)/floorplan.odb
 lane-place: $(L)/placed.odb
 lane-cts: $(L)/cts.odb
 lane-route: $(L)/route.odb
+lane-eco: $(L)/eco.odb
 lane-final: $(L)/final.odb
 lane-gds: $(L)/final.gds
 lane-views: $(LANE_VIEWS)
@@ -249,12 +259,15 @@ top_input_stitched   := $(T)/global.odb $(L)/scan_chains.txt
 top_input_placed     := $(T)/stitched.odb
 top_script_cts       := flow/common/cts.tcl
 top_script_route     := flow/common/route.tcl
+top_script_eco       := flow/common/eco.tcl
 top_script_final     := flow/common/finish.tcl
 top_input_cts        := $(T)/placed.odb flow/common/scenes.tcl $(L)/views/pgt_lane_fast.lib
 top_input_route      := $(T)/cts.odb flow/common/scenes.tcl
-top_input_final      := $(T)/route.odb flow/common/scenes.tcl
+top_input_eco        := $(T)/route.odb flow/common/scenes.tcl
+top_input_final      := $(T)/eco.odb flow/common/scenes.tcl
 top_settings_cts      = $(TOP_CLOSE_SETTINGS) $(TOP_FAST_LIBS)
 top_settings_route    = $(TOP_CLOSE_SETTINGS) $(TOP_FAST_LIBS)
+top_settings_eco      = $(TOP_CLOSE_SETTINGS) $(TOP_FAST_LIBS) $(ECO_MARGINS)
 top_settings_final    = $(TOP_CLOSE_SETTINGS) $(TOP_FAST_LIBS)
 
 # Clock tree, routing and finish of the top
@@ -291,12 +304,13 @@ $(T)/final.gds: $(T)/gds.hash
 	@$(TIMED) -o $(T)/logs/gds.time $(GDS_PYTHON) flow/common/gds.py --def $(T)/final.def $(TOP_GDS_INPUTS) --out $@ \
 	  > $(T)/logs/gds.log 2>&1 || { tail -20 $(T)/logs/gds.log; false; }
 
-.PHONY: top top-synth top-floorplan top-place top-cts top-route top-final top-gds
+.PHONY: top top-synth top-floorplan top-place top-cts top-route top-eco top-final top-gds
 top-synth: $(T)/synth/pgt_top.v
 top-floorplan: $(T)/floorplan.odb
 top-place: $(T)/placed.odb
 top-cts: $(T)/cts.odb
 top-route: $(T)/route.odb
+top-eco: $(T)/eco.odb
 top-final: $(T)/final.odb
 top-gds: $(T)/final.gds
 top: top-synth top-final top-gds top-views

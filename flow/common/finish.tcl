@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/common/open.tcl
 source $::env(FLOW_DIR)/common/scenes.tcl
 set ::clock_tree_built 1
-open_scenes route
+open_scenes eco
 
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
