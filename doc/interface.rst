@@ -85,11 +85,17 @@ stays high with data unchanged until the beat is taken. ``dm_valid`` is 0
 while ``rst_n`` is asserted.
 
 Latency: with the output empty and ``dm_ready`` high, the first beat of a
-symbol appears no later than 40 cycles (L_OUT) after the lanes start its
-derotation, and no later than L_IN + 20 + L_OUT = 64 cycles after the beat
-that carries the symbol's last pilot is taken. The cap holds when every lane
-has at least one pilot in the symbol. A lane without pilots sends its sums
-at the end-of-symbol mark, so the ramp then follows the symbol's last beat.
+symbol that carries an active bin is taken no later than
+L_IN + 20 + L_OUT + max(j, b - 19) cycles after the beat that carries the
+symbol's last pilot is taken. Here L_IN = 1 cycle brings the beat to the
+lane inputs, L_OUT = 23 cycles runs from the start of derotation to the beat
+of an active bin at lane bin 0, j is the lane bin of the active bin and b its
+beat in the symbol (2j in lanes 0 and 1, 2j + 1 in lanes 2 and 3). The
+excluded bins ahead of it leave from 4 cycles after derotation starts, one
+beat a cycle. The specification (Fit latency) gives the terms. The cap holds
+when every lane has at least one pilot in the symbol. A lane without pilots
+sends its sums at the end-of-symbol mark, so the ramp then follows the
+symbol's last beat.
 
 APB slave
 ---------

@@ -352,10 +352,27 @@ mark, after the symbol's last beat.
 
 At the ports the cap is measured as follows. Let t_p be the clock edge at
 which the beat with the symbol's last pilot is taken on the FFT link, and
-t_o the edge at which the symbol's first beat is taken on the demapper link
-with ``dm_ready`` high. Then t_o - t_p <= L_IN + 20 + L_OUT, with L_IN = 4
-cycles from the FFT link to the lane input register and L_OUT = 40 cycles
-from derotation start to the first ``dm_`` beat.
+t_o the edge at which the first beat of the symbol that carries an active bin
+is taken on the demapper link, with the output empty and ``dm_ready`` high.
+That bin is lane bin j of its lane and leaves in beat b = 2j (lanes 0 and 1)
+or b = 2j + 1 (lanes 2 and 3). Then::
+
+   t_o - t_p <= L_IN + 20 + L_OUT + max(j, b - 19)
+
+* L_IN = 1 cycle. The distributor presents the beat's bins to the lanes at
+  the edge after t_p, and the table above starts there with the lane input
+  register.
+* Derotation starts at the end of the table, at the edge where every lane
+  issues lane bin 0 of the symbol.
+* L_OUT = 23 cycles from derotation start to the ``dm_`` beat of an active
+  bin at lane bin 0 (MULTS = 6).
+* The offset counts one cycle for each lane bin that the walk passes before
+  the bin, because an excluded bin is issued in one cycle. It is at least
+  b - 19, because the beats ahead of it leave one a cycle from 4 cycles after
+  derotation start, 19 cycles earlier than L_OUT.
+
+The symbol's first ``dm_`` beat is usually an excluded bin, which leaves
+L_IN + 19 + 4 cycles after t_p and says nothing about the fit.
 
 Throughput
 ~~~~~~~~~~

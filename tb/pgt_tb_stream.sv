@@ -277,6 +277,9 @@ int stall_left = 0;
 bit stall_low = 1'b0;
 int unsigned dm_first_cycle [0:MAX_SYMBOLS-1];
 int unsigned dm_last_cycle [0:MAX_SYMBOLS-1];
+int unsigned dm_take_cycle [0:MAX_BEATS-1];
+realtime dm_first_ns [0:MAX_SYMBOLS-1];  // edge that takes the symbol's first dm_ beat
+realtime dm_last_ns [0:MAX_SYMBOLS-1];
 event dm_symbol_start;
 int dm_started_symbol;
 
@@ -330,10 +333,13 @@ always @(negedge clk) begin : monitor
         symbol = monitor_next / BEATS_PER_SYMBOL;
         if (monitor_next % BEATS_PER_SYMBOL == 0) begin
           dm_first_cycle[symbol] = cycle + 1;
+          dm_first_ns[symbol] = $realtime + clk_period / 2.0;
           dm_started_symbol = symbol;
           -> dm_symbol_start;
         end
         dm_last_cycle[symbol] = cycle + 1;
+        dm_last_ns[symbol] = $realtime + clk_period / 2.0;
+        dm_take_cycle[monitor_next] = cycle + 1;
         beats_checked++;
         if (beat !== expected[116:0] || expected[127:117] != 0) begin
           beat_mismatches++;
@@ -379,10 +385,33 @@ task automatic wait_output(input int timeout_cycles);
 endtask
 
 // symbol rate checks: clear time and the fit-latency cap at the ports
+localparam int LATENCY_IN = 1;     // FFT link to the lane input
+localparam int FIT_CAP = 20;
+localparam int LATENCY_OUT = 23;   // derotation start to the dm_ beat of an active lane bin 0
+localparam int EXCLUDED_OUT = 4;   // derotation start to the dm_ beat of an excluded lane bin 0
+
+// first beat of a symbol whose expected map field holds a code other than 0 and 13, or -1
+function automatic int first_active_beat(input int symbol);
+  logic [7:0] codes;
+  for (int n = 0; n < BEATS_PER_SYMBOL; n++) begin
+    codes = expect_words[symbol * BEATS_PER_SYMBOL + n][7:0];
+    if ((codes[3:0] != 4'd0 && codes[3:0] != 4'd13) || (codes[7:4] != 4'd0 && codes[7:4] != 4'd13))
+      return n;
+  end
+  return -1;
+endfunction
+
+// The excluded bins ahead of the first active one leave one beat a cycle, so the first dm_ beat
+// says nothing about the fit. The cap is taken at the first beat with an active bin, whose lane
+// bin j the walk reaches j cycles after derotation start.
 task automatic check_symbol_timing(input int first_symbol, input int end_symbol, input bit print_figure);
   int unsigned clear_max;
   int unsigned clear;
   int pilot_beat;
+  int active_beat;
+  int lane_bin;
+  int offset;
+  int cap;
   int latency;
   int complete;
   clear_max = 0;
@@ -396,13 +425,25 @@ task automatic check_symbol_timing(input int first_symbol, input int end_symbol,
     if (clear > clear_max)
       clear_max = clear;
     pilot_beat = symbol_words[s][58:48];
-    if (pilot_beat != 11'h7FF) begin
-      latency = dm_first_cycle[s] - take_cycle[symbol_first_beat[s] + pilot_beat];
-      if (latency > 64)
-        fail($sformatf("symbol %0d: first dm_ beat %0d cycles after the last pilot beat, cap 64", s, latency));
-      $display("symbol %0d: last pilot to first dm_ beat %0d cycles, first to last dm_ beat %0d cycles",
-               s, latency, clear);
+    if (pilot_beat == 11'h7FF)
+      continue;
+    active_beat = first_active_beat(s);
+    if (active_beat < 0) begin
+      fail($sformatf("symbol %0d has a pilot but no active bin in expect.hex", s));
+      continue;
     end
+    lane_bin = active_beat / 2;
+    offset = lane_bin;
+    if (active_beat - (LATENCY_OUT - EXCLUDED_OUT) > offset)
+      offset = active_beat - (LATENCY_OUT - EXCLUDED_OUT);
+    cap = LATENCY_IN + FIT_CAP + LATENCY_OUT + offset;
+    latency = int'(dm_take_cycle[s * BEATS_PER_SYMBOL + active_beat])
+              - int'(take_cycle[symbol_first_beat[s] + pilot_beat]);
+    if (latency > cap)
+      fail($sformatf("symbol %0d: dm_ beat %0d (first active, lane bin %0d) %0d cycles after the last pilot, cap %0d",
+                     s, active_beat, lane_bin, latency, cap));
+    $display("symbol %0d: last pilot to dm_ beat %0d (first active) %0d cycles, cap %0d, first to last dm_ beat %0d cycles",
+             s, active_beat, latency, cap, clear);
   end
   if (print_figure)
     $display("FIGURE clear_cycles %0d", clear_max);
