@@ -157,8 +157,13 @@ simulations pass on the routed netlists (``make netlist-checks``).
        of a core reset (up to three pclk cycles into it) reaches the clk side
        after a very short reset has ended and is performed, while the master
        sees ``pslverr``.
-     - Open. A core reset clears ``map_loaded`` and ``gains_loaded``, so
-       software reloads both memories after any core reset. A fix needs the
-       pclk side to learn of the reset without a synchronizer's delay.
-     - Bench run ``apb`` with ``+short_reset_ns=2.1`` to ``14`` fails; the
-       default 17 ns passes. Listed in ``signoff/pending``.
+     - Fixed. The pclk side takes the core reset from its assertion: a
+       three-stage reset synchronizer in the pclk domain clears the request
+       at once and holds it low until the third pclk edge after ``rst_n``
+       rises, and the handshake sees the reset through a two-stage
+       synchronizer of that notice. The clk side never sees a request raised
+       before its own reset ended.
+     - Bench run ``apb``: 1,899 ``rst_n`` pulses of 2.1, 6.1 and 11.3 ns
+       from 2.1 to 160.1 ns after the setup edge of a map write, and an
+       access in the first pclk cycle after each reset. It failed 136 steps
+       before the fix and passes after it.

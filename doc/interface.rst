@@ -181,8 +181,19 @@ Outcomes where requests meet:
   access; the access completes normally.
 * MBIST_RUN while armed or not drained: refused, nothing changes.
 * Arming during MBIST: refused.
-* ``rst_n`` during an APB access that needs the clk domain: ``pslverr``; the
-  access is not performed after the reset.
+* ``rst_n`` during an APB access that needs the clk domain: the access ends
+  with ``pslverr`` (a read returns 0) and is never performed after ``rst_n``
+  was asserted. The clk domain takes a request no earlier than the third
+  rising clk edge after the first rising pclk edge at which ``apb_penable``
+  is high, so an access cut by ``rst_n`` before that edge leaves the memory
+  word or register unchanged. An access that the clk domain took earlier
+  may have been performed, and a write may then be in the memory. Software
+  reloads both memories after any core reset in any case (``map_loaded`` and
+  ``gains_loaded`` are cleared).
+* An access that needs the clk domain and starts while ``rst_n`` is asserted,
+  or in the first pclk cycle after it rises, ends with ``pslverr`` and is not
+  performed. One that starts 10 or more pclk cycles after ``rst_n`` rises is
+  served. ``ID`` and ``CONFIG`` answer normally throughout.
 * ``presetn`` during such an access: the access completes in the clk domain,
   and its answer is dropped.
 * Two APB accesses never overlap (APB is single-issue).

@@ -444,8 +444,14 @@ Resets
   nothing outside the TAP: a running MBIST continues.
 
 An APB access that needs the clk domain while ``rst_n`` is asserted, or is
-cut by it, ends with ``pslverr``. The clk side acts only on a request raised
-after its own reset has ended, so a failed access is never replayed.
+cut by it, ends with ``pslverr``. The APB side learns of a core reset from
+its assertion: a reset synchronizer in the pclk domain, asserted with
+``rst_n`` and released at the third pclk edge after it, clears the request to
+the clk domain at once and holds it low. The handshake sees the reset through
+a two-stage synchronizer of that notice, which falls one edge before the
+notice can rise again, so no request is raised for an access that the reset
+has cut. The clk side therefore never sees a request raised before its own
+reset ended, and a failed access is never replayed.
 
 Test
 ----

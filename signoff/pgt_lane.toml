@@ -6,6 +6,12 @@ synth = "build/lane/synth/pgt_lane.v"
 def = "build/lane/final.def"
 gds = "build/lane/final.gds"
 
+# Power and IR drop judge the sustained workload: from the first symbol after the gains are loaded
+# and tracking has settled to the end of the last symbol, as the bench prints them.
+[power]
+from_ns = "sustained_from_ns"
+to_ns = "sustained_to_ns"
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 

@@ -6,6 +6,12 @@ synth = "build/top/synth/pgt_top.v"
 def = "build/top/final.def"
 gds = "build/top/final.gds"
 
+# Power and IR drop judge the sustained workload: from the first symbol after the gains are loaded
+# and tracking has settled to the end of the last symbol, as the bench prints them.
+[power]
+from_ns = "sustained_from_ns"
+to_ns = "sustained_to_ns"
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
@@ -134,6 +140,12 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage"]
 reason = "the core reset is asserted asynchronously and released through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_apb_core_reset_sync.first_stage", "u_apb_core_reset_sync.second_stage", "u_apb_core_reset_sync.g_third.third_stage"]
+reason = "the APB side learns of a core reset from its assertion, and releases that notice through a three-stage synchronizer in the pclk domain"
 
 [[crossing]]
 scheme = "reset"

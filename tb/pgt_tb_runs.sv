@@ -117,6 +117,7 @@ endtask
 // WORKLOAD
 task automatic run_workload();
   bit drained;
+  int settled;
   load_case("workload");
   setup(case_config, 1'b1);
   set_period(case_period);
@@ -125,6 +126,15 @@ task automatic run_workload();
   ramp_watch = 1'b0;
   check_first_plan(0);
   check_symbol_timing(0, case_symbols, 1'b1);
+
+  // power window: first symbol on the tracking step to the end of the output
+  settled = case_config[15:8];
+  if (settled >= case_symbols || monitor_next < case_symbols * BEATS_PER_SYMBOL)
+    fail($sformatf("no sustained window: symbol %0d of %0d, %0d beats out", settled, case_symbols, monitor_next));
+  else begin
+    $display("FIGURE sustained_from_ns %0d", $rtoi($floor(dm_first_ns[settled])));
+    $display("FIGURE sustained_to_ns %0d", $rtoi($ceil(dm_last_ns[case_symbols - 1])));
+  end
   expect_clean_status("after the workload");
   check_counters(case_symbols, case_fit_zero, case_index_errors);
   disarm_and_drain(40.0, drained);
@@ -315,6 +325,148 @@ task automatic run_idle();
 endtask
 
 // APB
+// The clk side takes a request no earlier than the third rising clk edge after the first rising pclk
+// edge with apb_penable high (the take edge). rst_n falling before it must leave the word unchanged,
+// while a later fall may let the write through, answered with OKAY or with pslverr.
+localparam int CUT_BEFORE_TAKE = 0;
+localparam int CUT_WRITTEN_OKAY = 1;
+localparam int CUT_WRITTEN_ERROR = 2;
+localparam int CUT_DROPPED = 3;
+
+// map word of a reset sweep step
+function automatic logic [15:0] reset_step_address(input int step);
+  return MAP_ADDR + 16'h200 + 16'(4 * (step % 256));
+endfunction
+
+// rst_n pulse offset_ns after the setup edge of a map write
+task automatic reset_cut_write(input int step, input real offset_ns, input real width_ns, output int outcome,
+                               output bit passed, output logic [31:0] word);
+  logic [15:0] address;
+  logic [31:0] old_value;
+  logic [31:0] new_value;
+  logic [31:0] data;
+  bit error;
+  bit aborted;
+  int waits;
+  int edges;
+  realtime enable_edge;
+  realtime take_edge;
+  realtime fall_time;
+  int errors_before;
+  string what;
+
+  errors_before = errors;
+  address = reset_step_address(step);
+  old_value = 32'hA5A5_0000 | 32'(step);
+  new_value = 32'h5A5A_0000 | 32'(step);
+  apb_write(address, old_value);
+
+  apb_check_latency = 1'b0;
+  fork
+    apb_transfer(1'b1, address, new_value, 4'hF, data, error, waits, aborted);
+    begin
+      @(posedge pclk iff (apb_psel && !apb_penable));
+      fork
+        begin
+          @(posedge pclk iff (apb_psel && apb_penable));
+          enable_edge = $realtime;
+          edges = 0;
+          while (edges < 3) begin
+            @(posedge clk);
+            if ($realtime > enable_edge)
+              edges++;
+          end
+          take_edge = $realtime;
+        end
+        begin
+          #(offset_ns);
+          rst_n = 1'b0;
+          fall_time = $realtime;
+          #(width_ns);
+          rst_n = 1'b1;
+
+          // read back from the tenth pclk cycle after the release
+          repeat (9)
+            @(posedge pclk);
+          @(negedge pclk);
+        end
+      join
+    end
+  join
+  apb_check_latency = 1'b1;
+  apb_read(address, word);
+
+  if (fall_time < take_edge)
+    what = $sformatf("%0.3f ns before", take_edge - fall_time);
+  else
+    what = $sformatf("%0.3f ns after", fall_time - take_edge);
+  what = $sformatf("map write cut by a %0.1f ns rst_n pulse %0.2f ns after its setup edge, %s the take edge",
+                   width_ns, offset_ns, what);
+  outcome = CUT_DROPPED;
+  if (aborted) begin
+    fail($sformatf("%s: aborted", what));
+  end else if (fall_time < take_edge) begin
+    outcome = CUT_BEFORE_TAKE;
+    if (!error || word !== old_value)
+      fail($sformatf("%s: pslverr %0b, word 0x%08h, expected pslverr and the old 0x%08h", what, error, word,
+                     old_value));
+  end else if (!error) begin
+    outcome = CUT_WRITTEN_OKAY;
+    if (word !== new_value)
+      fail($sformatf("%s: ended with OKAY, word 0x%08h, expected 0x%08h", what, word, new_value));
+  end else if (word === new_value) begin
+    outcome = CUT_WRITTEN_ERROR;
+  end else if (word !== old_value) begin
+    fail($sformatf("%s: word 0x%08h, neither the old 0x%08h nor the new 0x%08h", what, word, old_value,
+                   new_value));
+  end
+  passed = errors == errors_before;
+endtask
+
+// rst_n pulse with the bus idle, then an access in the first pclk cycle after the release (pslverr,
+// not made) and accesses from the tenth cycle on (served). Even steps read STATUS, odd ones write the map.
+task automatic reset_then_access(input int step, input real offset_ns, input real width_ns,
+                                 input logic [31:0] word, output bit passed);
+  logic [15:0] address;
+  logic [31:0] data;
+  int waits;
+  int errors_before;
+  string what;
+
+  errors_before = errors;
+  address = reset_step_address(step);
+  what = $sformatf("%0.1f ns rst_n pulse %0.2f ns after a pclk edge", width_ns, offset_ns);
+  @(posedge pclk);
+  #(offset_ns);
+  rst_n = 1'b0;
+  #(width_ns);
+  rst_n = 1'b1;
+
+  fork
+    begin
+      if (step % 2 == 0) begin
+        apb_expect_error(1'b0, STATUS_ADDR, 32'd0, 4'h0, {"STATUS read in the first pclk cycle after a ", what},
+                         data, waits);
+        if (data !== 32'd0)
+          fail($sformatf("STATUS read in the first pclk cycle after a %s: prdata 0x%08h, expected 0", what,
+                         data));
+      end else begin
+        apb_expect_error(1'b1, address, 32'h0BAD_0000 | 32'(step), 4'hF,
+                         {"map write in the first pclk cycle after a ", what}, data, waits);
+      end
+    end
+    begin
+      repeat (9)
+        @(posedge pclk);
+      @(negedge pclk);
+    end
+  join
+  apb_expect(STATUS_ADDR, (1 << CORE_RESET) | (1 << DRAINED), 32'h0000_01FF,
+             {"STATUS in the tenth pclk cycle after a ", what});
+  apb_expect(address, word, 32'hFFFF_FFFF, {"map word after a ", what});
+  passed = errors == errors_before;
+endtask
+
 task automatic run_apb();
   logic [31:0] data;
   int waits;
@@ -326,6 +478,14 @@ task automatic run_apb();
   logic [31:0] word_a;
   logic [31:0] word_b;
   real short_reset_ns;
+  real reset_widths [0:2];
+  real offset_ns;
+  int reset_steps = 0;
+  int outcome;
+  int outcome_count [0:3] = '{0, 0, 0, 0};
+  bit cut_passed;
+  bit access_passed;
+  string failed_offsets [0:2];
 
   // reset values
   apb_expect(ID_ADDR, ID_VALUE, 32'hFFFF_FFFF, "ID");
@@ -459,24 +619,37 @@ task automatic run_apb();
   apb_expect(SYMBOLS_ADDR, 32'd0, 32'hFFFF_FFFF, "SYMBOLS after rst_n");
   apb_expect(FIT_ZERO_ADDR, 32'd0, 32'hFFFF_FFFF, "FIT_ZERO after rst_n");
 
-  // a rst_n pulse shorter than a clk cycle after a map write was taken: pslverr, nothing written
-  if (!$value$plusargs("short_reset_ns=%f", short_reset_ns))
-    short_reset_ns = 17.0;
-  fork
-    apb_transfer(1'b1, MAP_ADDR + 16'h02C, 32'h5555_AAAA, 4'hF, data, error, waits, aborted);
-    begin
-      @(posedge pclk iff (apb_psel && !apb_penable));
-      #(short_reset_ns);
-      rst_n = 1'b0;
-      #5.9;
-      rst_n = 1'b1;
+  // rst_n pulses swept across the take edge of a map write
+  // The widths keep every edge of rst_n off the pclk edges, where the order of events in a zero-delay
+  // simulation would decide.
+  reset_widths = '{2.1, 6.1, 11.3};
+  foreach (reset_widths[w]) begin
+    failed_offsets[w] = "";
+    for (int k = 0; k <= 632; k++) begin
+      offset_ns = 2.1 + 0.25 * k;
+      reset_cut_write(reset_steps, offset_ns, reset_widths[w], outcome, cut_passed, data);
+      reset_then_access(reset_steps, offset_ns, reset_widths[w], data, access_passed);
+      outcome_count[outcome]++;
+      if (!cut_passed || !access_passed)
+        failed_offsets[w] = {failed_offsets[w], $sformatf(" %0.2f", offset_ns)};
+      reset_steps++;
     end
-  join
-  if (aborted || !error)
-    fail("map write cut by a short rst_n pulse ended without pslverr");
-  repeat (4)
-    @(negedge pclk);
-  apb_expect(MAP_ADDR + 16'h02C, 32'd0, 32'hFFFF_FFFF, "map word after a write cut by a short rst_n pulse");
+  end
+  $display("apb reset sweep: %0d steps, %0d before the take edge; after it %0d written with OKAY, %0d written with pslverr, %0d not written",
+           reset_steps, outcome_count[CUT_BEFORE_TAKE], outcome_count[CUT_WRITTEN_OKAY],
+           outcome_count[CUT_WRITTEN_ERROR], outcome_count[CUT_DROPPED]);
+  foreach (reset_widths[w])
+    if (failed_offsets[w] != "")
+      $display("apb reset sweep, %0.1f ns pulses, failed at offsets (ns):%s", reset_widths[w], failed_offsets[w]);
+  if (outcome_count[CUT_BEFORE_TAKE] == 0 || outcome_count[CUT_BEFORE_TAKE] == reset_steps)
+    fail("the apb reset sweep did not cross the take edge");
+
+  // one more pulse at +short_reset_ns
+  if ($value$plusargs("short_reset_ns=%f", short_reset_ns)) begin
+    reset_cut_write(reset_steps, short_reset_ns, 5.9, outcome, cut_passed, data);
+    $display("apb reset at %0.2f ns: outcome %0d (0 before the take edge, 1 written with OKAY, 2 written with pslverr, 3 not written)",
+             short_reset_ns, outcome);
+  end
 
   // presetn in a map write that has reached the clk side: the write is made, its answer dropped
   fork
@@ -966,7 +1139,7 @@ endtask
 // Maps of two continuous pilots, so that the bench works out every beat from the arithmetic of the
 // specification: a plan out of range, ramps clamped in a and b both ways, then back-to-back
 // symbols with zero ramps. Two lanes have no pilot and send their sums at the end mark, so the
-// ramp waits for the end of the symbol and the 64-cycle latency from the last pilot does not apply.
+// ramp waits for the end of the symbol and the fit-latency cap from the last pilot does not apply.
 localparam int FIT_PILOTS = 2;
 int     fit_pilot_bin [0:FIT_PILOTS-1];
 longint fit_gain [0:FIT_PILOTS-1][0:1];     // re, im
