@@ -86,11 +86,7 @@ foreach net [$block getNets] {
 # Cells in place stay there, and only new and resized cells are legalized.
 layout_skip_noise_repair
 layout_keep_port_buffers
-# The global router takes the layers and reserves of route.tcl.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
+set_routing_reserves
 global_route -start_incremental
 layout_repair_in_place -setup -setup_margin $setup_target -skip_last_gasp
 layout_repair_in_place -hold -hold_margin $hold_target -max_buffer_percent [flow_env HOLD_BUFFER_PERCENT 10]

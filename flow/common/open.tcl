@@ -53,6 +53,16 @@ proc dbu {value} {
   return [ord::dbu_to_microns $value]
 }
 
+# GLOBAL ROUTING RESERVES
+# Crowding Metal2 slows the detailed route most, so it keeps the widest reserve. Placement, routing
+# and the ECO all read these.
+proc set_routing_reserves {} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set_global_routing_layer_adjustment Metal2 [flow_env ROUTE_RESERVE_METAL2 0.65]
+  set_global_routing_layer_adjustment Metal3 [flow_env ROUTE_RESERVE_METAL3 0.5]
+  set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) [flow_env ROUTE_RESERVE_UPPER 0.15]
+}
+
 # Area of the standard cells, without macros, fillers and pads.
 proc standard_cell_area {} {
   set area 0.0

@@ -9,11 +9,7 @@ set hold_margin [flow_env HOLD_SLACK_MARGIN 0.1]
 set diode sg13g2_antennanp
 
 # GLOBAL ROUTE
-# Crowding Metal2 slows the detailed route most, so it keeps the widest reserve.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
+set_routing_reserves
 tee -variable route_messages [list global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt]
 set overflow 0
 regexp {gcell edges exceed the adjusted capacity by (\d+) tracks} $route_messages -> overflow
@@ -26,12 +22,24 @@ repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent [flow_env HOLD_BUFFER_PERCENT 10]
 detailed_placement
 global_route -start_incremental
-global_route -end_incremental
+tee -variable incremental_messages {global_route -end_incremental}
+
+# The incremental pass reroutes only around the repaired nets, in a few passes. Where it leaves
+# overflow, every net is routed again from the start.
+if {[regexp {exceed the adjusted capacity by (\d+) tracks} $incremental_messages]} {
+  tee -variable incremental_messages [list global_route -congestion_iterations 100]
+}
 
 # ANTENNAS
-repair_antennas $diode -ratio_margin [flow_env ANTENNA_MARGIN 10]
+tee -variable antenna_messages [list repair_antennas $diode -ratio_margin [flow_env ANTENNA_MARGIN 10]]
 detailed_placement
 check_placement -verbose
+
+# The overflow that detailed routing starts from is the last that the global router reported.
+set final_overflow 0
+foreach {match tracks} [regexp -all -inline {exceed the adjusted capacity by (\d+) tracks} "$incremental_messages\n$antenna_messages"] {
+  set final_overflow $tracks
+}
 
 # DETAILED ROUTE
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
@@ -46,10 +54,11 @@ set drc_count [drt::detailed_route_num_drvs]
 set antennas [check_antennas -report_file $reports/route_antennas.txt]
 set out [open $reports/route_timing.txt a]
 puts $out "global_route_overflow_tracks $overflow"
+puts $out "global_route_overflow_final_tracks $final_overflow"
 puts $out "router_violations $drc_count"
 puts $out "antenna_violations $antennas"
 close $out
-puts "global route overflow $overflow, router violations $drc_count, antenna violations $antennas"
+puts "global route overflow $overflow, before detailed routing $final_overflow, router violations $drc_count, antenna violations $antennas"
 
 report_checks -path_delay max -group_path_count 5 -scenes [lmap mode [flow_env FLOW_MODES func] {string cat $mode _slow}] \
   -fields {fanout capacitance slew} > $reports/route_setup.txt

@@ -88,6 +88,7 @@ cut_rows -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width 10.0
 
 # PINS
 # The clock pin sits at the middle of the port edge; the others share the stretch of edge between the macro rows.
+# Six tracks apart, the 323 pins fill most of that stretch, so their wires do not crowd the edge's middle.
 set band_low  [expr {$core_ly + $row_height + $halo_y}]
 set band_high [expr {$core_uy - $row_height - $halo_y}]
 set middle [expr {($die_ly + $die_uy) / 2.0}]
@@ -101,7 +102,7 @@ if {$port_edge eq "east"} {
   set clock_x $die_lx
 }
 place_pin -pin_name $::env(CLOCK_PORT) -layer $::env(IO_PLACER_H) -location [list $clock_x $middle] -force_to_die_boundary
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -min_distance 2 -min_distance_in_tracks \
+place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -min_distance 6 -min_distance_in_tracks \
   -exclude $other:* -exclude top:* -exclude bottom:* \
   -exclude $edge:$die_ly-$band_low -exclude $edge:$band_high-$die_uy
 

@@ -15,7 +15,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 3.0 -pitch 50.16 -offset 12.0
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Via stacks at most two cuts wide: a full-width stack in every row closes about seven Metal2 and
+# Metal4 tracks along each strap, which the global router saw as a column of overflow.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 
 # SRAM GRID
 # The SRAMs bring their supplies up on Metal4; Metal5 straps cross them and reach TopMetal1.

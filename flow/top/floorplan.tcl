@@ -70,6 +70,16 @@ $map setPlacementStatus FIRM
 puts "map SRAM [$map getName] at $map_x $map_y R90"
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width 10.0
 
+# CHANNELS
+# The channels carry the FFT and demapper links with their repeaters only. Soft blockages keep the
+# placer's logic out of them and still let repair put buffers there.
+foreach x_low [list $margin_x [expr {$margin_x + $lane_w + $spine}]] {
+  set channel_box [list [um $x_low] [um [expr {$margin_y + $lane_h}]] [um [expr {$x_low + $lane_w}]] [um [expr {$margin_y + $lane_h + $channel}]]]
+  set blockage [odb::dbBlockage_create $block {*}$channel_box]
+  $blockage setSoft
+  puts "soft blockage over the channel [lmap value $channel_box {dbu $value}]"
+}
+
 # ROOT GATES
 # The five root gates stand in one row at the middle of the spine, their enable registers in the row
 # below, west lanes' gates to the west and east lanes' to the east. They are fixed before placement,
@@ -157,6 +167,34 @@ set_io_pin_constraint -pin_names [ports_like {fft_*}] -region left:$channel_low-
 set_io_pin_constraint -pin_names [ports_like {dm_*}] -region right:$channel_low-$channel_high
 set_io_pin_constraint -pin_names [ports_like $::env(SOUTH_PORTS)] -region bottom:$spine_low-$spine_high
 place_pins -hor_layers $::env(PIN_LAYERS_H) -ver_layers $::env(PIN_LAYERS_V) -min_distance 1 -min_distance_in_tracks
+
+# LINK PINS
+# The pin placer bunches the link pins where their logic is. Each link keeps the placer's order but is
+# spread evenly over the channel height, alternating Metal3 and Metal5, so the pins' wires enter the
+# channel on every track row rather than on a few.
+proc spread_link_pins {pattern x_edge low high} {
+  set pins {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      lappend pins [list [$bterm getName] [expr {([$box yMin] + [$box yMax]) / 2}] [dbu [$box dx]] [dbu [$box dy]]]
+    }
+  }
+  set pins [lsort -integer -index 1 $pins]
+  set count [llength $pins]
+  set step [expr {($high - $low) / $count}]
+  set index 0
+  foreach pin $pins {
+    lassign $pin name y width height
+    set layer [lindex {Metal3 Metal5} [expr {$index % 2}]]
+    set y [expr {$low + ($index + 0.5) * $step}]
+    place_pin -pin_name $name -layer $layer -location [list $x_edge $y] -pin_size [list $width $height] -force_to_die_boundary
+    incr index
+  }
+  puts [format "%s: %d pins spread %.2f um apart" $pattern $count $step]
+}
+spread_link_pins fft_* $die_lx $channel_low $channel_high
+spread_link_pins dm_* $die_ux $channel_low $channel_high
 
 report_utilization $::env(REPORTS_DIR)/floorplan_utilization.txt
 save_stage floorplan

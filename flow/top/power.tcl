@@ -18,7 +18,9 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 3.0 -pitch 50.16 -offset 12.0
 add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 60.0 -offset 20.0 -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Via stacks at most two cuts wide: a full-width stack in every row closes about seven Metal2 and
+# Metal4 tracks along each strap, which the global router saw as a column of overflow.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # LANE GRID
