@@ -33,5 +33,7 @@ Verilator simulates wrongly. Those writes are now cases over the index; all
 nine runs pass in that form.
 
 The next mutation run (7 minutes) caught 25 of 30 mutants over all modules
-(85% needed) and passed the control group. The survivors and the tests that
-answer them are listed in ``tb/README.rst``.
+(85% needed) and passed the control group. Its survivors were not recorded.
+The survivors of the later runs at both levels, with the test that now
+catches each or the reason that none can, are listed in ``tb/README.rst``
+(Mutant survivors).

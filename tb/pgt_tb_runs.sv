@@ -223,6 +223,7 @@ task automatic run_idle();
   logic [31:0] status;
   int waits;
   bit drained;
+  int map_checked;
 
   load_case("small");
   limit = 400 * 16;
@@ -310,6 +311,16 @@ task automatic run_idle();
   read_status(status);
   if (status[MBIST_BUSY] || status[MAP_LOADED] || status[GAINS_LOADED])
     fail($sformatf("STATUS 0x%03h after MBIST: busy or loaded bits still set", status));
+
+  // March C- ends on w0, so every word reads zero
+  for (int i = 0; i < 8; i++)
+    apb_expect(GAIN_ADDR + 16'(4 * words[i]), 32'd0, 32'hFFFF_FFFF, "gain word after MBIST");
+  map_checked = 0;
+  for (int w = 0; w < 512; w++)
+    if (map_words[w] != 32'd0 && map_checked < 4) begin
+      apb_expect(MAP_ADDR + 16'(4 * w), 32'd0, 32'hFFFF_FFFF, "map word after MBIST");
+      map_checked++;
+    end
 
   // arming needs both declarations again
   expect_arm_refused("after MBIST, nothing declared");
@@ -1137,9 +1148,10 @@ endtask
 
 // FIT
 // Maps of two continuous pilots, so that the bench works out every beat from the arithmetic of the
-// specification: a plan out of range, ramps clamped in a and b both ways, then back-to-back
-// symbols with zero ramps. Two lanes have no pilot and send their sums at the end mark, so the
-// ramp waits for the end of the symbol and the fit-latency cap from the last pilot does not apply.
+// specification: a plan out of range, ramps clamped in a and b both ways, back-to-back symbols
+// with zero ramps, then a symbol cut short before its last pilot. Two lanes have no pilot and send
+// their sums at the end mark, so the ramp waits for the end of the symbol and the fit-latency cap
+// from the last pilot does not apply.
 localparam int FIT_PILOTS = 2;
 int     fit_pilot_bin [0:FIT_PILOTS-1];
 longint fit_gain [0:FIT_PILOTS-1][0:1];     // re, im
@@ -1201,14 +1213,18 @@ task automatic fit_symbol(input int symbol, input longint y [0:FIT_PILOTS-1][0:1
   longint a;
   longint b;
   bit valid;
+  bit cut;
   int first;
+  int beat_first;
   int last_bin;
 
   first = symbol * BEATS_PER_SYMBOL;
+  beat_first = symbol_first_beat[symbol];
   for (int i = 0; i < BEATS_PER_SYMBOL; i++) begin
-    beat_words[first + i] = {3'd0, i == 0, 12'(2 * i), $urandom(), $urandom()};
+    beat_words[beat_first + i] = {3'd0, i == 0, 12'(2 * i), $urandom(), $urandom()};
     expect_words[first + i] = {11'd0, i == 0, 12'(2 * i), 104'd0};
   end
+  cut = 1'b0;
   lane_t0 = '{0, 0, 0, 0};
   lane_t1 = '{0, 0, 0, 0};
   count = 0;
@@ -1223,11 +1239,15 @@ task automatic fit_symbol(input int symbol, input longint y [0:FIT_PILOTS-1][0:1
     longint theta;
     k = fit_pilot_bin[p];
     centred = k - 2048;
-    beat_words[first + k / 2][32 * (k % 2) +: 32] = {16'(y[p][1]), 16'(y[p][0])};
+    beat_words[beat_first + k / 2][32 * (k % 2) +: 32] = {16'(y[p][1]), 16'(y[p][0])};
     theta = saturate(round_shift(y[p][0] * fit_gain[p][1] + y[p][1] * fit_gain[p][0], 14), 16);
     theta = clamp_to(pilot_negative(k) ? -theta : theta, -8192, 8191);
-    lane_t0[k % 4] += theta;
-    lane_t1[k % 4] += theta * centred;
+    if (k / 2 < symbol_beat_count[symbol]) begin
+      lane_t0[k % 4] += theta;
+      lane_t1[k % 4] += theta * centred;
+    end else begin
+      cut = 1'b1;
+    end
     count++;
     sum1 += centred;
     sum2 += centred * centred;
@@ -1235,7 +1255,7 @@ task automatic fit_symbol(input int symbol, input longint y [0:FIT_PILOTS-1][0:1
       last_bin = k;
   end
   determinant = count * sum2 - sum1 * sum1;
-  valid = count >= 2 && count <= 1023 && determinant > 0;
+  valid = !cut && count >= 2 && count <= 1023 && determinant > 0;
   if (valid) begin
     a0 = (sum2 <<< 20) / determinant;
     a1 = (-sum1 <<< 31) / determinant;
@@ -1253,7 +1273,7 @@ task automatic fit_symbol(input int symbol, input longint y [0:FIT_PILOTS-1][0:1
   end
   a = valid ? clamp_to(round_shift(a0 * total0 + a1 * total1, 20), -8192, 8191) : 0;
   b = valid ? clamp_to(round_shift(a1 * total0 + b1 * total1, 20), -16384, 16383) : 0;
-  symbol_words[symbol] = {!valid, 4'd0, 11'(last_bin / 2), 16'(a), 16'(b), 16'd0};
+  symbol_words[symbol] = {!valid, 4'd0, cut ? 11'h7FF : 11'(last_bin / 2), 16'(a), 16'(b), 16'd0};
 
   // derotation, equalization, pilot decision and gain update
   for (int p = 0; p < FIT_PILOTS; p++) begin
@@ -1268,6 +1288,8 @@ task automatic fit_symbol(input int symbol, input longint y [0:FIT_PILOTS-1][0:1
     longint er;
     longint ei;
     k = fit_pilot_bin[p];
+    if (k / 2 >= symbol_beat_count[symbol])
+      continue;
     half = k % 2;
     cordic((a * 2048 + b * (k - 2048)) >>> 11, cosine, sine);
     turned_r = saturate(round_shift(fit_gain[p][0] * cosine + fit_gain[p][1] * sine, 14), 16);
@@ -1328,7 +1350,7 @@ task automatic run_fit();
   int mu;
 
   case_name = "fit";
-  case_symbols = 6;
+  case_symbols = 8;
   case_period = 2508;
   case_config = CONFIG_RESET;
   case_pattern = 3;
@@ -1379,6 +1401,21 @@ task automatic run_fit();
   fit_traffic(3, 6);
   check_counters(6, 4, 0);
   fit_check_gains("gain of a pilot after back-to-back symbols");
+
+  // A symbol cut short at beat 4, before its pilot at bin 16 (lane 0, j = 4): a zero ramp, bin 0
+  // processed, and bin 16 out as a missing bin with its gain left alone. Lane 0 has taken j = 0 and 1
+  // of it, so from j = 2 on every active bin of the symbol is missing. A full symbol follows.
+  fit_pilots(0, 16, '{32'h0000_2000, {-16'sd3107, 16'sd9355}});
+  y = '{'{10240, -2731}, '{-6177, 11590}};
+  symbol_beat_count[6] = 4;
+  fit_symbol(6, y, mu);
+  symbol_first_beat[7] = symbol_first_beat[6] + symbol_beat_count[6];
+  symbol_first_beat[8] = symbol_first_beat[7] + BEATS_PER_SYMBOL;
+  y = '{'{-8455, -1022}, '{7311, 9046}};
+  fit_symbol(7, y, mu);
+  fit_traffic(6, 8);
+  check_counters(8, 6, 0);
+  fit_check_gains("gain of a pilot after a symbol cut short");
   for (int s = 0; s < case_symbols; s++)
     $display("fit symbol %0d: a %0d b %0d%s", s, $signed(symbol_words[s][47:32]), $signed(symbol_words[s][31:16]),
              symbol_words[s][63] ? ", zero fit" : "");
