@@ -39,10 +39,17 @@ power-checks: check-idle-power test-check-idle-power check-ir-drop test-check-ir
 # WHOLE SIGN-OFF
 # Both levels from the sources to GDS, the lane's whole run, then the top's, then the project's
 # own checks on the routed netlists. One whole sign-off run at a time.
+# Every part runs even when an earlier one fails, so one run shows every miss; make then fails.
+# SIGNOFF_FLAGS=--release applies the release bars in the same runs.
+SIGNOFF_JOBS  ?= 12
+SIGNOFF_FLAGS ?=
+
 signoff: all handoff
-	$(SIGNOFF) run signoff/pgt_lane.toml
-	$(SIGNOFF) run signoff/pgt_top.toml
-	$(MAKE) checks netlist-checks power-checks
+	@status=0; \
+	$(SIGNOFF) run signoff/pgt_lane.toml --record $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/pgt_top.toml --record $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k checks netlist-checks power-checks || status=1; \
+	exit $$status
 
 # LANDING CHECKS
 # The top's run holds the whole RTL, so its coverage and mutants cover the lanes too.
