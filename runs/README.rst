@@ -25,10 +25,18 @@ route-3     top    routed       +0.547   0        +0.084  2944      0      621,8
 signoff-l2  lane   whole run    +0.453   0        +0.054  --        0 [2]  614,920      signoff.rst
 signoff-l3  lane   whole run    +0.453   0        +0.054  --        0 [2]  614,920      signoff.rst
 signoff-t3  top    whole run    +0.382   0        +0.094  --        0 [2]  623,320      signoff.rst
+route-4     lane   routed       +0.440   0        +0.068  18        0      614,917      congestion.rst
+route-4     top    routed       +0.452   0        +0.092  2702      0      620,724      congestion.rst
+gr-16       lane   routed       +0.410   0        +0.100  0         0      616,727      congestion.rst
+gr-16       top    routed       +0.453   0        +0.061  1 [3]     0      627,334      congestion.rst
+signoff-5   lane   whole run    +0.464   0        +0.095  0         0 [2]  616,727      signoff.rst
+signoff-5   top    whole run    +0.541   0        +0.078  1 [3]     0 [2]  627,334      signoff.rst
 ==========  =====  ===========  =======  =======  ======  ========  =====  ===========  =================================
 
 [1] includes the map SRAM; the lanes are black boxes at this level.
 
 [2] the kit's DRC deck; the router's checker found none either.
 
-Layout pictures: ``lane_placed.png`` and ``top_placed.png`` (run place-2), ``lane_routed.png`` and ``top_routed.png`` (run route-3, frozen outline).
+[3] at the first global route; none was left when detailed routing started.
+
+Layout pictures: ``lane_placed.png`` and ``top_placed.png`` (run place-2), ``lane_routed.png`` and ``top_routed.png`` (run signoff-5, commit 07228fe), ``top_congestion_before.png`` (route-4) and ``top_congestion_after.png`` (gr-16).

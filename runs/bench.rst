@@ -14,8 +14,14 @@ guarded CORDIC all nine runs pass bit-exactly in Verilator under sign-off
   wait states of memories: 6 to 8
   beats checked: 24576, mismatches: 0
 
-The limits are 2,508 cycles for the clear time and 64 cycles at the ports
-for the fit latency (20 inside).
+The limits were 2,508 cycles for the clear time and 64 cycles at the ports
+for the fit latency (20 inside). The 24 cycles measured there end at the
+symbol's first ``dm_`` beat, an excluded bin that leaves 4 cycles after
+derotation starts, so they never measured the fit. The bench now measures
+to the first beat that carries a derotated active bin and holds it to
+L_IN + 20 + L_OUT plus that bin's offset (doc/specification.rst, Fit
+latency): 98 cycles against 99 in every workload symbol, 99 against 100 in
+every drift symbol.
 
 The idle run also found ``STATUS.drained`` held at 0 while armed, because
 the map reader and the plan work ahead for the next symbol. Drained now

@@ -1,29 +1,33 @@
 name,figure,value
 pgt_lane,bench_clear_cycles,2047
-pgt_lane,cell_area_um2,614916
+pgt_lane,bench_sustained_from_ns,1.13877e+06
+pgt_lane,bench_sustained_to_ns,1.30214e+06
+pgt_lane,cell_area_um2,616727
 pgt_lane,core_area_um2,1.13424e+06
 pgt_lane,die_area_um2,1.63447e+06
 pgt_lane,excepted_endpoints,0
 pgt_lane,exceptions,5
-pgt_lane,hold_slack_ns,0.053814
+pgt_lane,hold_slack_ns,0.095213
 pgt_lane,period_ns,8.333
-pgt_lane,power_mw,3.74377
-pgt_lane,setup_slack_ns,0.453236
+pgt_lane,power_mw,29.6948
+pgt_lane,setup_slack_ns,0.463832
 pgt_lane,synth_cells,28946
 pgt_lane,timed_endpoints,69492
-pgt_lane,wire_length_um,1.83676e+06
+pgt_lane,wire_length_um,1.88426e+06
 pgt_top,bench_clear_cycles,2047
-pgt_top,cell_area_um2,623323
+pgt_top,bench_sustained_from_ns,1.13877e+06
+pgt_top,bench_sustained_to_ns,1.30214e+06
+pgt_top,cell_area_um2,627334
 pgt_top,core_area_um2,7.80759e+06
 pgt_top,die_area_um2,7.87353e+06
-pgt_top,excepted_endpoints,19804
+pgt_top,excepted_endpoints,19880
 pgt_top,exceptions,16
-pgt_top,hold_slack_ns,0.093998
+pgt_top,hold_slack_ns,0.077567
 pgt_top,max_delays_ns,8.333
 pgt_top,multicycles,9
 pgt_top,period_ns,8.333
-pgt_top,power_mw,23.2452
-pgt_top,setup_slack_ns,0.382358
-pgt_top,synth_cells,34406
-pgt_top,timed_endpoints,62077
-pgt_top,wire_length_um,2.97182e+06
+pgt_top,power_mw,137.376
+pgt_top,setup_slack_ns,0.54087
+pgt_top,synth_cells,34359
+pgt_top,timed_endpoints,62139
+pgt_top,wire_length_um,2.91088e+06

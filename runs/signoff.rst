@@ -116,3 +116,145 @@ Its figures (``runs/signoff.csv``): setup slack +0.382 ns, hold +0.094 ns,
 34,406 synthesized cells at the top, 623,320 um2 of the top's own cells on a
 7,873,500 um2 die. DRC and LVS took 21 minutes with the kit's extra rules
 left out, as a release of this size does.
+
+
+Proof at one commit
+-------------------
+
+Run signoff-5 is ``make signoff THREADS=4 SIGNOFF_JOBS=12`` in a clean
+clone of commit 07228fe with an empty build folder: both levels from the
+RTL to GDS, the lane's whole run, the top's whole run, both with
+``--record``, then the project's own checks. It was first started with
+``SIGNOFF_FLAGS=--release``, which the sign-off command refuses to combine
+with ``--record`` ("CI and releases compare figures with the record"). That
+invocation built both levels from the empty folder (7 minutes) and was
+stopped in the own checks. The second invocation, in the same clone and
+build folder, found every stage up to date and ran the lane's whole run
+(33 minutes), the top's (17) and every own check (24), and ended with exit
+status 0 on 2026-12-20.
+
+The lane's run gave SIGNOFF PASS for ``pgt_lane``, with the die-area goal
+judged::
+
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  design       14 of 14 items passed, 2 s
+  PASS  size         2 of 2 items passed, 8 s
+  PASS  structure    7 of 7 items passed, 24 s
+  PASS  placement    3 of 3 items passed, 57 s
+  PASS  antenna      1 of 1 items passed, 75 s
+  PASS  grid         7 of 7 items passed, 77 s
+  PASS  equiv        6 of 6 items passed, 105 s
+  PASS  bench        14 of 14 items passed, 113 s
+  PASS  crossings    6 of 6 items passed, 127 s
+  PASS  parasitics   3 of 3 items passed, 145 s
+  PASS  electrical   37 of 37 items passed, 146 s
+  PASS  slack        84 of 84 items passed, 153 s
+  PASS  corners      18 of 18 items passed, 154 s
+  PASS  macros       11 of 11 items passed, 169 s
+  PASS  coverage     3 of 3 items passed, 177 s
+  PASS  routing      6 of 6 items passed, 244 s
+  PASS  exceptions   3 of 3 items passed, 246 s
+  PASS  clocks       20 of 20 items passed, 246 s
+  PASS  constrained  33 of 33 items passed, 246 s
+  PASS  sdc          38 of 38 items passed, 262 s
+  PASS  lvs          11 of 11 items passed, 539 s
+  PASS  rtl          7 of 7 items passed, 595 s
+  PASS  gatesim      22 of 22 items passed, 729 s
+  PASS  power        3 of 3 items passed, 843 s
+  PASS  ir           2 of 2 items passed, 909 s
+  PASS  mutants      2 of 2 items passed, 975 s
+  PASS  drc          3 of 3 items passed, 1978 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        1 of 1 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS pgt_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The top's run, after it, gave SIGNOFF PASS for ``pgt_top``, with the levels
+check and both goals (die area and clear cycles) judged::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  PASS  design       14 of 14 items passed, 2 s
+  PASS  size         2 of 2 items passed, 6 s
+  PASS  structure    7 of 7 items passed, 23 s
+  PASS  placement    3 of 3 items passed, 54 s
+  PASS  antenna      1 of 1 items passed, 62 s
+  PASS  grid         7 of 7 items passed, 64 s
+  PASS  bench        16 of 16 items passed, 109 s
+  PASS  parasitics   3 of 3 items passed, 146 s
+  PASS  electrical   37 of 37 items passed, 156 s
+  PASS  slack        93 of 93 items passed, 162 s
+  PASS  equiv        6 of 6 items passed, 164 s
+  PASS  corners      18 of 18 items passed, 166 s
+  PASS  crossings    17 of 17 items passed, 166 s
+  PASS  macros       11 of 11 items passed, 167 s
+  PASS  clocks       38 of 38 items passed, 292 s
+  PASS  constrained  33 of 33 items passed, 292 s
+  PASS  coverage     3 of 3 items passed, 293 s
+  PASS  exceptions   3 of 3 items passed, 293 s
+  PASS  sdc          40 of 40 items passed, 295 s
+  PASS  gatesim      22 of 22 items passed, 643 s
+  PASS  power        5 of 5 items passed, 658 s
+  PASS  routing      6 of 6 items passed, 705 s
+  PASS  rtl          7 of 7 items passed, 770 s
+  PASS  ir           2 of 2 items passed, 771 s
+  PASS  lvs          11 of 11 items passed, 892 s
+  PASS  drc          3 of 3 items passed, 894 s
+  PASS  mutants      2 of 2 items passed, 1028 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       17 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS pgt_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+=====================  ==================  ==================
+figure                 pgt_lane            pgt_top
+=====================  ==================  ==================
+setup slack            +0.464 ns           +0.541 ns
+hold slack             +0.095 ns           +0.078 ns
+power (typ, window)    29.69 mW            137.38 mW [1]
+IR drop (sign-off)     0.094%              0.745%
+synthesized cells      28,946              34,359
+cell area              616,727 um2         627,334 um2
+die area               1,634,472 um2       7,873,529 um2
+mutants (all, control) 26 of 30, 18 of 20  28 of 30, 15 of 20
+lines, branches        98.1%, 96.7%        98.9%, 98.4%
+DRC, LVS               clean               clean
+=====================  ==================  ==================
+
+[1] the top's cells and the four lanes, each at its own run's power.
+
+Power and IR drop now judge the sustained workload (``[power]`` from
+``sustained_from_ns`` to ``sustained_to_ns``, the first ``dm_`` beat of
+symbol 4 to the last of symbol 11). With the whole run, gain loading
+included, the lane's run had given 3.74 mW (signoff-l3) and the top's
+23.2 mW (signoff-t3), with each lane fed at that low figure. Over the
+window the lane draws 29.69 mW and the top with its lanes 137.38 mW, and
+the top's grid drops 0.745% against its 0.8% share.
+
+The own checks of the same run all passed, each after failing on its bad
+input:
+
+====================  =====================================================
+check                 result
+====================  =====================================================
+four-state reset      no unknown control output after reset
+stagger (RTL)         five slots in order, guards kept, three mutants failed
+scan shift            8 chains of 3,118 to 3,119 flops, every bit through
+MBIST (netlists)      all 17 SRAMs done, none failed
+flat timing           every mode at slow and fast: worst setup +0.365 ns
+                      (func and capture, slow), worst hold +0.019 ns
+                      (capture, fast)
+stagger timing        launches at least 7.751 ns apart (limit 6 ns), 32
+                      crossings behind a lockup latch, chains within 0.03%
+hold buffers          lane 0.66%, top 0.58% of cell area (limit 10%)
+idle power            6.59% of full load (7.095 of 107.604 mW, typ, estimate)
+IR drop, 1.25 times   workload: top grid 0.811% (VSS), lane grid 0.091%,
+                      total 0.898%; shift: top 0.554%, total 0.592%
+                      (limits 1% a level, 2% in total; typ, estimate)
+floorplan             passes, and fails on all 11 seeded faults
+====================  =====================================================
