@@ -338,18 +338,7 @@ TOP_VIEWS := $(foreach corner,slow typ fast,$(T)/views/pgt_top_$(corner).lib)
 top-views: $(TOP_VIEWS)
 
 # HAND-OFF
-# GDS, LEF, Liberty and SPEF of each corner, netlists, SDC and chain definitions of both levels
-H := $(BUILD)/handoff
-handoff: lane top
-	@mkdir -p $(H)
-	cp $(T)/final.gds $(H)/pgt_top.gds
-	cp $(T)/views/pgt_top.lef $(T)/views/pgt_top.v $(T)/views/pgt_top_*.lib $(T)/views/pgt_top_*.spef $(H)/
-	cp $(L)/views/pgt_lane.v $(L)/views/pgt_lane_*.spef $(H)/
-	cp $(TOP_SDC) $(H)/pgt_top.sdc
-	cp $(LANE_SDC) $(H)/pgt_lane.sdc
-	cp $(T)/scan_chains.txt $(H)/pgt_top_scan_chains.txt
-	cp $(L)/scan_chains.txt $(H)/pgt_lane_scan_chains.txt
-	@ls $(H)
+include handoff.mk
 
 # ---------------------------------------------------------------------------
 # FLOORPLAN CHECK

@@ -1,71 +1,391 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``pgt_top``. The ports,
-registers and their timing are in "Interface", and the constraints
-with their derivation in "Constraints".
+``pgt_top`` is delivered as a hard block: the top with its four lane
+instances, routed up to TopMetal1, with its own supply grid on TopMetal1 and
+TopMetal2. These notes give what the chip team needs to place it, supply
+it, clock it and close its timing and test. Ports and registers are
+described in "Interface", the constraints and their derivation in "Timing
+constraints". Figures name the run that gave them.
 
 Hand-off files
 --------------
 
-``make handoff`` rebuilds both levels and collects, in ``build/handoff/``:
+``make handoff`` builds both levels if needed, runs the idle-power and
+IR-drop checks, and writes the following to ``build/handoff/``. The rules
+are in ``handoff.mk``.
 
-===================================  ============================================
-file                                 contents
-===================================  ============================================
-``pgt_top.gds``                      the top with its four lane instances
-``pgt_top.lef``                      abstract of the top
-``pgt_top_{slow,typ,fast}.lib``      timing views, func mode, one corner each
-``pgt_top.v``, ``pgt_lane.v``        final netlists of both levels
-``pgt_*_{slow,typ,fast}.spef``       extracted parasitics of each level
-``pgt_top.sdc``, ``pgt_lane.sdc``    constraints, mode chosen by ``TIMING_MODE``
-``pgt_*_scan_chains.txt``            chain definitions, segment by segment
-===================================  ============================================
+====================================  ====================================================
+file                                  contents
+====================================  ====================================================
+``gds/pgt_top.gds``                   the top with its four lane instances and the kit's
+                                      cell and SRAM layouts
+``gds/pgt_lane.gds``                  the lane alone
+``lef/pgt_top.lef``                   abstract of the top: outline, pins, supply taps,
+                                      obstructions
+``lef/pgt_lane.lef``                  abstract of the lane as the top's flow used it
+``lib/pgt_top_{corner}.lib``          timing views of the top in func, one corner each
+``lib/pgt_lane_{corner}.lib``         timing views of the lane in capture, as the top's
+                                      flow used them
+``netlist/pgt_top.v``                 final netlist of the top, with the top segments of
+                                      the chains and their lockup latches, and four
+                                      instances of ``pgt_lane``
+``netlist/pgt_lane.v``                final netlist of the lane, with its segments and
+                                      lockup latches
+``spef/pgt_{level}_{corner}.spef``    parasitics of each level at each corner
+``sdc/pgt_{level}_{mode}.sdc``        plain constraints of each level for func, shift,
+                                      capture and bist
+``scan/chains.txt``                   chain definitions and the shift protocol
+``scan/cells.txt``                    every scan cell in chain order
+``reports/timing_func_{corner}.txt``  clock insertion delay and port slack in func
+``reports/pins.txt``                  every pin shape with its coordinates
+``reports/pins.rst``                  the pin table of these notes
+``power/ir_drop.txt``                 IR drop of both levels, both rails, workload and
+                                      shift, with the tap positions
+``power/idle_power.txt``              idle against full-load power
+``logs/``                             logs of the extraction and timing sessions
+``MANIFEST.txt``                      sha256 of every file, the commit and the make target
+                                      that made it
+====================================  ====================================================
 
-The corners are slow_1p08V_125C with maximum RC, typ_1p20V_25C and
-fast_1p32V_m40C with minimum RC. The timing views were written one corner a
-session from an SDC without driving cells, so no corner's delays reach
-another's view.
+The corners are slow (1.08 V, 125 C), typ (1.20 V, 25 C) and fast (1.32 V,
+-40 C for the cells and -55 C for the SRAMs, the kit's fast SRAM corner).
+The parasitics are extracted from the routed DEF of each level with the
+platform's OpenRCX rules (``scripts/extract_parasitics.tcl``). The slow
+files have the capacitance raised by 12% and the fast files lowered by 12%,
+as in the flat timing check, and the typ files are nominal. The Liberty
+views were written by the layout flow from nominal extraction at every
+corner.
 
-Placement
----------
+The SDC files are written by OpenSTA's ``write_sdc`` from
+``constraints/pgt_top.sdc`` and ``constraints/pgt_lane.sdc`` with
+``TIMING_MODE`` set, in a session that reads the hand-off netlists and the
+slow parasitics (``scripts/handoff_timing.tcl``). Clocks are propagated, and
+the port delays refer to the register clock pin nearest the mean clock
+arrival (``-reference_pin``). The top's files are written for the flat
+netlist, the top with the lane netlist in each lane instance, and name pins
+inside the lanes. The rule fails if a written file holds an environment
+variable, a Tcl procedure or a path of the build machine.
 
-The block is 2,708.64 um wide and 2,695.14 um tall. The FFT link enters on
-the west edge and the demapper link leaves on the east edge. APB, TAP,
-scan, clocks, resets and test controls are on the south edge. The block's
-signals use Metal1 to TopMetal1 and its grid TopMetal1 and TopMetal2, so
-the chip should not route over it.
+Outline and pins
+----------------
+
+The block is 2,708.64 um wide and 2,906.82 um tall (the LEF's ``SIZE``),
+with its origin at the lower left corner. It holds two columns of lanes
+with a 400 um spine between them and a 49.14 um channel between the rows.
+
+========  ===========  ====================  ==================
+instance  orientation  lower left (um)       size (um)
+========  ===========  ====================  ==================
+u_lane0   R0           4.32, 1,477.98        1,150 x 1,421.28
+u_lane1   MY           1,554.32, 1,477.98    1,150 x 1,421.28
+u_lane2   R0           4.32, 7.56            1,150 x 1,421.28
+u_lane3   MY           1,554.32, 7.56        1,150 x 1,421.28
+========  ===========  ====================  ==================
+
+The FFT link enters on the west edge and the demapper link leaves on the
+east edge, both within the channel (y 1,428.84 to 1,477.98 um). Every other
+signal enters on the south edge within the spine (x 1,154.32 to 1,554.32
+um), ``clk`` at the middle. Pins on the west and east edges are on Metal3
+and Metal5, and pins on the south edge on Metal2 and Metal4. The table
+below was generated by ``scripts/lef_pins.py --rst`` from the hand-off LEF.
+``reports/pins.txt`` gives every pin shape.
+
+====================  ======  =====  ==============  ====================
+port                  dir     side   layers          centres (um)
+====================  ======  =====  ==============  ====================
+``dm_data[63:0]``     output  east   Metal3, Metal5  y 1428.84 to 1477.98
+``dm_err[31:0]``      output  east   Metal3, Metal5  y 1433.88 to 1475.46
+``dm_index[11:0]``    output  east   Metal3, Metal5  y 1435.14 to 1472.94
+``dm_sop``            output  east   Metal5          y 1437.66
+``dm_map[7:0]``       output  east   Metal3, Metal5  y 1441.44 to 1468.74
+``dm_valid``          output  east   Metal3          y 1466.22
+``dm_ready``          input   east   Metal3          y 1467.06
+``scan_in[7:0]``      input   south  Metal2, Metal4  x 1154.40 to 1155.84
+``apb_paddr[15:0]``   input   south  Metal2, Metal4  x 1156.32 to 1408.32
+``apb_penable``       input   south  Metal2          x 1156.80
+``apb_pprot[2:0]``    input   south  Metal2, Metal4  x 1156.80 to 1157.28
+``apb_prdata[31:0]``  output  south  Metal2, Metal4  x 1307.52 to 1368.96
+``apb_pstrb[3:0]``    input   south  Metal2          x 1329.60 to 1361.76
+``apb_pwdata[31:0]``  input   south  Metal2, Metal4  x 1349.76 to 1378.56
+``clk``               input   south  Metal2          x 1354.56
+``test_se``           input   south  Metal2          x 1387.20
+``apb_pwrite``        input   south  Metal2          x 1404.00
+``apb_psel``          input   south  Metal2          x 1408.80
+``apb_pready``        output  south  Metal2          x 1419.36
+``trst_n``            input   south  Metal2          x 1421.76
+``tck``               input   south  Metal2          x 1426.08
+``apb_pslverr``       output  south  Metal2          x 1431.84
+``test_mode``         input   south  Metal2          x 1437.60
+``presetn``           input   south  Metal2          x 1438.08
+``rst_n``             input   south  Metal2          x 1440.48
+``pclk``              input   south  Metal2          x 1448.16
+``tap_tdi``           input   south  Metal2          x 1454.40
+``tap_tms``           input   south  Metal2          x 1460.16
+``tap_tdo``           output  south  Metal2          x 1467.36
+``scan_out[7:0]``     output  south  Metal2, Metal4  x 1552.80 to 1554.24
+``fft_data[63:0]``    input   west   Metal3, Metal5  y 1429.26 to 1469.58
+``fft_ready``         output  west   Metal3          y 1440.18
+``fft_valid``         input   west   Metal3          y 1467.90
+``fft_index[11:0]``   input   west   Metal3, Metal5  y 1470.00 to 1477.14
+``fft_sop``           input   west   Metal3          y 1477.56
+====================  ======  =====  ==============  ====================
+
+Keep-outs and routing over the block
+------------------------------------
+
+The LEF obstructs the whole outline on every layer from Metal1 to
+TopMetal2, because the block routes signals up to TopMetal1 and runs its
+supply straps on TopMetal1 and TopMetal2 across its full width. The chip
+must therefore route over the block on no layer. The block needs no halo of
+its own, since its cells stand at least 4.32 um inside the outline, but the
+chip should leave room in front of the three pin spans above to reach the
+pins on their own layers.
 
 Supply
 ------
 
-VDD and VSS each have exactly six TopMetal2 taps, three on the west edge and
-three on the east edge, which the chip's core ring must reach. Static IR
-drop is budgeted at 0.8% for the top grid and 0.8% inside a lane at
-nominal power. The chip's own drop from the ring to the taps comes on top
-of these.
+VDD and VSS each have six taps, 10 x 10 um squares on TopMetal2 at the ends
+of three full-width straps, three on the west edge (x 0 to 10 um) and three
+on the east edge (x 2,698.64 to 2,708.64 um).
 
-Clocks and resets
------------------
+======  =============================================
+rail    tap centres, y (um), on both edges
+======  =============================================
+VDD     537.56, 1,497.56, 2,397.56
+VSS     507.56, 1,467.56, 2,367.56
+======  =============================================
 
-``clk`` (120 MHz), ``pclk`` (40 MHz) and ``tck`` (20 MHz) are mutually
-asynchronous, and every crossing between them is synchronized inside the
-block. Each reset is asserted asynchronously; ``rst_n`` and ``presetn`` are
-released through two-stage synchronizers, and ``trst_n`` resets the TAP
-directly. The tester must hold ``rst_n`` and ``presetn`` inactive while the
-chains shift.
+The chip's core ring must reach every tap on TopMetal2, for example by
+continuing the straps from its west and east ring segments. The straps are
+10 um wide at a 60 um pitch, and each lane takes its supply from them
+through TopVia2 onto its own TopMetal1 straps.
 
-Test
-----
+The specification limits static IR drop to 2% of 1.2 V at 1.25 times the
+workload's or the shift power, shared as 1.0% for the top grid and 1.0%
+inside a lane at that scale. The analysis holds every tap at exactly 1.2 V
+and 0 V, so the chip's drop from its pads to the taps comes on top of the
+figures below, which ``make check-ir-drop`` gives in ``power/ir_drop.txt``.
 
-``test_mode`` is static: 0 in functional use and in MBIST, 1 in shift and
-capture. ``test_se`` is registered inside the block, and a change takes
-effect only between whole shift rounds, after five closed clk cycles, so
-the tester can take every group's phase from its own ``test_se`` edge. Each
-group shifts once every five clk cycles (24 MHz) in the order lane3,
-lane2, lane1, lane0, top. The eight chains run from ``scan_in[7:0]`` to
-``scan_out[7:0]``. MBIST is started and read through the TAP instructions
-MBIST_RUN and MBIST_STATUS.
+=========  ===============  ==============  ==============  ==============
+window     power x 1.25     top grid (%)    lane grid (%)   total (%)
+=========  ===============  ==============  ==============  ==============
+workload   147.9 mW         0.811           0.091           0.898
+shift      108.7 mW         0.554           0.038           0.592
+=========  ===============  ==============  ==============  ==============
 
-After MBIST or a core reset, software reloads the map and the gains, sets
-``CTRL.map_loaded`` and ``CTRL.gains_loaded``, and re-arms the datapath.
+The power is the typical corner's with activity from zero-delay
+simulation of the routed netlists, so the figures are estimates (run
+signoff-5, commit 07228fe).
+
+Clocks
+------
+
+``clk`` (120 MHz), ``pclk`` (40 MHz) and ``tck`` (20 MHz) are asynchronous
+to each other, and every crossing between them is synchronized inside the
+block. ``clk`` runs from its pin up the spine to five root gates
+(``u_clock_ctrl.u_{lane2,lane0,top,lane1,lane3}_gate.u_cell``, latch-based
+gates) that stand in one row at x 1,317.12 to 1,357.44 um and y 1,451.52
+um, the middle of the die. Each lane's root gate feeds that lane's ``clk``
+pin at the middle of its port edge, and the top's root gate feeds the top's
+registers. In func and bist a lane's gate opens only while the lane has
+work, and the top's gate is always open.
+
+The Liberty views carry the insertion delay of each clock pin as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, so that the chip's
+clock tree can be balanced against them. The flat figures below are from
+``reports/timing_func_{corner}.txt``, as the earliest, mean and latest
+latency from the clock pin to the register clock pins, with the
+constraints' 5% derates. The mean is the reference from which the port
+budgets count.
+
+==========  ==========  ==================  ==================  ==================
+clock       registers   slow (ns)           typ (ns)            fast (ns)
+==========  ==========  ==================  ==================  ==================
+``clk``     top         2.351, 2.591, 2.850 1.455, 1.634, 1.807 0.967, 1.080, 1.204
+``clk``     lanes       2.260, 2.513, 2.755 1.430, 1.585, 1.750 0.940, 1.043, 1.170
+``pclk``    top         1.163, 1.259, 1.369 0.715, 0.779, 0.848 0.464, 0.507, 0.553
+``tck``     top         0.761, 0.814, 0.869 0.472, 0.506, 0.542 0.304, 0.328, 0.352
+==========  ==========  ==================  ==================  ==================
+
+The lane row spans all four lanes (5,151 registers each), and its mean is
+the mean of the four lanes' means. Figures from run signoff-5's layouts
+(commit 07228fe), by ``make handoff``.
+
+In test mode the clocks change as follows:
+
+* In shift the root gates open one at a time, each for one ``clk`` pulse,
+  in the order lane3, lane2, lane1, lane0, top. Each group therefore
+  shifts at ``clk`` / 5 (24 MHz), one ``clk`` period after the group
+  downstream of it. The constraints define these as the generated clocks
+  ``shift_lane3`` to ``shift_top`` on the gates' ``GCLK`` pins.
+* In capture all five gates open together at the full ``clk`` rate.
+* When ``test_mode`` is 1, a clock mux gives the pclk flops the top group's
+  clock, so they shift and capture with the top segment. ``pclk`` then
+  reaches no register.
+* ``tck`` clocks the TAP in every mode. The TAP's flops are on no chain.
+
+Resets
+------
+
+``rst_n`` (clk), ``presetn`` (pclk) and ``trst_n`` (tck) are independent
+and asserted asynchronously. ``rst_n`` and ``presetn`` are released through
+two-stage synchronizers, so their clocks must run for a release to take
+effect, and ``fft_ready`` rises at the third ``clk`` edge after the release
+of ``rst_n``. ``trst_n`` resets the TAP directly. We recommend this order at
+power-up:
+
+#. Assert all three resets with the clocks running.
+#. Release ``rst_n`` and ``presetn``, in either order. An APB access to a
+   clk-domain register or SRAM while ``rst_n`` is asserted ends with
+   ``pslverr``.
+#. Release ``trst_n`` before the first TAP access.
+#. Load the map and the gains, set ``CTRL.map_loaded`` and
+   ``CTRL.gains_loaded``, and arm the datapath. After every core reset,
+   lost symbol or MBIST run, software repeats this step.
+
+In test mode (``test_mode`` = 1) the raw ``rst_n`` and ``presetn`` reach
+every reset pin of their domain, the lanes' included. The tester asserts
+them before a scan load, so that the stagger counter and the registered
+scan enable start from their reset state, and holds them inactive through
+shift and capture.
+
+Port timing
+-----------
+
+Every top port is registered, and no path runs from an input to an output.
+The constraints give each port group a budget outside the block, counted
+from the mean clock arrival at the block's registers, and the block was
+closed against these budgets. With the Liberty views the chip times the
+ports directly. The slack is the block's own margin on the inside, worst
+over the group, setup at slow and hold at fast (``reports/timing_func_slow``
+and ``_fast``).
+
+============  =========  ============  ============================  ============================
+ports         direction  budget (ns)   setup slack, slow (ns)        hold slack, fast (ns)
+============  =========  ============  ============================  ============================
+``fft_*``     in         3.75 clk      1.359                         0.051
+``fft_*``     out        3.75 clk      2.534                         0.515
+``dm_*``      in         3.3 clk       1.090                         0.188
+``dm_*``      out        3.3 clk       1.668                         0.277
+``apb_*``     in         12.5 pclk     8.851                         0.216
+``apb_*``     out        12.5 pclk     9.602                         0.532
+``tap_*``     in         25 tck        22.629                        0.313
+``tap_tdo``   out        25 tck, fall  23.199                        0.415
+``scan_in``   in         4.167 clk     1.127                         0.116
+``scan_out``  out        1.0 clk       1.131                         4.537
+resets        in         8.333 max     6.624                         cut
+============  =========  ============  ============================  ============================
+
+Minimum delays are 0 throughout, so the chip must not change an input
+before the block's clock edge. The scan ports are static outside shift and
+keep these budgets only so that their paths stay timed. In shift the links,
+the APB and ``scan_in`` get 20 ns against the top group's clock, and
+``scan_out`` 20 ns against lane3's. ``test_mode``, ``test_se`` and ``trst_n``
+have no budget.
+
+Scan test
+---------
+
+There are eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, each
+through a top segment and then segment i of ``u_lane0`` to ``u_lane3``, of
+3,118 to 3,119 flops. Each segment ends in a lockup latch, transparent while
+its group's clock is low. ``scan/chains.txt`` lists, for every chain, its
+ports, its segments with their groups and lengths, and the instance name of
+every lockup latch, and ``scan/cells.txt`` every scan cell in shift order.
+Both are generated by ``scripts/chain_definitions.py`` from the chain
+records of the stitched layouts, and the script checks every cell and latch
+against the hand-off netlists.
+
+A scan test runs as follows, with ``clk`` free-running at 8.333 ns and the
+TAP held in reset (``trst_n`` = 0):
+
+#. Set ``test_mode`` to 1, assert ``rst_n`` and ``presetn`` for four
+   ``clk`` cycles, then hold them at 1.
+#. Raise ``test_se``. It is registered at the next ``clk`` edge, five
+   ``clk`` edges without any group clock follow, and then the rounds start
+   with lane3. One round of five ``clk`` edges (41.665 ns) moves every chain
+   by one place.
+#. Drive each ``scan_in`` bit after the top's edge and within 20 ns of it.
+   The top takes it at its edge of the next round. ``scan_out`` is valid
+   from 21.665 ns after a lane3 edge until the next lane3 edge, and before
+   lane3's edge of round k it shows the ``scan_in`` bit of round k minus the
+   chain length. A full load takes 3,119 rounds, about 130 us.
+#. Lower ``test_se``. The fall is taken at the top's edge, so the last round
+   is whole. Five ``clk`` edges without any group clock follow, and then
+   every ``clk`` edge captures in all five groups until ``test_se`` is
+   registered high again, that edge included. For a single capture, raise
+   ``test_se`` after the fifth closed edge so that the sixth edge registers
+   it.
+#. Unload while the next pattern loads.
+
+A rise and a fall that meet inside the five closed edges leave no capture,
+and the data run on across them. The netlist scan check
+(``make check-scan-shift``) runs exactly this on the routed netlists and
+checks every chain bit by bit and every cell in place.
+
+MBIST
+-----
+
+March C- runs at speed on ``clk`` over all 17 SRAMs, by one engine in each
+lane and one at the top, and is driven from the TAP (4-bit instruction
+register, IDCODE 0x1504_7001). It runs in bist, with ``test_mode`` at 0 and
+the func constraints.
+
+#. Release ``rst_n``, disarm the datapath (``CTRL.enable`` = 0) and wait for
+   ``STATUS.drained``. A run requested while armed or not drained is
+   refused.
+#. Load instruction MBIST_RUN (1000) and shift a 1 into its 1-bit data
+   register. Update-DR starts the run.
+#. Load MBIST_STATUS (1001) and read its 36 bits, bit 0 first, until busy
+   (bit 34) is 0. The run passes when done (bits 16:0) are all 1 and fail
+   (bits 33:17) and refused (bit 35) are all 0.
+#. Reload the map and the gains, since a run clears ``map_loaded`` and
+   ``gains_loaded``.
+
+SRAM 0 is the map, and SRAMs 1 + 4L to 4 + 4L are lane L's symbol store
+banks 0 and 1 and gain banks 0 and 1. A whole run took 5,128 ``clk`` cycles
+(43 us) in the MBIST check on the placed netlists.
+
+Test-mode timing at chip level
+------------------------------
+
+The top's Liberty views hold func only, so the chip times the test modes on
+the netlists. A chip session reads the kit's Liberty of the corner (cells
+and the three SRAMs), ``netlist/pgt_lane.v`` and ``netlist/pgt_top.v``
+beside the chip's own netlist, then ``spef/pgt_top_{corner}.spef`` at the
+block instance and ``spef/pgt_lane_{corner}.spef`` at each of its four lane
+instances (``read_spef -path``). From ``sdc/pgt_top_{mode}.sdc`` it takes,
+with the block's instance path put before every object:
+
+* the five generated shift clocks, with ``-source`` set to the chip net that
+  drives the block's ``clk`` pin
+* the case analysis on ``test_mode`` and ``test_se``
+* the multicycle paths of 5 (setup) and 4 (hold) from the scan enable
+  register to every ``SCE`` pin, the lanes' included
+* the maximum delays on the resets and the crossings, with their hold cuts
+
+The port delays in the file stand for the chip's side and are replaced by
+the chip's own paths. The block was timed this way on its own. ``make
+check-flat-timing`` reads the same netlists and the same constraints with
+parasitics from the same extraction, in func, shift and capture at slow and
+fast (bist has the constraints of func), and sign-off times the flat layout
+in every mode.
+
+What is not signed off
+----------------------
+
+* The hand-off files themselves are made after sign-off from the same
+  layouts. The SDC files, the SPEF files and the flat timing reports are
+  not read by the sign-off command.
+* The Liberty views rest on nominal extraction at every corner and were not
+  compared with flat timing on the raised and lowered parasitics.
+* IR drop is static and idle power an estimate at the typical corner from
+  zero-delay activity. Dynamic drop and electromigration were not analysed.
+* No crosstalk analysis was run, and the router was not asked for
+  crosstalk repair.
+* The netlist scan check runs zero-delay and does not check the values
+  captured. It does not count capture edges either, so the single-capture
+  timing of ``test_se`` above rests on the clock control's RTL.
+* The chip's ring, its connection to the taps and the pin edges were not
+  checked for DRC together with the block.
