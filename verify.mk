@@ -3,7 +3,7 @@
 SIGNOFF ?= signoff
 PYTHON  ?= python3
 
-.PHONY: model model-long bench bench-lane mutants checks netlist-checks power-checks signoff ci-signoff ci
+.PHONY: model model-long bench bench-lane mutants checks netlist-checks power-checks signoff release ci-signoff ci
 
 # REFERENCE MODEL
 model:
@@ -49,6 +49,17 @@ signoff: all handoff
 	$(SIGNOFF) run signoff/pgt_lane.toml --record $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
 	$(SIGNOFF) run signoff/pgt_top.toml --record $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -k checks netlist-checks power-checks || status=1; \
+	exit $$status
+
+# RELEASE
+# The release bars compare every figure with runs/signoff.csv, so the record comes from make signoff
+# first. The hand-off is built beside the two runs.
+release: all
+	@status=0; \
+	$(MAKE) handoff > $(BUILD)/handoff.log 2>&1 & handoff=$$!; \
+	$(SIGNOFF) run signoff/pgt_lane.toml --release -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/pgt_top.toml --release -j $(SIGNOFF_JOBS) || status=1; \
+	wait $$handoff || { tail -20 $(BUILD)/handoff.log; status=1; }; \
 	exit $$status
 
 # LANDING CHECKS
