@@ -85,7 +85,7 @@ ports           func           bist           capture        shift
 ``apb_*``       12.5 ``pclk``  12.5 ``pclk``  4.167 ``clk``  20 ``shift_top``
 ``tap_*``       25 ``tck``     25 ``tck``     25 ``tck``     25 ``tck``
 ``scan_in``     4.167 ``clk``  4.167 ``clk``  4.167 ``clk``  20 ``shift_top``
-``scan_out``    4.167 ``clk``  4.167 ``clk``  4.167 ``clk``  20 ``shift_lane3``
+``scan_out``    1.0 ``clk``    1.0 ``clk``    1.0 ``clk``    20 ``shift_lane3``
 ==============  =============  =============  =============  ==================
 
 The link, APB, TAP and shift scan budgets are the specification's limits. The
@@ -95,8 +95,10 @@ other entries keep every port timed in every mode:
   the APB get the scan ports' 20 ns against the top group clock.
 * In capture the pclk flops run on the top group clock, and the APB gets half
   of the ``clk`` period, as it has half of ``pclk`` in func.
-* Outside shift the scan ports are static. They get half a ``clk`` period so
-  that the scan paths stay timed.
+* Outside shift the scan ports are static. ``scan_in`` gets half a ``clk``
+  period so that the scan paths stay timed. ``scan_out`` is not sampled
+  outside shift and comes from lane3's lockup latch, which opens on the
+  falling edge, so it gets 1 ns.
 * The TAP runs on ``tck`` in every mode. ``tap_tdo`` is launched on the
   falling edge, so its output delay is referenced to the falling edge too.
 

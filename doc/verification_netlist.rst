@@ -133,6 +133,11 @@ of SRAM N (MBIST_STATUS order) to 0 through the model's read register.
 Status
 ~~~~~~
 
+The tables below record the runs made while the check was written, on
+earlier layouts. The same check passed again in run signoff-5 (``make
+signoff`` on a clean clone of commit 07228fe), whose figures are in
+``runs/signoff.rst``.
+
 Runs on this machine, one simulator thread each, on the placed netlists
 of the current RTL. About a third of the scan check's time is the compilation
 of the cell list.

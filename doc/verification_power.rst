@@ -145,6 +145,11 @@ times the drop at nominal power.
 Status
 ~~~~~~
 
+The tables below record the runs made while the check was written, on
+earlier layouts. The same check passed again in run signoff-5 (``make
+signoff`` on a clean clone of commit 07228fe), whose figures are in
+``runs/signoff.rst``.
+
 Runs on this machine from copies of the routed lane (``final`` of 08:00)
 and the routed top built on it (08:03), taken so that a rebuild during the
 runs could not mix layouts. All figures rest on typical-corner Liberty

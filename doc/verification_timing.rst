@@ -155,6 +155,11 @@ read instead, here and for the extraction.
 Status
 ~~~~~~
 
+The tables below record the runs made while the check was written, on
+earlier layouts. The same check passed again in run signoff-5 (``make
+signoff`` on a clean clone of commit 07228fe), whose figures are in
+``runs/signoff.rst``.
+
 Runs on one routed lane and the top that was laid out with that lane's
 views, four threads a session. The func sessions ran before the
 constraints held the scan enable register at 0 in func and bist. That
