@@ -258,3 +258,43 @@ IR drop, 1.25 times   workload: top grid 0.811% (VSS), lane grid 0.091%,
                       (limits 1% a level, 2% in total; typ, estimate)
 floorplan             passes, and fails on all 11 seeded faults
 ====================  =====================================================
+
+
+Release 1.0
+-----------
+
+Run release-1 is ``make release THREADS=4 SIGNOFF_JOBS=12`` in a clean clone
+of commit acbe9ef with an empty build folder, on 2026-12-20: both levels
+from the RTL to GDS, then ``signoff run --release`` on the lane and on the
+top, with ``make handoff`` beside them. It ended with exit status 0 after
+38 minutes. Both runs passed every release bar, nothing was open, and the
+record check held every figure within 2% of ``runs/signoff.csv`` from
+run signoff-5. Lines from the two runs::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  slack        84 of 84 items passed, 125 s
+  PASS  lvs          11 of 11 items passed, 414 s
+  PASS  drc          3 of 3 items passed, 465 s
+  PASS  power        3 of 3 items passed, 713 s
+  PASS  mutants      2 of 2 items passed, 753 s
+  PASS  ir           2 of 2 items passed, 759 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        1 of 1 items passed, 0 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS pgt_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  slack        93 of 93 items passed, 152 s
+  PASS  power        5 of 5 items passed, 670 s
+  PASS  ir           2 of 2 items passed, 797 s
+  PASS  lvs          11 of 11 items passed, 929 s
+  PASS  drc          3 of 3 items passed, 958 s
+  PASS  mutants      2 of 2 items passed, 1069 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        2 of 2 items passed, 0 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS pgt_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The hand-off of that run has 50 files, and its manifest names commit
+acbe9ef with a clean tree. Against the hand-off built from run signoff-5's
+layouts, every netlist, LEF, Liberty and SDC file is byte for byte the
+same. The GDS and SPEF files differ in their date stamps.

@@ -21,6 +21,28 @@ flat timing in every mode and corner, stagger timing, hold buffers, idle
 power, IR drop for the workload and for shift, and the floorplan
 (`runs/signoff.rst`). Nothing is pending in `signoff/`.
 
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. Its design, flow, constraints and
+checks are those of commit acbe9ef; the commits after it change only
+documents and run records (`git diff --stat acbe9ef v1.0`).
+
+- Sign-off with the release bars: run release-1, `make release` in a clean
+  clone of acbe9ef with an empty build folder, gave `SIGNOFF PASS pgt_lane`
+  (30 checks) and `SIGNOFF PASS pgt_top` (31 checks) under
+  `signoff run --release`, with nothing open and every recorded figure
+  within 2% of `runs/signoff.csv` (`runs/signoff.rst`, Release 1.0).
+- The table below shows run signoff-5, `make signoff` in a clean clone of
+  07228fe, whose layouts release-1 rebuilt: the netlists, LEF, Liberty and
+  SDC of the two hand-offs are byte for byte the same.
+- `make handoff` built the 50 hand-off files of release-1 from its clean
+  clone; `doc/integration.rst` says how to use them.
+- Closed in this release: the APB short-reset window (design review R6),
+  the fit-latency measurement, the sign-off power window, global-route
+  overflow at both levels, the mutant survivor list and the ECO stage.
+- Open: the items listed at the end of this page, none of which fails a
+  limit or a release bar.
+
 ## Targets and results
 
 Every figure below comes from run signoff-5 on commit 07228fe unless the
