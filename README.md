@@ -87,7 +87,7 @@ command.
 | `constraints/` | SDC of both levels, every mode (`TIMING_MODE`) |
 | `flow/`, `scripts/` | layout scripts and own checks |
 | `tools/` | the make include and scripts that name the synthesis, layout, equivalence and simulation tools; versions and steps in `tools/README.rst` |
-| `signoff/` | sign-off configurations, the specification's limits, pending items |
+| `signoff/` | sign-off configurations and the specification's limits |
 | `runs/` | run table, run records, layout pictures |
 
 ## Building and testing
@@ -103,6 +103,7 @@ make ci              # the landing checks: model, own checks, bench, coverage an
 make all             # both levels to routed GDS and views
 make handoff         # hand-off views, constraints, chains, IR reports and manifest in build/handoff
 make signoff         # both levels from the sources, both whole sign-off runs with --record, every own check
+make release         # both levels from the sources, both whole runs under the release bars, the hand-off
 make netlist-checks  # scan shift, MBIST, flat timing, stagger and hold on the routed netlists
 make model           # reference model self-checks
 ```
@@ -110,7 +111,9 @@ make model           # reference model self-checks
 The test command is `make ci`, which `.ci/run` calls after installing what
 it needs. The RTL is frozen from commit 7d7ea35: the lane outline is fixed
 at 1150 x 1421.28 um and the top at 2708.64 x 2906.82 um, and a later RTL
-change needs a reason from a report, a review or a failing test.
+change needs a reason from a report, a review or a failing test. One such
+change followed: commit fd90d64 clears the APB request at the assertion of
+a core reset (design review R6, after the bench run apb failed).
 
 ## Open items
 
