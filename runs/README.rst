@@ -33,6 +33,8 @@ signoff-5   lane   whole run    +0.464   0        +0.095  0         0 [2]  616,7
 signoff-5   top    whole run    +0.541   0        +0.078  1 [3]     0 [2]  627,334      signoff.rst
 release-1   lane   release      +0.464   0        +0.095  0         0 [2]  616,727      signoff.rst
 release-1   top    release      +0.541   0        +0.078  1 [3]     0 [2]  627,334      signoff.rst
+base-6      lane   routed       +0.410   0        +0.100  0         0      616,727      releases.rst
+base-6      top    routed       +0.453   0        +0.061  1 [3]     0      627,334      releases.rst
 ==========  =====  ===========  =======  =======  ======  ========  =====  ===========  =================================
 
 [1] includes the map SRAM; the lanes are black boxes at this level.

@@ -23,9 +23,11 @@ power, IR drop for the workload and for shift, and the floorplan
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. Its design, flow, constraints and
-checks are those of commit acbe9ef; the commits after it change only
-documents and run records (`git diff --stat acbe9ef v1.0`).
+Release 1.0 is commit 2691aa8, signed off by runs signoff-5 and release-1.
+Its design, flow, constraints and checks are those of commit acbe9ef, and
+the commits between them change only documents and run records
+(`git diff --stat acbe9ef 2691aa8`). Releases are named by commit and run
+in `runs/releases.rst`; nothing depends on a tag.
 
 - Sign-off with the release bars: run release-1, `make release` in a clean
   clone of acbe9ef with an empty build folder, gave `SIGNOFF PASS pgt_lane`
@@ -56,8 +58,9 @@ command.
 | symbol clear time (`bench_clear_cycles`) | 2,508 cycles | 2,047 | sign-off bench, goal |
 | fit latency at the ports | 20 cycles inside: L_IN 1 + 20 + L_OUT 23 + offset | 98 of 99 cycles (workload), 99 of 100 (drift), every symbol | bench `+test=workload`, `+test=drift` |
 | bit-exact output | model | every beat of eleven runs, RTL and netlists | sign-off bench, gatesim |
-| lane cells (MULTS = 6) | plan 17,000; limit file 34,000 | 28,946 | sign-off size |
-| top cells (lanes as blocks) | plan 12,000; limit file 24,000 | 34,359 | sign-off size |
+| lane cells (MULTS = 6) | first estimate 17,000; corrected plan 28,946 synthesized, 34,993 routed; size check at most 51,000 | 28,946 synthesized (27,996 without buffers and ties), 34,993 routed | sign-off size; run base-6 DEF |
+| top cells (lanes as blocks) | first estimate 12,000; corrected plan 34,359 synthesized, 40,389 routed; size check at most 36,000 | 34,359 synthesized (33,397 without buffers and ties), 40,389 routed | sign-off size; run base-6 DEF |
+| placed cells, four lanes and the top | first estimate 80,000; corrected plan 180,361 routed | 168,221 placed, 180,361 routed | run base-6 DEF |
 | die area | lane 1,634,500 um2, top 7,873,600 um2 | 1,634,472 um2 and 7,873,529 um2 | sign-off goals |
 | lane utilization after routing | 53% | 53.2% | routing stage |
 | global-route overflow | none | lane 0; top 1 track at the first global route, 0 when detailed routing starts | routing stage, `runs/congestion.rst` |
@@ -117,8 +120,6 @@ a core reset (design review R6, after the bench run apb failed).
 
 ## Open items
 
-- Cell counts are above the plan's estimates (`runs/first_synthesis.rst`).
-  The limit files plan 34,000 and 24,000 cells, so no limit fails.
 - Power and IR drop rest on the typical corner and on activity without cell
   delays, so they are estimates.
 - Top mutant 108 (a shorter hold after an APB access cut by `rst_n`)
