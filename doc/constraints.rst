@@ -119,9 +119,12 @@ Lane port budgets
 Lane inputs come from top registers in the spine and lane outputs go to top
 registers, so each budget is what the top side of the path uses, as a share
 of the lane clock's period. The figures below are for the slow corner
-(1.08 V, 125 C) and the floorplan of the specification: lanes of about
-1150 um by 1315 um beside a 400 um spine, which puts the farthest lane pin
-about 1.2 mm from the middle of the spine.
+(1.08 V, 125 C) and the first outline of the lane, 1150 um by 1315 um
+beside a 400 um spine, which put the farthest lane pin about 1.2 mm from
+the middle of the spine. The frozen lane is 1,421.28 um tall, so that pin
+moves about 0.11 mm further away. At 0.5 ns per mm this adds about 0.05 ns
+to the longest link, which the 0.3 ns margin of each budget covers, so the
+budgets were kept.
 
 * A register's clock to output is 0.36 ns into 29 fF, and about 0.40 ns with
   the late derate and a heavier load. Setup is 0.20 ns.

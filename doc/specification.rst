@@ -39,6 +39,50 @@ Lane L (instance ``u_laneL``) owns every subcarrier k with k mod 4 = L. Its
 lane bin index is j = k >> 2 (0 to 1023). The partition is hardened once and
 placed four times, so the lane number comes in on the ``lane_id`` port.
 
+Size
+----
+
+The statement of work estimated 17,000 cells a lane, 12,000 at the top and
+80,000 placed in all. These were first estimates, and with ``MULTS`` set
+to 6 (the multiplier count that gives the smallest lane, runs/
+first_synthesis.rst) the design stands well above them, so the plan is
+corrected to the counts below. Nothing was padded or cut to reach them.
+
+=====================================  ==========  ==========  ==========
+count                                  lane        top         block
+=====================================  ==========  ==========  ==========
+first estimate                         17,000      12,000      80,000
+synthesized, all cells                 28,946      34,359      --
+synthesized, buffers and ties aside    27,996      33,397      --
+placed, after detailed placement       32,554      38,005      168,221
+routed, without fill                   34,993      40,389      180,361
+=====================================  ==========  ==========  ==========
+
+The block's count is four lanes and the top. Synthesized counts are those
+of run signoff-5. The placed and routed counts were taken from the DEF of
+run base-6 (``make all`` on the design of signoff-5), with macros and fill
+cells left out.
+
+* The lane's synthesized count is set by its arithmetic: the pilot unit's
+  two 16 x 16 products and one 15 x 13 product, which the fit-latency cap
+  needs as separate multipliers, the six pipelined 16 x 16 pool
+  multipliers, the 20-bit CORDIC with its two guard bits, the slicer and
+  the gain update. About 5,250 of its cells are flip-flops, latches and
+  clock gates.
+* The top's synthesized count is set by the fit's four 24 x 26 products,
+  the FIFOs of the six map streams and of the merge, the pilot plan, and
+  about 4,540 flip-flops, latches and clock gates.
+* Placement adds repair buffers (about 4,300 a lane and 4,500 at the top)
+  and the tie cells of flops without a reset (542 a lane). The clock tree
+  (889 and 937 buffers), hold buffers (406 and 325) and routing repairs add
+  another 2,400 cells a lane and 2,400 at the top.
+
+The limit files plan 34,000 synthesized cells a lane and 24,000 at the top,
+and the size check allows 1.5 times each (51,000 and 36,000), counting
+cells with buffers and ties aside. Both levels are inside that. A change to
+the top is held to the stricter count of all synthesized cells, with at
+least 500 cells of room below 36,000.
+
 Number formats
 --------------
 
@@ -551,11 +595,29 @@ and 3. APB, TAP, scan, clocks and resets enter on the south edge.
 gates at the die centre. Each lane's clk pin sits at the middle of its port
 edge, so the four are equidistant from the gates.
 
-The plan's spine of about 250 um held the top's 29,900 synthesized cells
-at 80% utilization after placement; at 400 um they sit at 55% (runs/
-placement.rst). The lane is 1,150 um wide and 1,315 um tall, the height
-that gives its cells 53% of the core less the macros. The top die is about
-2,709 um by 2,695 um.
+The outlines are frozen. The lane is 1,150 um wide and 1,421.28 um tall
+(1,634,472 um2). Its core, 2 um inside the die and held to the site grid,
+is 1,619,105 um2, of which the four macros take 460,740 um2. The routed
+lane's cells (616,727 um2 in run signoff-5) fill 53.2% of the remaining 1,158,365 um2, the
+partition target of 53%. The height was set from the routed cell area and
+not from the placed one, because the tree and the repairs add about 7% of
+area after placement.
+
+The top's core holds the two lane columns and the spine side by side, and
+the two lane rows with the channel between them:
+
+* width: 2 x 1,150 + 400 = 2,700 um, a whole number of 0.48 um sites, plus a
+  4.32 um margin on each side gives 2,708.64 um;
+* height: 2 x 1,421.28 + 50 = 2,892.56 um, rounded down to 765 rows of
+  3.78 um (2,891.70 um), plus a 7.56 um margin at each end gives 2,906.82 um;
+* the channels are what the rounding leaves: 2,891.70 - 2 x 1,421.28 =
+  49.14 um, within the 50 um limit.
+
+The top die is therefore 2,708.64 x 2,906.82 um (7,873,529 um2). The spine
+is 400 um wide. The first plan's spine of about 250 um held the top's 29,900
+synthesized cells at 80% utilization after placement, and 400 um brings
+them to 55% (runs/placement.rst), so the 400 um spine replaced it before
+the outline was frozen.
 
 In a lane, the symbol store and gain store macros stand in two rows at the
 north and south edges with their pin edges facing the logic band between
