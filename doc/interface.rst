@@ -119,6 +119,10 @@ address        name                  domain  access
 0x0014         ``SYMBOLS``           clk     RO count of symbols taken, wrapping
 0x0018         ``LAST_RAMP``         clk     RO a in 15:0, b in 31:16
 0x001C         ``INDEX_ERRORS``      clk     RO count, saturating
+0x0020         ``MER_CTRL``          clk     RW selected order, from release 1.1
+0x0024         ``MER_SUM``           clk     RO sum and tag, from release 1.1
+0x0028         ``MER_BINS``          clk     RO count, valid, selection and
+                                             tag, from release 1.1
 0x1000-0x17FC  map                   clk     RW, word w holds codes of bins
                                              8w to 8w + 7, bin 8w in 3:0
 0x4000-0x7FFC  gains                 clk     RW, lane = addr 13:12,
@@ -172,6 +176,69 @@ bit    field               meaning
 7      ``access_refused``  an SRAM access was refused; W1C
 8      ``mbist_busy``      MBIST runs
 =====  ==================  =================================================
+
+The modulation error summary (specification, "Modulation error summary")
+is read through three registers. In release 1.0, 0x0020 to 0x0028 are not
+listed: they read 0 and end with ``pslverr``.
+
+``MER_CTRL`` (reset 0):
+
+=====  ==========  =====================================================
+bits   field       meaning
+=====  ==========  =====================================================
+3:0    ``select``  0 off, 1 to 12 the map code (QAM order) measured. A
+                   write of 13 to 15 ends with ``pslverr`` and changes
+                   nothing.
+=====  ==========  =====================================================
+
+``MER_SUM`` (reset 0):
+
+=====  ==========  =====================================================
+bits   field       meaning
+=====  ==========  =====================================================
+27:0   ``sum``     sum of eI^2 + eQ^2 over the counted bins of the last
+                   complete symbol, in ``dm_err`` LSB squared
+31:28  ``tag``     number of result copies, wrapping
+=====  ==========  =====================================================
+
+``MER_BINS`` (reset 0):
+
+=====  ==========  =====================================================
+bits   field       meaning
+=====  ==========  =====================================================
+12:0   ``count``   bins counted in that symbol, 0 to 4,096
+16     ``valid``   a result has been copied since ``rst_n``
+23:20  ``select``  the selection that the symbol used
+31:28  ``tag``     as in ``MER_SUM``
+=====  ==========  =====================================================
+
+Other bits read 0. Writes to ``MER_SUM`` and ``MER_BINS`` change nothing,
+as for the other RO registers. The host accepts a pair of ``MER_SUM`` and
+``MER_BINS`` when the tags match and ``MER_BINS.select`` is the value that
+it wrote, and otherwise reads both again.
+
+Outcomes for the summary:
+
+* A ``MER_CTRL`` write applies from the first ``dm_sop`` beat taken after
+  the write is performed in the clk domain. A write performed in the clock
+  cycle in which a ``dm_sop`` beat is taken applies to the symbol after it.
+  ``MER_CTRL`` may be written while armed or disarmed, and reads back at
+  once.
+* The results change once a symbol, in the cycle after the last beat's sum
+  enters the accumulator (a few cycles after that beat is taken). A read of
+  ``MER_SUM`` performed before the copy and of ``MER_BINS`` after it (or
+  the reverse) gives tags that differ, and the host reads again.
+* The selection in force when a symbol's first beat is taken is used for
+  the whole symbol, so a write during a symbol changes nothing in its
+  result, and ``MER_BINS.select`` tells which order the result holds.
+* Disarming lets the symbol in flight leave in full, so its result is
+  copied, and the results then hold until the next armed symbol.
+* A cut-short symbol still leaves 2,048 beats. Its missing bins have code
+  0, are never counted, and the symbol updates the result once.
+* MBIST runs only while disarmed and drained, and does not touch
+  ``MER_CTRL`` or the results.
+* ``rst_n`` clears ``MER_CTRL``, the accumulator, the results, the tag and
+  ``valid``. ``presetn`` alone and ``trst_n`` alone change none of them.
 
 Outcomes where requests meet:
 

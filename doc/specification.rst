@@ -279,6 +279,85 @@ arrive because the symbol was cut short, gives zero data, zero error and code
 items of bins 2n and 2n + 1, so every symbol leaves as exactly 2,048 beats in
 bin order, and a symbol completes without waiting for the next one.
 
+Modulation error summary
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.1 the top sums the slicer error of one QAM order over every
+symbol, so that the meter's host can show the RxMER of the locked channel.
+The lanes do not change. The summary is measured at the demapper link, on
+every beat taken there (``dm_valid`` and ``dm_ready`` both 1), for each of
+the beat's two bins.
+
+* A bin counts when its ``dm_map`` code equals the selection in
+  ``MER_CTRL`` (1 to 12). Pilots and excluded bins never count, and
+  selection 0 turns the measurement off. One order is measured at a time,
+  because the orders' mean energies differ.
+* A counted bin adds eI^2 + eQ^2 of its two ``dm_err`` fields (8-bit signed,
+  at most 2 x 128^2 = 32,768). A symbol's sum is at most 4,096 x 32,768 =
+  2^27 and its count at most 4,096, so the 28-bit sum and the 13-bit count
+  are exact and never saturate.
+* The beat with ``dm_sop`` starts a new sum and count and takes the
+  selection in force at that beat. The selection travels with the symbol.
+* After beat 2,047 (``dm_index`` 4,094) has been added, the sum, the count,
+  the selection that the symbol used and a 4-bit tag are copied to the
+  result registers and ``valid`` is set. The tag counts result copies, so
+  two consecutive results always carry different tags. Every symbol taken
+  while armed leaves as exactly 2,048 beats, cut-short symbols included, so
+  every symbol updates the result once.
+
+The squares are formed from the error magnitudes (7 bits, and the value 128)
+and registered, then the two bins of a beat are added and registered, and
+then the beat is added to the accumulator, so each stage is a few adders
+deep. The tag, the selection and the last-beat flag travel down the same
+pipeline, and the copy follows the last beat's accumulation. The pipeline
+and accumulator sit behind a fine-grain clock gate that opens for a taken
+beat and while any stage or a copy is still pending, so the last beat of a
+symbol is added and copied even when no beat follows it.
+
+The host reads ``MER_SUM`` and ``MER_BINS`` and accepts the pair when the
+two tags match and the selection in ``MER_BINS`` is the one that it wrote.
+Otherwise it reads both again. The results change at most once a symbol,
+at least 2,048 clk cycles (17 us) apart, and reading both takes under 20
+pclk cycles (0.5 us), so a second attempt always matches. It then forms::
+
+   RxMER = 10 log10(Es / (sum / count - bias))
+
+with Es and the bias below, both in units of the ``dm_err`` LSB squared.
+``dm_err`` is e >>> 4 of the slicer error e, whose LSB is 2^-14 of the Z
+scale, so one ``dm_err`` LSB is 2^-10 and Es is the constellation's mean
+energy in the Z scale times 2^20. An axis sliced on n bits has 2^n levels
+at odd multiples of 2^-n, whose mean energy is (1 - 4^-n) / 3.
+
+=====  ========  ====  ====  ==========  =========
+code   order     bI    bQ    Es (Z)      Es (LSB2)
+=====  ========  ====  ====  ==========  =========
+1      BPSK      1     0     0.250000    262,144
+2      QPSK      1     1     0.500000    524,288
+3      8-QAM     2     1     0.562500    589,824
+4      16-QAM    2     2     0.625000    655,360
+5      32-QAM    3     2     0.640625    671,744
+6      64-QAM    3     3     0.656250    688,128
+7      128-QAM   4     3     0.660156    692,224
+8      256-QAM   4     4     0.664063    696,320
+9      512-QAM   5     4     0.665039    697,344
+10     1024-QAM  5     5     0.666016    698,368
+11     2048-QAM  6     5     0.666260    698,624
+12     4096-QAM  6     6     0.666504    698,880
+=====  ========  ====  ====  ==========  =========
+
+The shift ``e >>> 4`` rounds toward minus infinity, which adds to each axis
+the mean square of the dropped fraction. With the noise spread over many
+LSBs of e the fraction takes the values 0 to 15/16 evenly, so each axis
+gains 1,240 / 4,096 = 0.3027 LSB2 and each bin 0.6055 LSB2, which the host
+subtracts as the bias. At 50 dB on 4096-QAM the true mean is 6.99 LSB2 a
+bin, and the bias left in would read 0.36 dB low.
+
+``dm_err`` saturates at -128 and +127 on each axis. Between the levels an
+axis sliced on n bits has errors up to 2^(10 - n) LSB, so on axes of 3 bits
+or fewer (orders 1 to 7) errors near a decision boundary are clipped at
+poor SNR, and these orders read a floor. A reading near 10 log10(Es /
+32,258), the value with every error clipped, may stand for a lower RxMER.
+
 Acquisition
 ~~~~~~~~~~~
 
