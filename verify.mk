@@ -3,7 +3,7 @@
 SIGNOFF ?= signoff
 PYTHON  ?= python3
 
-.PHONY: model model-long bench bench-lane mutants checks netlist-checks power-checks signoff release ci-signoff ci
+.PHONY: model model-long bench bench-lane mutants checks netlist-checks power-checks signoff release ci-signoff ci drc-extra-top
 
 # REFERENCE MODEL
 model:
@@ -69,3 +69,12 @@ ci-signoff:
 	$(SIGNOFF) run signoff/pgt_lane.toml --only lock,design,bench --out $(BUILD)/signoff/ci_lane
 
 ci: model checks ci-signoff ci-flow early
+
+# EXTRA DRC RULES ON THE TOP
+# The kit's extra rules take over an hour on the top's die, so the whole runs leave them out and they
+# run once a release, on the routed top, from a copy of the top's configuration with them switched on.
+drc-extra-top:
+	@mkdir -p $(BUILD)/signoff
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/pgt_top.toml > $(BUILD)/signoff/pgt_top_extra_rules.toml
+	grep -q '^extra_rules = true$$' $(BUILD)/signoff/pgt_top_extra_rules.toml
+	$(SIGNOFF) run $(BUILD)/signoff/pgt_top_extra_rules.toml --only drc -j $(THREADS) --out $(BUILD)/signoff/drc_extra_top
