@@ -198,7 +198,8 @@ bits   field       meaning
 =====  ==========  =====================================================
 27:0   ``sum``     sum of eI^2 + eQ^2 over the counted bins of the last
                    complete symbol, in ``dm_err`` LSB squared
-31:28  ``tag``     number of result copies, wrapping
+31:28  ``tag``     number of result copies since ``rst_n``, modulo 16, so
+                   the first result carries 1
 =====  ==========  =====================================================
 
 ``MER_BINS`` (reset 0):
@@ -212,8 +213,8 @@ bits   field       meaning
 31:28  ``tag``     as in ``MER_SUM``
 =====  ==========  =====================================================
 
-Other bits read 0. Writes to ``MER_SUM`` and ``MER_BINS`` change nothing,
-as for the other RO registers. The host accepts a pair of ``MER_SUM`` and
+Other bits read 0. Writes to ``MER_SUM`` and ``MER_BINS`` change nothing
+and end without ``pslverr``, as for the other RO registers. The host accepts a pair of ``MER_SUM`` and
 ``MER_BINS`` when the tags match and ``MER_BINS.select`` is the value that
 it wrote, and otherwise reads both again.
 
@@ -224,10 +225,10 @@ Outcomes for the summary:
   cycle in which a ``dm_sop`` beat is taken applies to the symbol after it.
   ``MER_CTRL`` may be written while armed or disarmed, and reads back at
   once.
-* The results change once a symbol, in the cycle after the last beat's sum
-  enters the accumulator (a few cycles after that beat is taken). A read of
-  ``MER_SUM`` performed before the copy and of ``MER_BINS`` after it (or
-  the reverse) gives tags that differ, and the host reads again.
+* The results change once a symbol, at the second rising clk edge after the
+  edge that takes the symbol's last beat. A read of ``MER_SUM`` performed
+  before the copy and of ``MER_BINS`` after it (or the reverse) gives tags
+  that differ, and the host reads again.
 * The selection in force when a symbol's first beat is taken is used for
   the whole symbol, so a write during a symbol changes nothing in its
   result, and ``MER_BINS.select`` tells which order the result holds.
@@ -238,7 +239,8 @@ Outcomes for the summary:
 * MBIST runs only while disarmed and drained, and does not touch
   ``MER_CTRL`` or the results.
 * ``rst_n`` clears ``MER_CTRL``, the accumulator, the results, the tag and
-  ``valid``. ``presetn`` alone and ``trst_n`` alone change none of them.
+  ``valid``. ``presetn`` alone and ``trst_n`` alone change none of them, and
+  an access after either is answered normally with the values held.
 
 Outcomes where requests meet:
 
