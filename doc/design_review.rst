@@ -6,7 +6,10 @@ it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the block's own
 hazards. Each finding below was fixed in the plan, and the specification
 carries the fix. Findings 1 to 13 come from the first review and R1 to R5
-from a second one; R6 was found later by the bench. The last column names
+from a second one; R6 was found later by the bench. E1 to E8 come from the
+review of change 1.1 (the RxMER summary, an ECO on the released top), which
+worked cases through the change against the released interface and
+specification. The last column names
 the test or run that covers the case. Every bench run named here passes
 bit-exactly on the RTL (``make bench``), and the scan shift and MBIST
 simulations pass on the routed netlists (``make netlist-checks``).
@@ -167,3 +170,80 @@ simulations pass on the routed netlists (``make netlist-checks``).
        from 2.1 to 160.1 ns after the setup edge of a map write, and an
        access in the first pclk cycle after each reset. It failed 136 steps
        before the fix and passes after it.
+   * - E1
+     - serious
+     - The accumulator's clock gate opens only on a taken beat. Beat 2,047 of
+       the last symbol before disarming enters the pipeline and is never
+       added or copied, a single armed symbol never sets ``valid``, and in
+       steady traffic every result lags by the gap between symbols. A
+       ``MER_CTRL`` write while disarmed never reaches its flop.
+     - The gate opens on a taken beat or while any stage holds a beat, and
+       the copy is taken with the last beat's accumulation. ``MER_CTRL`` is
+       a plain register of the register block, clocked on its write.
+     - Bench run ``rxmer`` (one symbol armed, then disarmed, leaves its
+       result; ``MER_CTRL`` written and read back while disarmed) and the
+       workload run (each result read right after its last beat, so a
+       lagging result fails). Idle power check on the ECO top.
+   * - E2
+     - serious
+     - The host writes order 12 while a QPSK symbol leaves, reads a pair with
+       matching tags of QPSK sums and applies the Es of 4096-QAM: 1.25 dB
+       high.
+     - ``MER_BINS`` carries the selection that the result used, and the host
+       accepts only a pair with the selection that it wrote.
+     - Bench run ``rxmer``: the order changed while a QPSK symbol leaves
+       (that pair refused, the next accepted), and the sweep of writes
+       across a held ``dm_sop``, every result held to the model for the
+       selection that it reports.
+   * - E3
+     - serious
+     - A tag taken from a symbol count at the delayed copy: after a stall,
+       symbol A is copied after B's ``dm_sop`` has moved the count, A and B
+       both carry one tag, and a read across B's copy pairs A's sum with B's
+       count.
+     - The tag counts result copies, so consecutive results always differ.
+     - Bench run ``rxmer``: the last beat of a symbol held after 3,000
+       stalled cycles between the reads of ``MER_SUM`` and ``MER_BINS`` (tags
+       differ by one, the pair read again matches), and the next ``dm_sop``
+       taken in the cycle after that beat, both results with their own tags.
+   * - E4
+     - serious
+     - About 1,300 ECO cells placed in free sites near the ``dm_`` registers
+       land in the empty east channel, whose soft blockage the detailed
+       placer ignores.
+     - Hard blockages over both channels for the ECO placement.
+     - Floorplan check on the ECO top (only link repeaters in the channels)
+       and the global-route overflow of the ECO run.
+   * - E5
+     - serious
+     - 34,359 released cells and about 1,600 for the patch leave almost
+       nothing below the size check's 36,000.
+     - A lean patch (bin energies registered, the result register counting
+       its own copies, selections behind their own gates) and a trial
+       synthesis before layout, with at least 500 cells of room. The limit
+       stands.
+     - Trial synthesis, 35,381 cells, 619 of room
+       (``runs/eco_trial_synthesis.rst``), and the size check of the ECO
+       configuration.
+   * - E6
+     - minor
+     - Select 0 for every data code mixes orders whose Es runs from 0.25 to
+       0.667, so no single Es applies.
+     - Select 0 turns the measurement off, and one order is measured at a
+       time.
+     - Bench run ``rxmer`` (select 0 gives count and sum 0).
+   * - E7
+     - minor
+     - The truncation ``e >>> 4`` adds about 0.6 LSB squared a bin, 0.4 dB
+       low at 50 dB on 4096-QAM.
+     - The specification gives the bias (0.6055 LSB squared a bin) for the
+       host to subtract.
+     - Model self-check of the bias against an exact sum over Gaussian noise
+       and a 4096-QAM run at 50 dB (49.70 dB read, 50.06 dB with the bias
+       taken off).
+   * - E8
+     - minor
+     - No outcome is given for a ``MER_CTRL`` write that meets a taken
+       ``dm_sop``.
+     - It applies to the symbol after it, as the interface states.
+     - Bench run ``rxmer``, the sweep of E2.
