@@ -179,14 +179,31 @@ $(L)/final.gds: $(L)/gds.hash
 # into another's view. They are written in capture, where the scan enable pin keeps its check.
 lane_view_libs = $(call cell_lib,$(cell_corner_$(1))) $(call sram_lib,$(STORE_SRAM),$(corner_$(1))) $(call sram_lib,$(GAIN_SRAM),$(corner_$(1)))
 
+# Parasitics of the views
+# Each corner's view reads an extraction of the routed DEF scaled as the hand-off's SPEF of that
+# corner: capacitance raised by RC_MAX_SCALE at slow, lowered by RC_MIN_SCALE at fast, nominal at typ.
+view_rc_slow = $(RC_MAX_SCALE)
+view_rc_typ  = 1.0
+view_rc_fast = $(RC_MIN_SCALE)
+view_lefs_lane = $(TECH_LEF) $(SC_LEF) $(LANE_LEFS)
+view_lefs_top  = $(TECH_LEF) $(SC_LEF) $(call sram_lef,$(MAP_SRAM)) $(L)/views/pgt_lane.lef
+
+# view_extract: level, folder and corner. The script's second, lowered file is not kept.
+view_extract = LEF_FILES="$(view_lefs_$(1))" DEF_FILE=$(2)/final.def RCX_RULES=$(RCX_RULES) \
+  RC_MAX_SCALE=$(view_rc_$(3)) RC_MIN_SCALE=1.0 SPEF_MAX=$(2)/views/pgt_$(1)_$(3).spef SPEF_MIN=/dev/null \
+  $(TIMED) -o $(2)/logs/views_extract_$(3).time $(OPENROAD) -no_splash -no_init -threads 1 -exit scripts/extract_parasitics.tcl \
+  > $(2)/logs/views_extract_$(3).log 2>&1 || { tail -5 $(2)/logs/views_extract_$(3).log; false; }
+
 define lane_view
-$(L)/views/$(1).hash: $(L)/final.odb flow/common/views.tcl $(FLOW_COMMON) $(LANE_SDC) FORCE
-	$$(call stamp,$(call lane_view_libs,$(1)))
+$(L)/views/$(1).hash: $(L)/final.odb $(L)/final.def flow/common/views.tcl scripts/extract_parasitics.tcl $(FLOW_COMMON) $(LANE_SDC) FORCE
+	$$(call stamp,$(call lane_view_libs,$(1)) $(view_lefs_lane) $(RCX_RULES) $(view_rc_$(1)))
 
 $(L)/views/pgt_lane_$(1).lib: $(L)/views/$(1).hash
 	@echo "lane views $(1)"
-	@$(lane_env) VIEW_CORNER=$(1) VIEW_DIR=$(L)/views LIB_FILES="$(call lane_view_libs,$(1))" TIMING_MODE=capture \
-	$(TIMED) -o $(L)/logs/views_$(1).time $$(RUN_LAYOUT) flow/common/views.tcl > $(L)/logs/views_$(1).log 2>&1 || { tail -20 $(L)/logs/views_$(1).log; false; }
+	@$(call view_extract,lane,$(L),$(1))
+	@$(lane_env) VIEW_CORNER=$(1) VIEW_DIR=$(L)/views VIEW_SPEF=$(L)/views/pgt_lane_$(1).spef LIB_FILES="$(call lane_view_libs,$(1))" \
+	TIMING_MODE=capture $(TIMED) -o $(L)/logs/views_$(1).time $$(RUN_LAYOUT) flow/common/views.tcl > $(L)/logs/views_$(1).log 2>&1 \
+	  || { tail -20 $(L)/logs/views_$(1).log; false; }
 endef
 $(foreach corner,slow typ fast,$(eval $(call lane_view,$(corner))))
 $(L)/views/pgt_lane.lef: $(L)/views/pgt_lane_slow.lib
@@ -322,14 +339,17 @@ top: top-synth top-final top-gds top-views
 top_view_libs = $(call cell_lib,$(cell_corner_$(1))) $(call sram_lib,$(MAP_SRAM),$(corner_$(1))) $(L)/views/pgt_lane_$(1).lib
 
 define top_view
-$(T)/views/$(1).hash: $(T)/final.odb $(L)/views/pgt_lane_$(1).lib flow/common/views.tcl $(FLOW_COMMON) $(TOP_SDC) FORCE
-	$$(call stamp,$(call top_view_libs,$(1)))
+$(T)/views/$(1).hash: $(T)/final.odb $(T)/final.def $(L)/views/pgt_lane_$(1).lib $(L)/views/pgt_lane.lef flow/common/views.tcl \
+  scripts/extract_parasitics.tcl $(FLOW_COMMON) $(TOP_SDC) FORCE
+	$$(call stamp,$(call top_view_libs,$(1)) $(view_lefs_top) $(RCX_RULES) $(view_rc_$(1)))
 
 $(T)/views/pgt_top_$(1).lib: $(T)/views/$(1).hash
 	@echo "top views $(1)"
 	@mkdir -p $(T)/views
-	@$(top_env) VIEW_CORNER=$(1) VIEW_DIR=$(T)/views LIB_FILES="$(call top_view_libs,$(1))" TIMING_MODE=func \
-	$(TIMED) -o $(T)/logs/views_$(1).time $$(RUN_LAYOUT) flow/common/views.tcl > $(T)/logs/views_$(1).log 2>&1 || { tail -20 $(T)/logs/views_$(1).log; false; }
+	@$(call view_extract,top,$(T),$(1))
+	@$(top_env) VIEW_CORNER=$(1) VIEW_DIR=$(T)/views VIEW_SPEF=$(T)/views/pgt_top_$(1).spef LIB_FILES="$(call top_view_libs,$(1))" \
+	TIMING_MODE=func $(TIMED) -o $(T)/logs/views_$(1).time $$(RUN_LAYOUT) flow/common/views.tcl > $(T)/logs/views_$(1).log 2>&1 \
+	  || { tail -20 $(T)/logs/views_$(1).log; false; }
 endef
 $(foreach corner,slow typ fast,$(eval $(call top_view,$(corner))))
 

@@ -22,11 +22,44 @@ set ::TIMING_MODE [flow_env TIMING_MODE capture]
 set ::clock_tree_built 1
 read_sdc $view_sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
+# PARASITICS
+# Each corner reads its own extraction of the routed DEF, with the capacitance of that corner as in
+# the hand-off's SPEF. A driver with loads but no parasitics would enter the view as a bare pin load,
+# so the session stops on one.
+read_spef $::env(VIEW_SPEF)
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set unannotated {}
+foreach line [split $annotation \n] {
+  set pin_name [string trim $line]
+  if {$pin_name eq "" || [string match Found* $pin_name]} {
+    continue
+  }
+  set pin [get_pins -quiet $pin_name]
+  set port [get_ports -quiet $pin_name]
+  if {$pin ne ""} {
+    set nets [get_nets -quiet -of_objects $pin]
+  } elseif {$port ne ""} {
+    set nets [get_nets -quiet -of_objects $port]
+  } else {
+    set nets [get_nets -quiet $pin_name]
+  }
+  set loads 0
+  foreach net $nets {
+    incr loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+    incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+  }
+  if {$loads > 0} {
+    lappend unannotated $pin_name
+  }
+}
+if {[llength $unannotated] > 0} {
+  error "[llength $unannotated] loaded drivers without parasitics in $::env(VIEW_SPEF): [lrange $unannotated 0 9]"
+}
+
+# VIEWS
 set corner $::env(VIEW_CORNER)
 write_timing_model -library_name ${name}_$corner $::env(VIEW_DIR)/${name}_$corner.lib
-write_spef $::env(VIEW_DIR)/${name}_$corner.spef
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$name.lef
   write_verilog $::env(VIEW_DIR)/$name.v
