@@ -162,6 +162,18 @@ module pgt_tb;
     finish_run();
   end
 
+  // A run ends at its first error, which keeps failing mutant runs well inside the check's time
+  // limit under load. +max_errors=N lets it go on to N errors, and 0 to the end.
+  initial begin : error_stop
+    int max_errors;
+    if (!$value$plusargs("max_errors=%d", max_errors))
+      max_errors = 1;
+    if (max_errors > 0) begin
+      wait (errors >= max_errors);
+      finish_run();
+    end
+  end
+
   task automatic finish_run();
     $display("APB accesses: %0d", apb_accesses);
     if (apb_wait_min[0] <= apb_wait_max[0])
