@@ -288,6 +288,12 @@ top_input_final      := $(T)/eco.odb flow/common/scenes.tcl
 top_settings_cts      = $(TOP_CLOSE_SETTINGS) $(TOP_FAST_LIBS)
 top_settings_route    = $(TOP_CLOSE_SETTINGS) $(TOP_FAST_LIBS)
 top_settings_eco      = $(TOP_CLOSE_SETTINGS) $(TOP_FAST_LIBS) $(ECO_MARGINS)
+
+# The ECO after routing raises the top's hold target to 0.15 ns on the lanes' views. Flat timing puts
+# the input budgets at the mean clock arrival over the lanes' registers too, which the lanes' fast
+# views place up to 0.08 ns earlier than the top's own registers (runs/views_per_corner.rst).
+TOP_ECO_HOLD_MARGIN := 0.1
+$(T)/eco.hash $(T)/eco.odb: private ECO_HOLD_MARGIN := $(TOP_ECO_HOLD_MARGIN)
 top_settings_final    = $(TOP_CLOSE_SETTINGS) $(TOP_FAST_LIBS)
 
 # Clock tree, routing and finish of the top
@@ -298,8 +304,9 @@ TOP_CLOSE_SETTINGS := FLOW_MODES="func shift capture" CLOCK_PORTS="clk pclk tck"
   CTS_CLUSTER_SIZE=8 CTS_BUF_LIST="sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16" CTS_MAX_SKEW=0.15 \
   HOLD_SLACK_MARGIN=0.1 HOLD_BUFFER_PERCENT=10 ANTENNA_MARGIN=10 FILL_CELLS="sg13g2_fill_2 sg13g2_fill_1"
 
+# Every stage reads the lane's views, so each reruns when they change.
 define top_stage
-$(T)/$(1).hash: $$(top_input_$(1)) $$(top_script_$(1)) $(FLOW_COMMON) $(TOP_SDC) tools/flow.mk FORCE
+$(T)/$(1).hash: $$(top_input_$(1)) $$(top_script_$(1)) $(FLOW_COMMON) $(TOP_SDC) $(LANE_VIEWS) tools/flow.mk FORCE
 	$$(call stamp,$(TOP_LAYOUT_SETTINGS) $(TOP_LIBS) $$(top_settings_$(1)))
 
 $(T)/$(1).odb: $(T)/$(1).hash

@@ -53,9 +53,9 @@ The corners are slow (1.08 V, 125 C), typ (1.20 V, 25 C) and fast (1.32 V,
 The parasitics are extracted from the routed DEF of each level with the
 platform's OpenRCX rules (``scripts/extract_parasitics.tcl``). The slow
 files have the capacitance raised by 12% and the fast files lowered by 12%,
-as in the flat timing check, and the typ files are nominal. The Liberty
-views were written by the layout flow from nominal extraction at every
-corner.
+as in the flat timing check, and the typ files are nominal. Each Liberty
+view is written in a session of its own from the same extraction at its
+own corner, so a view and the SPEF of its corner agree.
 
 The SDC files are written by OpenSTA's ``write_sdc`` from
 ``constraints/pgt_top.sdc`` and ``constraints/pgt_lane.sdc`` with
@@ -378,8 +378,9 @@ What is not signed off
 * The hand-off files themselves are made after sign-off from the same
   layouts. The SDC files, the SPEF files and the flat timing reports are
   not read by the sign-off command.
-* The Liberty views rest on nominal extraction at every corner and were not
-  compared with flat timing on the raised and lowered parasitics.
+* The Liberty views were compared with flat timing only through the top's
+  slack and the flat timing check (``runs/views_per_corner.rst``), not arc
+  by arc against the flat netlist.
 * IR drop is static and idle power an estimate at the typical corner from
   zero-delay activity. Dynamic drop and electromigration were not analysed.
 * No crosstalk analysis was run, and the router was not asked for

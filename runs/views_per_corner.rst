@@ -204,10 +204,38 @@ What failed and what was not run
   check were not run.
 * The flow's own stage timing still extracts with the router's nominal
   rules at both corners. Only the views changed.
-* The top placement's missing dependency on the lane's slow view is not
-  mended here. Until it is, ``make top`` after a change of the lane's views
-  keeps the old placement.
-* ``doc/integration.rst`` still says that the Liberty views rest on nominal
-  extraction at every corner.
 * The top's views changed with the re-routed top as well as with the
   parasitics, and their change was not split between the two.
+
+Follow-up: views-3
+------------------
+
+Two fixes followed in the Makefile. Every stage of the top now lists the
+lane's views among its inputs, so ``make top`` after a change of the views
+reruns the whole top, as a build from an empty folder does. The top's ECO
+after routing raises its hold target from 0.05 to 0.15 ns
+(``TOP_ECO_HOLD_MARGIN`` = 0.1), because flat timing references the input
+budgets to a clock arrival up to 0.08 ns earlier than the top's own
+registers see through the views. The setting is private to the top's ECO
+stage. A first attempt without ``private`` passed the margin down to the
+lane's ECO stage through make's inheritance of target variables, which
+added hold buffers to the lane, so that run was discarded and the lane was
+rebuilt to its released layout (its ECO stage is again a copy of
+``route.odb``).
+
+Run views-3 is ``make all`` and ``make check-flat-timing`` on the
+development machine's build folder with both fixes:
+
+=============================  ==================  ==================
+figure                         views-2             views-3
+=============================  ==================  ==================
+top flow, setup / hold (ns)    +0.609 / +0.084     +0.608 / +0.150
+top hold buffers               --                  953 (1.44% of area)
+flat, setup (func, slow)       +0.430              +0.430
+flat, hold (func, fast)        -0.009              +0.035
+flat, hold (capture, fast)     -0.007              +0.035
+flat, hold (shift, fast)       +0.074              +0.074
+=============================  ==================  ==================
+
+Every mode and corner of the flat check passes in views-3. The hand-off
+and sign-off runs on these layouts are part of the release 1.1 runs.
