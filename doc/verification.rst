@@ -26,3 +26,43 @@ as well as passing on the design.
 and mutants, the lane's flow to placement with its equivalence proof and the
 early sign-off of both levels. ``make signoff`` rebuilds both levels, runs
 both whole sign-off runs, then the netlist, timing and power checks.
+
+Checks of the ECO top
+---------------------
+
+Release 1.1 adds the RxMER summary to the top as an ECO on the released
+top's routed database (``eco.mk``). ``make eco-checks`` first makes ``eco``
+and ``eco-src``, then runs the project's own checks on the ECO top with the
+unchanged lane, each with its failure cases, into folders of their own.
+
+=========================  ====================================  ======================================
+checks                     input                                 results
+=========================  ====================================  ======================================
+reset, stagger             patched RTL, ``build/eco/src/rtl/``   ``build/checks_eco/``
+scan shift, MBIST          ``build/eco/final.v`` and             ``build/checks_eco/``
+                           ``scan_chains.txt``
+flat timing, stagger       ``build/eco/``                        ``build/timing_eco/``
+timing, hold buffers
+idle power, IR drop        ``build/eco/final.v`` and             ``build/power_checks_eco/``
+                           ``final.def``
+floorplan                  ``build/eco/final.def``               ``build/checks_eco/floorplan_top.txt``
+=========================  ====================================  ======================================
+
+The runs differ from the release's in three ways:
+
+* The reset check also reads the three RxMER registers after a core reset.
+* The full-load run measures 4096-QAM, the order of 2,391 of the workload's
+  4,096 bins, so that the meter works as under real traffic. The meter's
+  clock gates are watched in every window, and the idle run fails if one of
+  them opens.
+* The floorplan check reads the routed DEF, since the ECO writes no placed
+  one, and also requires that the channels between the lane rows hold link
+  repeaters only: buffers, inverters and delay cells between an ``fft_`` or
+  ``dm_`` port and the logic, besides fill, decap and antenna diodes on
+  those nets (``--channel-links``). ``make test-check-floorplan-channels``
+  runs it on a small top with a gate, a clock buffer and a stray diode in
+  its channel, and the check must name exactly those three.
+
+``ECO_CHECK_TOP``, ``ECO_CHECK_SOURCE`` and ``ECO_CHECK_INPUTS`` point the
+target at another routed top, another source tree or other prerequisites,
+and ``ECO_CHECKS``, ``ECO_TIMING`` and ``ECO_POWER`` at other folders.

@@ -23,6 +23,19 @@ The targets come from ``tests/reset_x/reset_x.mk`` and
 cannot start, times out after 120 s or prints no verdict counts as a
 failure.
 
+=================  ==================  ==============================================
+variable           default             meaning
+=================  ==================  ==============================================
+``CHECKS_BUILD``   ``build/checks``    results
+``CHECK_RTL``      empty               RTL files under check, the list of
+                                       ``design.json`` when empty
+``RESET_X_FLAGS``  empty               ``--read-rxmer`` for the top of release 1.1
+=================  ==================  ==============================================
+
+The bench files that the stagger check takes from ``rtl/`` (the clock
+control and the gating cell wrapper) come from ``CHECK_RTL`` as well, and so
+do the mutants of both checks.
+
 Four-state reset check
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -50,6 +63,11 @@ with ``apb_prdata`` and ``apb_pslverr`` required known at ``apb_pready`` and
 the reset values checked. It also shifts IDCODE out of the TAP and offers
 four beats on the FFT link while the datapath is disarmed. It then runs
 300 more clk cycles, about 545 samples in all.
+
+With ``--read-rxmer`` (``+rxmer``) the bench also reads ``MER_CTRL``,
+``MER_SUM`` and ``MER_BINS``, which must read 0 without ``pslverr``, and
+expects six APB answers. The released top answers these addresses with
+``pslverr``, so it fails this reading.
 
 The fault ``+x_input=NAME`` leaves ``fft_valid``, ``apb_psel`` or
 ``tap_tms`` unknown through reset. ``--unreset-pready`` of

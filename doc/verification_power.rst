@@ -22,6 +22,7 @@ command                           runs                                          
                                   times the power
 ``make test-check-ir-drop``       the top fed at the first of its six taps on each  the check fails on the tap
                                   rail alone                                        count and on the drop
+``make test-check-watched-gates`` the idle run with the top's root gate watched     the run fails on that gate
 ================================  ================================================  ===========================
 
 The targets come from ``tests/power/power.mk`` and also run alone as
@@ -45,6 +46,9 @@ variable                    default                                   meaning
 ``IR_SCALE``                1.25                                      power scale of the IR drop check
 ``IR_LEVEL_LIMIT_PCT``      0.8                                       drop of one level at nominal power
 ``IR_TOTAL_LIMIT_PCT``      2.0                                       drop from the taps at the scaled power
+``POWER_BUILD``             ``build/power_checks``                    results
+``POWER_SIM_FLAGS``         empty                                     ``--gates PATTERN`` and ``--plusarg
+                                                                      NAME=VALUE`` for the three simulations
 ==========================  ========================================  ==========================================
 
 The layouts must not change while a check runs, since the simulation and
@@ -78,7 +82,14 @@ shift     none          ``test_mode`` 1, TAP in reset, ``test_se`` 1, a random  
 The bench counts the rising edges of the five root gates in the netlist.
 The idle run fails if a lane gate opens or a ``dm_`` beat leaves in its
 window, the workload run if fewer than 2,048 beats leave, and the shift run
-unless every group shifts once every five cycles. The monitor compares
+unless every group shifts once every five cycles.
+
+``--gates PATTERN`` adds the clock gating cells of the top netlist whose
+names match, which ``scripts/power_idle.py`` lists for the bench in
+``watched_gates.svh``. Their edges are counted in every window, and the idle
+run fails if one of them opens. A check fails if no gate matches.
+``--plusarg rxmer_select=N`` writes ``MER_CTRL`` before arming, which only
+the top of release 1.1 has. The monitor compares
 every ``dm_`` beat with ``expect.hex`` in both traffic runs.
 
 OpenSTA reads activity on pins, not nets, so ``scripts/power_idle.py``

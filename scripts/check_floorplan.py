@@ -24,6 +24,28 @@ def read_lef_sizes(paths):
     return sizes
 
 
+# Signal pins of each master as {master: {pin: direction}}
+def read_lef_pins(paths):
+    pins = {}
+    for path in paths:
+        with open(path) as lef:
+            master = pin = None
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    master, pin = words[1], None
+                    pins[master] = {}
+                elif master and len(words) >= 2 and words[0] == "PIN":
+                    pin = words[1]
+                    pins[master][pin] = None
+                elif master and pin and len(words) >= 2 and words[0] == "DIRECTION":
+                    pins[master][pin] = words[1]
+                elif master and pin and len(words) >= 2 and words[0] == "USE" and words[1] in ("POWER", "GROUND"):
+                    del pins[master][pin]
+                    pin = None
+    return pins
+
+
 def read_def(path):
     design = {"components": [], "pins": []}
     with open(path) as handle:
@@ -44,10 +66,13 @@ def read_def(path):
         elif re.search(r"- \S+ \S+", entry):
             raise SystemExit(f"unplaced component in {path}: {entry.split()[1]}")
     pins = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M).group(1)
+    design["directions"] = {}
     for entry in re.split(r"\n\s*- ", "\n" + pins)[1:]:
         name = entry.split()[0]
         use = re.search(r"\+ USE (\S+)", entry)
         use = use.group(1) if use else "SIGNAL"
+        direction = re.search(r"\+ DIRECTION (\S+)", entry)
+        design["directions"][name] = direction.group(1) if direction else None
         for port in re.split(r"\+ PORT", entry)[1:] or [entry]:
             layers = re.findall(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port)
             place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", port)
@@ -58,7 +83,71 @@ def read_def(path):
                 lx, ly, ux, uy = (float(v) / units for v in box)
                 design["pins"].append({"name": name, "use": use, "layer": layer,
                                        "box": (px + lx, py + ly, px + ux, py + uy)})
+    design["text"] = text
     return design
+
+
+# Connections of every signal net as {net: [(instance or PIN, pin)]}, from the routed or placed DEF
+def read_connections(text):
+    nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
+    if not nets:
+        raise SystemExit("no NETS section in the DEF")
+    connections = {}
+    for match in re.finditer(r"^\s*- (\S+)((?:\s*\( \S+ \S+ \))*)", nets.group(1), re.M):
+        connections[match.group(1)] = re.findall(r"\( (\S+) (\S+) \)", match.group(2))
+    return connections
+
+
+# LINK REPEATERS
+# Buffers, inverters and delay cells (one signal input, one output) on the way from a link input port
+# to the logic it feeds, or from the logic to a link output port
+def link_repeaters(design, lef_pins, masters, patterns):
+    connections = read_connections(design["text"])
+    sinks, drivers, instance_nets = {}, {}, {}
+    for net, pins in connections.items():
+        for instance, pin in pins:
+            if instance == "PIN":
+                continue
+            instance_nets.setdefault(instance, {})[pin] = net
+            direction = lef_pins.get(masters.get(instance), {}).get(pin)
+            if direction == "OUTPUT":
+                drivers[net] = instance
+            else:
+                sinks.setdefault(net, []).append(instance)
+
+    def repeater(instance):
+        directions = sorted(lef_pins.get(masters.get(instance), {}).values())
+        return directions == ["INPUT", "OUTPUT"]
+
+    def pin_net(instance, wanted):
+        pins = lef_pins[masters[instance]]
+        return next((net for pin, net in instance_nets[instance].items() if pins.get(pin) == wanted), None)
+
+    ports = [port for port in design["directions"] if any(fnmatch.fnmatch(port, p) for p in patterns)]
+    port_nets = {pin: net for net, pins in connections.items() for instance, pin in pins if instance == "PIN"}
+    repeaters, link_nets = set(), set()
+    for port in ports:
+        net = port_nets.get(port)
+        if net is None:
+            continue
+        if design["directions"][port] == "INPUT":
+            pending = [net]
+            while pending:
+                net = pending.pop()
+                link_nets.add(net)
+                for instance in sinks.get(net, []):
+                    if repeater(instance) and instance not in repeaters:
+                        repeaters.add(instance)
+                        pending += [pin_net(instance, "OUTPUT")]
+        else:
+            while net is not None:
+                link_nets.add(net)
+                instance = drivers.get(net)
+                if instance is None or not repeater(instance) or instance in repeaters:
+                    break
+                repeaters.add(instance)
+                net = pin_net(instance, "INPUT")
+    return repeaters, link_nets, len(ports), instance_nets
 
 
 def rotated_size(size, orient):
@@ -105,6 +194,9 @@ def main():
                         help="macros of MASTER in REGION (north, south, west, east, any) have ORIENT")
     parser.add_argument("--column-gap", action="append", default=[], metavar="MASTER=MAX",
                         help="macros of MASTER stacked in one column leave at most MAX um between them")
+    parser.add_argument("--channel-links", action="append", default=[], metavar="MASTER=PORTS",
+                        help="channels between stacked macros of MASTER hold only repeaters of the ports that match "
+                             "the comma-separated patterns PORTS (and fill, decap and diodes on their nets)")
     parser.add_argument("--max-routing-layer", required=True, help="the flow's setting")
     parser.add_argument("--supply-taps", type=int, help="pin shapes per supply net on the supply layer")
     parser.add_argument("--chains", help="chain definitions of the stitch stage")
@@ -187,6 +279,41 @@ def main():
                 gap = min(m[2][1] for m in above) - lower[2][3]
                 if gap > float(largest) + 0.01:
                     failures.append(f"channel of {gap:.2f} um above {lower[0]}, more than {largest} um")
+
+    # Channel contents
+    # Fill and decap are not in the cell list. An antenna diode counts with the repeaters when it sits on
+    # a link net.
+    masters = {name: master for name, master, *_ in design["components"]}
+    for rule in args.channel_links:
+        master_pattern, ports = rule.split("=")
+        stacked = [m for m in macros if fnmatch.fnmatch(m[1], master_pattern)]
+        channels = []
+        for lower in stacked:
+            above = [m for m in stacked if m[2][1] >= lower[2][3] and m[2][0] < lower[2][2] and lower[2][0] < m[2][2]]
+            if above:
+                upper = min(above, key=lambda m: m[2][1])
+                channels.append((max(lower[2][0], upper[2][0]), lower[2][3], min(lower[2][2], upper[2][2]), upper[2][1]))
+        if not channels:
+            failures.append(f"no channel between stacked macros of {master_pattern}")
+            continue
+        lef_pins = read_lef_pins(args.lef)
+        repeaters, link_nets, port_count, instance_nets = link_repeaters(design, lef_pins, masters, ports.split(","))
+        if not port_count:
+            failures.append(f"no port matches {ports}")
+        inside = [(name, box) for name, box in cells if any(overlaps(box, channel) for channel in channels)]
+        diodes = [name for name, _ in inside if name not in repeaters
+                  and lef_pins.get(masters[name], {}).keys() == {"A"} and instance_nets.get(name, {}).get("A") in link_nets]
+        others = [name for name, _ in inside if name not in repeaters and name not in diodes]
+        print(f"channels {len(channels)}: {len(inside)} cells, {len(inside) - len(diodes) - len(others)} link repeaters of "
+              f"{len(repeaters)}, {len(diodes)} diodes on link nets, {len(others)} other cells")
+        kinds = {}
+        for name, box in sorted(inside):
+            if name in others:
+                kinds[masters[name]] = kinds.get(masters[name], 0) + 1
+                print(f"in a channel: {name} {masters[name]} at ({box[0]:.2f}, {box[1]:.2f})")
+        if others:
+            listed = ", ".join(f"{count} {master}" for master, count in sorted(kinds.items(), key=lambda k: -k[1]))
+            failures.append(f"{len(others)} cells in the channels are not link repeaters: {listed}")
 
     # Pins and layers
     top_layer = limits["routing"]["top_layer"]

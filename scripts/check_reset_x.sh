@@ -7,6 +7,8 @@ out=build/checks/reset_x
 x_input=""
 mutant=""
 expect_fail=0
+rtl=""
+rxmer=0
 while [ $# -gt 0 ]; do
   case "$1" in
     --sim) sim=$2; shift 2 ;;
@@ -14,7 +16,9 @@ while [ $# -gt 0 ]; do
     --x-input) x_input=$2; shift 2 ;;
     --unreset-pready) mutant=unreset_pready; shift ;;
     --expect-fail) expect_fail=1; shift ;;
-    *) echo "usage: $0 --sim COMMAND [--out DIR] [--x-input PORT | --unreset-pready] [--expect-fail]"; exit 2 ;;
+    --rtl) rtl=$2; shift 2 ;;
+    --read-rxmer) rxmer=1; shift ;;
+    *) echo "usage: $0 --sim COMMAND [--out DIR] [--rtl 'FILES'] [--read-rxmer] [--x-input PORT | --unreset-pready] [--expect-fail]"; exit 2 ;;
   esac
 done
 
@@ -30,18 +34,25 @@ export PDK_ROOT=${PDK_ROOT:-/opt/pdk}
 mkdir -p "$out" || exit 2
 
 # FILE LIST
-# Bench and kit models from the test folder, the RTL from the design description
+# Bench and kit models from the test folder, the RTL from the design description unless --rtl gives it
 name=${x_input:-${mutant:-clean}}
 list=$out/$name.f
 cp tests/reset_x/files.f "$list" || exit 2
-if ! python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' >> "$list"; then
+if [ -n "$rtl" ]; then
+  printf '%s\n' $rtl >> "$list"
+elif ! python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' >> "$list"; then
   echo "RESET X FAIL: no file list in design.json"
   exit 2
 fi
 # The unreset mutant is a copy of the APB slave whose pready keeps its value in reset
 if [ "$mutant" = unreset_pready ]; then
   mkdir -p "$out/$mutant" || exit 2
-  if ! python3 - rtl/top/pgt_apb.v "$out/$mutant/pgt_apb.v" <<'PYTHON'
+  apb=$(grep -m1 -E '(^|/)rtl/top/pgt_apb\.v$' "$list")
+  if [ -z "$apb" ]; then
+    echo "RESET X FAIL: pgt_apb.v not in the file list"
+    exit 2
+  fi
+  if ! python3 - "$apb" "$out/$mutant/pgt_apb.v" <<'PYTHON'
 import sys
 text = open(sys.argv[1]).read()
 line = "      pready <= 1'b0;\n"
@@ -50,10 +61,10 @@ if line not in text:
 open(sys.argv[2], "w").write(text.replace(line, "      pready <= pready;\n", 1))
 PYTHON
   then
-    echo "RESET X FAIL: the reset of pready is not found in rtl/top/pgt_apb.v"
+    echo "RESET X FAIL: the reset of pready is not found in $apb"
     exit 2
   fi
-  sed -i "s|^rtl/top/pgt_apb.v\$|$out/$mutant/pgt_apb.v|" "$list"
+  sed -i "s|^$apb\$|$out/$mutant/pgt_apb.v|" "$list"
   grep -q "^$out/$mutant/pgt_apb.v\$" "$list" || { echo "RESET X FAIL: pgt_apb.v not in the file list"; exit 2; }
 fi
 
@@ -73,6 +84,7 @@ done < "$list"
 log=$out/$name.log
 args=""
 [ -n "$x_input" ] && args="+x_input=$x_input"
+[ "$rxmer" = 1 ] && args="$args +rxmer"
 command=${sim//\{files\}/$list}
 command=${command//\{top\}/reset_x_tb}
 command=${command//\{args\}/$args}

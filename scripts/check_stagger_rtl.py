@@ -115,22 +115,31 @@ def simulate(sim, file_list, log, args=""):
     return status, text, time.time() - start
 
 
-def write_list(path, clock_ctrl):
+# The bench list names the design's files as in the repository. They are taken from the RTL under check.
+def write_list(path, rtl_files, clock_ctrl):
     with open(BENCH_LIST) as handle:
         lines = handle.read().splitlines()
     if CLOCK_CTRL not in lines:
         raise SystemExit(f"STAGGER FAIL: {CLOCK_CTRL} not in {BENCH_LIST}")
+    sources = {os.path.basename(path): path for path in rtl_files}
+    for index, line in enumerate(lines):
+        if line == CLOCK_CTRL:
+            lines[index] = clock_ctrl
+        elif line.startswith("rtl/"):
+            if os.path.basename(line) not in sources:
+                raise SystemExit(f"STAGGER FAIL: {line} of {BENCH_LIST} is not in the RTL under check")
+            lines[index] = sources[os.path.basename(line)]
     for line in lines:
         name = line.split()[-1].replace("${PDK_ROOT}", os.environ["PDK_ROOT"])
         if not line.startswith("+") and not os.path.isfile(name):
             raise SystemExit(f"STAGGER FAIL: missing {name}")
     with open(path, "w") as handle:
-        handle.write("\n".join(clock_ctrl if line == CLOCK_CTRL else line for line in lines) + "\n")
+        handle.write("\n".join(lines) + "\n")
 
 
 def run_check(sim, out, rtl_files, clock_ctrl, name):
     file_list = os.path.join(out, f"{name}.f")
-    write_list(file_list, clock_ctrl)
+    write_list(file_list, rtl_files, clock_ctrl)
     faults, fine_gates = check_structure(rtl_files, clock_ctrl)
     status, text, seconds = simulate(sim, file_list, os.path.join(out, f"{name}.log"))
     messages = faults + [line.strip() for line in text.splitlines()
@@ -146,17 +155,26 @@ def main():
     parser.add_argument("--sim", required=True, help="simulator command with {files}, {top} and {args}")
     parser.add_argument("--out", default="build/checks/stagger")
     parser.add_argument("--mutants", action="store_true", help="expect every mutant of the clock control to fail")
-    parser.add_argument("--clock-ctrl", default=CLOCK_CTRL, help="another copy of the clock control to check")
+    parser.add_argument("--clock-ctrl", help="another copy of the clock control to check")
+    parser.add_argument("--rtl", help="the RTL files under check, separated by spaces (design.json's list by default)")
     options = parser.parse_args()
 
     os.environ.setdefault("PDK_ROOT", "/opt/pdk")
     os.makedirs(options.out, exist_ok=True)
-    with open("design.json") as handle:
-        rtl_files = json.load(handle)["files"]
+    if options.rtl:
+        rtl_files = options.rtl.split()
+    else:
+        with open("design.json") as handle:
+            rtl_files = json.load(handle)["files"]
+    controls = [path for path in rtl_files if os.path.basename(path) == os.path.basename(CLOCK_CTRL)]
+    if len(controls) != 1:
+        print(f"STAGGER FAIL: {len(controls)} copies of {os.path.basename(CLOCK_CTRL)} in the RTL under check")
+        return 1
+    clock_ctrl = options.clock_ctrl or controls[0]
 
     if not options.mutants:
         passed, messages, summary, status, seconds, fine_gates = run_check(
-            options.sim, options.out, rtl_files, options.clock_ctrl, "rtl")
+            options.sim, options.out, rtl_files, clock_ctrl, "rtl")
         if passed:
             print(f"STAGGER PASS: five root gates tied low, {fine_gates} fine-grain gate instances on the scan enable, "
                   f"{summary} ({seconds:.1f} s)")
@@ -171,11 +189,11 @@ def main():
         folder = os.path.join(options.out, "mutants", name)
         os.makedirs(folder, exist_ok=True)
         mutant = os.path.join(folder, os.path.basename(CLOCK_CTRL))
-        with open(CLOCK_CTRL) as handle:
+        with open(clock_ctrl) as handle:
             text = handle.read()
         for old, new in changes:
             if old not in text:
-                print(f"STAGGER FAIL: mutant {name} cannot be made, '{old}' is not in {CLOCK_CTRL}")
+                print(f"STAGGER FAIL: mutant {name} cannot be made, '{old}' is not in {clock_ctrl}")
                 return 1
             text = text.replace(old, new)
         with open(mutant, "w") as handle:

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import fnmatch
 import os
 import re
 import shlex
@@ -135,6 +136,24 @@ def split_vcd(raw, folder, run, scopes):
     return counts
 
 
+# WATCHED GATES
+# The clock gating cells of the top netlist whose names match the patterns, for the bench to count
+def watch_gates(netlist, patterns, folder):
+    with open(netlist) as handle:
+        text = handle.read()
+    names = sorted(name for name in re.findall(r"^\s*sg13g2_\w*lgcp_\d+\s+\\?(\S+)", text, re.M)
+                   if any(fnmatch.fnmatch(name, pattern) for pattern in patterns))
+    if not names:
+        fail(f"no clock gate of {netlist} matches {' '.join(patterns)}")
+    clocks = ", ".join(f"dut.\\{name} .GCLK" for name in reversed(names))
+    quoted = ", ".join(f'"{name}"' for name in names)
+    with open(os.path.join(folder, "watched_gates.svh"), "w") as handle:
+        handle.write(f"`define WATCHED_COUNT {len(names)}\n"
+                     f"wire [{len(names) - 1}:0] watched_clock = {{{clocks}}};\n"
+                     f"string watched_names [0:{len(names) - 1}] = '{{{quoted}}};\n")
+    return names
+
+
 def simulate(options):
     for path in (options.top_netlist, options.lane_netlist, BENCH_LIST):
         if not os.path.isfile(path):
@@ -156,6 +175,12 @@ def simulate(options):
                 fail(f"missing {path}")
             lines.append(line)
     bench = lines.pop()
+    # each run has its own include folder, since the three runs start together
+    if options.gates:
+        include = os.path.join(options.out, f"{options.run}.gates")
+        os.makedirs(include, exist_ok=True)
+        lines += ["+define+WATCHED_GATES", f"+incdir+{include}"]
+        watch_gates(options.top_netlist, options.gates, include)
     lines += [options.lane_netlist, options.top_netlist, bench]
     with open(file_list, "w") as handle:
         handle.write("\n".join(lines) + "\n")
@@ -165,7 +190,7 @@ def simulate(options):
     for name in os.listdir(options.out):
         if name.startswith(f"{options.run}.") and name.endswith(".vcd"):
             os.remove(os.path.join(options.out, name))
-    args = " ".join([f"+run={options.run}", f"+vcd={raw}"] + RUNS[options.run])
+    args = " ".join([f"+run={options.run}", f"+vcd={raw}"] + RUNS[options.run] + [f"+{arg}" for arg in options.plusarg])
     command = options.sim.replace("{files}", file_list).replace("{top}", "power_tb").replace("{args}", args)
     with open(os.path.join(options.out, f"{options.run}.command"), "w") as handle:
         handle.write(command + "\n")
@@ -198,7 +223,7 @@ def simulate(options):
     window = re.search(r"^window \S+: .*", text, re.M)
     print(f"{options.run} simulation: {seconds:.0f} s, {window.group(0) if window else 'no window line'}")
     for line in text.splitlines():
-        if line.startswith(("root gate edges", "dm_ beats")):
+        if line.startswith(("root gate edges", "watched gate edges", "dm_ beats")):
             print("  " + line)
     for scope, (listed, total) in counts.items():
         share = 100.0 * listed / total
@@ -270,6 +295,9 @@ def main():
     run.add_argument("--top-netlist", required=True)
     run.add_argument("--lane-netlist", required=True)
     run.add_argument("--out", required=True)
+    run.add_argument("--gates", action="append", default=[], metavar="PATTERN",
+                     help="clock gates of the top netlist that the bench counts and that must stay closed in idle")
+    run.add_argument("--plusarg", action="append", default=[], metavar="NAME=VALUE", help="passed to the bench")
     verdict = commands.add_parser("judge")
     verdict.add_argument("--lane-power", required=True)
     verdict.add_argument("--top-power", required=True)

@@ -47,8 +47,10 @@ POWER_LANES := u_lane0 u_lane1 u_lane2 u_lane3
 
 # ACTIVITY
 # Full load, idle and shift run side by side, one simulator thread each, on the routed netlists.
+# POWER_SIM_FLAGS adds clock gates to watch (--gates) and bench settings (--plusarg).
+POWER_SIM_FLAGS ?=
 POWER_SIM = python3 scripts/power_idle.py simulate --sim '$(SIM_COMMAND)' --out $(POWER_BUILD)/sim \
-  --top-netlist $(TOP_NETLIST) --lane-netlist $(LANE_NETLIST)
+  --top-netlist $(TOP_NETLIST) --lane-netlist $(LANE_NETLIST) $(POWER_SIM_FLAGS)
 
 $(POWER_BUILD)/sim/runs.done: $(TOP_NETLIST) $(LANE_NETLIST) tests/power/power_tb.sv tests/power/files.f \
   scripts/power_idle.py
@@ -85,7 +87,7 @@ $(POWER_BUILD)/power.done: $(POWER_BUILD)/sim/runs.done $(LANE_DEF) $(TOP_DEF) $
 IDLE_POWER = python3 scripts/power_idle.py judge --lane-power $(POWER_BUILD)/lane/power.txt \
   --top-power $(POWER_BUILD)/top/power.txt
 
-.PHONY: check-idle-power test-check-idle-power check-ir-drop test-check-ir-drop
+.PHONY: check-idle-power test-check-idle-power test-check-watched-gates check-ir-drop test-check-ir-drop
 check-idle-power: $(POWER_BUILD)/power.done
 	@$(IDLE_POWER) --limit-pct $(IDLE_POWER_LIMIT_PCT) | tee $(POWER_BUILD)/idle_power.txt; exit $${PIPESTATUS[0]}
 
@@ -96,6 +98,17 @@ test-check-idle-power: $(POWER_BUILD)/power.done
 	@grep -q "^IDLE POWER FAIL: .* limit 1%" $(POWER_BUILD)/idle_power_low_limit.txt \
 	  || { cat $(POWER_BUILD)/idle_power_low_limit.txt; echo "the idle power check failed, but not on the limit"; exit 1; }
 	@echo "the idle power check failed as expected: $$(grep '^IDLE POWER FAIL' $(POWER_BUILD)/idle_power_low_limit.txt)"
+
+# The idle run watching the top's root gate, which stays open in idle, must fail on that gate
+test-check-watched-gates: $(TOP_NETLIST) $(LANE_NETLIST)
+	@mkdir -p $(POWER_BUILD)/tests
+	@if python3 scripts/power_idle.py simulate --run idle --sim '$(SIM_COMMAND)' --out $(POWER_BUILD)/tests \
+	    --top-netlist $(TOP_NETLIST) --lane-netlist $(LANE_NETLIST) --gates 'u_clock_ctrl.u_top_gate.*' \
+	    > $(POWER_BUILD)/tests/idle_top_gate.txt 2>&1; then \
+	  echo "the idle run passed with an open gate watched"; exit 1; fi
+	@grep -q "watched gate u_clock_ctrl.u_top_gate.u_cell opened in the idle window" $(POWER_BUILD)/tests/idle_top_gate.txt \
+	  || { cat $(POWER_BUILD)/tests/idle_top_gate.txt; echo "the idle run failed, but not on the watched gate"; exit 1; }
+	@echo "the idle run failed as expected: $$(grep -m1 'watched gate' $(POWER_BUILD)/tests/idle_top_gate.txt | sed 's/^ *//')"
 
 # IR DROP
 # The taps are the top's supply pins. The top session then writes each lane's feed points and the

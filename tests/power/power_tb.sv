@@ -144,6 +144,20 @@ module power_tb;
         root_edges[g]++;
   end
 
+  // WATCHED GATES
+  // With WATCHED_GATES defined, watched_gates.svh lists further clock gates of the netlist
+  // (WATCHED_COUNT, watched_clock and watched_names). None of them may open in the idle window.
+`ifdef WATCHED_GATES
+  `include "watched_gates.svh"
+  int watched_edges [0:`WATCHED_COUNT - 1];
+
+  for (genvar g = 0; g < `WATCHED_COUNT; g++) begin : watched_edge_count
+    always @(posedge watched_clock[g])
+      if (counting)
+        watched_edges[g]++;
+  end
+`endif
+
   // WINDOW
   // The activity of the design is written for exactly window_cycles clk cycles from the current
   // falling edge, and the run ends there: a $dumpoff would add a change to x on every signal.
@@ -154,6 +168,10 @@ module power_tb;
   task automatic record_window(input string what);
     for (int g = 0; g < 5; g++)
       root_edges[g] = 0;
+`ifdef WATCHED_GATES
+    for (int g = 0; g < `WATCHED_COUNT; g++)
+      watched_edges[g] = 0;
+`endif
     beats_at_start = beats_checked;
     $display("window %s: %0d clk cycles from %0.3f us", what, window_cycles, $realtime / 1000.0);
     $dumpfile(vcd_file);
@@ -170,6 +188,10 @@ module power_tb;
     $display("window end at %0.3f us, %0.3f ns long", $realtime / 1000.0, window_cycles * clk_period);
     $display("root gate edges in the window: lane0 %0d lane1 %0d lane2 %0d lane3 %0d top %0d",
              root_edges[0], root_edges[1], root_edges[2], root_edges[3], root_edges[4]);
+`ifdef WATCHED_GATES
+    for (int g = 0; g < `WATCHED_COUNT; g++)
+      $display("watched gate edges in the window: %s %0d", watched_names[g], watched_edges[g]);
+`endif
     $display("dm_ beats in the window: %0d, checked in the run: %0d, mismatches: %0d",
              beats_checked - beats_at_start, beats_checked, beat_mismatches);
   endtask
@@ -202,9 +224,13 @@ module power_tb;
 
   task automatic setup(input logic [31:0] config_value, input bit every_gain);
     logic [31:0] status;
+    int          rxmer_select;
     apb_write(CONFIG_ADDR, config_value);
     load_map();
     load_gains(every_gain);
+    // MER_CTRL of release 1.1, which the released top does not have
+    if ($value$plusargs("rxmer_select=%d", rxmer_select))
+      apb_write(16'h0020, rxmer_select);
     apb_write(STATUS_ADDR, 32'h0000_00F0);
     apb_write(CTRL_ADDR, CTRL_LOADED);
     apb_write(CTRL_ADDR, CTRL_LOADED | (case_pattern << 8) | CTRL_ENABLE);
@@ -248,6 +274,11 @@ module power_tb;
       fail("a lane root gate opened in the idle window");
     if (beats_checked - beats_at_start != 0)
       fail("dm_ beats in the idle window");
+`ifdef WATCHED_GATES
+    for (int g = 0; g < `WATCHED_COUNT; g++)
+      if (watched_edges[g] != 0)
+        fail($sformatf("watched gate %s opened in the idle window", watched_names[g]));
+`endif
   endtask
 
   // SHIFT

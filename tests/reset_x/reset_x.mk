@@ -7,11 +7,17 @@ PDK_ROOT ?= /opt/pdk
 export PDK_ROOT
 CHECKS_BUILD ?= build/checks
 
+# RTL under check, design.json's list when empty, and further options such as --read-rxmer
+CHECK_RTL     ?=
+RESET_X_FLAGS ?=
+RESET_X = bash scripts/check_reset_x.sh --sim '$(SIM_COMMAND)' --out $(CHECKS_BUILD)/reset_x \
+  $(if $(strip $(CHECK_RTL)),--rtl '$(strip $(CHECK_RTL))') $(RESET_X_FLAGS)
+
 .PHONY: check-reset-x test-check-reset-x
 check-reset-x:
-	@bash scripts/check_reset_x.sh --sim '$(SIM_COMMAND)' --out $(CHECKS_BUILD)/reset_x
+	@$(RESET_X)
 
 # An input left unknown through reset, and a copy of the APB slave with pready not reset, must each fail
 test-check-reset-x:
-	@bash scripts/check_reset_x.sh --sim '$(SIM_COMMAND)' --out $(CHECKS_BUILD)/reset_x --x-input fft_valid --expect-fail
-	@bash scripts/check_reset_x.sh --sim '$(SIM_COMMAND)' --out $(CHECKS_BUILD)/reset_x --unreset-pready --expect-fail
+	@$(RESET_X) --x-input fft_valid --expect-fail
+	@$(RESET_X) --unreset-pready --expect-fail

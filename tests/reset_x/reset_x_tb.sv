@@ -98,9 +98,11 @@ module reset_x_tb;
   // FAULT SELECTION
   // +x_input=NAME leaves that input unknown through reset and after it
   string x_input;
+  bit    read_rxmer;
 
   initial begin
     $timeformat(-9, 3, " ns", 12);
+    read_rxmer = $test$plusargs("rxmer");
     if (!$value$plusargs("x_input=%s", x_input))
       x_input = "";
     case (x_input)
@@ -266,6 +268,17 @@ module reset_x_tb;
           failures = failures + 1;
           $display("STATUS reads %h, not as after a core reset", read_data);
         end
+
+        // RxMER registers of release 1.1: all clear after a core reset
+        if (read_rxmer)
+          for (int address = 16'h0020; address <= 16'h0028; address = address + 4) begin
+            apb_read(address);
+            if (read_data !== 32'd0 || read_error !== 1'b0) begin
+              failures = failures + 1;
+              $display("register %h reads %h with pslverr %b, not 0 after a core reset", address[15:0], read_data,
+                       read_error);
+            end
+          end
       end
       begin
         tap_read_idcode;
@@ -286,7 +299,7 @@ module reset_x_tb;
     repeat (300) @(negedge clk);
 
     $display("checked %0d clk samples, %0d APB answers, %0d dm_ beats", samples, apb_answers, valid_beats);
-    if (unknown_samples != 0 || failures != 0 || apb_answers != 3) begin
+    if (unknown_samples != 0 || failures != 0 || apb_answers != (read_rxmer ? 6 : 3)) begin
       $display("RESET X FAIL: %0d unknown samples, %0d wrong values", unknown_samples, failures);
       $error("reset check failed");
     end else begin

@@ -7,10 +7,15 @@ PDK_ROOT ?= /opt/pdk
 export PDK_ROOT
 CHECKS_BUILD ?= build/checks
 
+# RTL under check, design.json's list when empty
+CHECK_RTL ?=
+STAGGER_RTL = python3 scripts/check_stagger_rtl.py --sim '$(SIM_COMMAND)' --out $(CHECKS_BUILD)/stagger \
+  $(if $(strip $(CHECK_RTL)),--rtl '$(strip $(CHECK_RTL))')
+
 .PHONY: check-stagger test-check-stagger
 check-stagger:
-	@python3 scripts/check_stagger_rtl.py --sim '$(SIM_COMMAND)' --out $(CHECKS_BUILD)/stagger
+	@$(STAGGER_RTL)
 
-# Mutants of the clock control made from the RTL in the build folder must each fail the check
+# Mutants of the clock control made from the RTL under check must each fail the check
 test-check-stagger:
-	@python3 scripts/check_stagger_rtl.py --sim '$(SIM_COMMAND)' --out $(CHECKS_BUILD)/stagger --mutants
+	@$(STAGGER_RTL) --mutants
