@@ -364,7 +364,8 @@ TOP_VIEWS := $(foreach corner,slow typ fast,$(T)/views/pgt_top_$(corner).lib)
 .PHONY: top-views handoff
 top-views: $(TOP_VIEWS)
 
-# HAND-OFF
+# ECO OF RELEASE 1.1, AND THE HAND-OFF, which takes the ECO top
+include eco.mk
 include handoff.mk
 
 # ---------------------------------------------------------------------------
@@ -384,22 +385,29 @@ TOP_CHECK := --lef $(SC_LEF) --lef $(call sram_lef,$(MAP_SRAM)) --lef $(L)/views
 check-floorplan-lane: $(L)/placed.odb
 	$(CHECK_FLOORPLAN) --def $(L)/pgt_lane.placed.def $(LANE_CHECK) --chains $(L)/scan_chains.txt
 
-check-floorplan-top: $(T)/placed.odb
-	$(CHECK_FLOORPLAN) --def $(T)/pgt_top.placed.def $(TOP_CHECK) --chains $(T)/scan_chains.txt \
-	  --lane-chains $(L)/scan_chains.txt --lanes 4
+# The top's layout under check, and options of the check beyond the release's
+TOP_FLOORPLAN_LAYOUT ?= $(T)/placed.odb
+TOP_FLOORPLAN_DEF    ?= $(T)/pgt_top.placed.def
+TOP_FLOORPLAN_CHAINS ?= $(T)/scan_chains.txt
+TOP_FLOORPLAN_FLAGS  ?=
+
+check-floorplan-top: $(TOP_FLOORPLAN_LAYOUT)
+	$(CHECK_FLOORPLAN) --def $(TOP_FLOORPLAN_DEF) $(TOP_CHECK) --chains $(TOP_FLOORPLAN_CHAINS) \
+	  --lane-chains $(L)/scan_chains.txt --lanes 4 $(TOP_FLOORPLAN_FLAGS)
 
 check-floorplan: check-floorplan-lane check-floorplan-top
 
 # The check must fail on the bad lane and name every fault seeded in it.
 BAD_FLOORPLAN := tests/cases/floorplan_bad
+FLOORPLAN_TESTS ?= $(L)/tests
 test-check-floorplan:
-	@mkdir -p $(L)/tests
-	@python3 $(BAD_FLOORPLAN)/make_bad_lane.py $(L)/tests/floorplan_bad.def
-	@if $(CHECK_FLOORPLAN) --def $(L)/tests/floorplan_bad.def $(subst --max-routing-layer $(LANE_TOP_LAYER),--max-routing-layer Metal4,$(LANE_CHECK)) \
-	    --chains $(BAD_FLOORPLAN)/scan_chains.txt > $(L)/tests/floorplan_bad.txt; then \
+	@mkdir -p $(FLOORPLAN_TESTS)
+	@python3 $(BAD_FLOORPLAN)/make_bad_lane.py $(FLOORPLAN_TESTS)/floorplan_bad.def
+	@if $(CHECK_FLOORPLAN) --def $(FLOORPLAN_TESTS)/floorplan_bad.def $(subst --max-routing-layer $(LANE_TOP_LAYER),--max-routing-layer Metal4,$(LANE_CHECK)) \
+	    --chains $(BAD_FLOORPLAN)/scan_chains.txt > $(FLOORPLAN_TESTS)/floorplan_bad.txt; then \
 	  echo "the check passed a bad floorplan"; exit 1; fi
 	@while read -r fault; do \
-	  grep "^FAIL" $(L)/tests/floorplan_bad.txt | grep -qF "$$fault" || { echo "fault not reported: $$fault"; exit 1; }; \
+	  grep "^FAIL" $(FLOORPLAN_TESTS)/floorplan_bad.txt | grep -qF "$$fault" || { echo "fault not reported: $$fault"; exit 1; }; \
 	done < $(BAD_FLOORPLAN)/expected.txt
 	@echo "the check failed the bad floorplan on all $$(wc -l < $(BAD_FLOORPLAN)/expected.txt) seeded faults"
 
