@@ -2,18 +2,20 @@
 H := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES   := func shift capture bist
+# The hand-off of release 1.1 is the ECO top (eco.mk) with the unchanged lane.
 handoff_dir_lane := $(L)
-handoff_dir_top  := $(T)
+handoff_dir_top  := $(E)
+HANDOFF_RUN      ?=
 
 $(T)/views/pgt_top.lef: $(T)/views/pgt_top_slow.lib ;
 $(T)/scan_chains.txt: $(T)/stitched.odb ;
 
 # COPIES
 # Entries are hand-off file, its source and the make target that builds the source.
-HANDOFF_COPIES := gds/pgt_top.gds:$(T)/final.gds:top-gds gds/pgt_lane.gds:$(L)/final.gds:lane-gds \
-  lef/pgt_top.lef:$(T)/views/pgt_top.lef:top-views lef/pgt_lane.lef:$(L)/views/pgt_lane.lef:lane-views \
-  netlist/pgt_top.v:$(T)/final.v:top-final netlist/pgt_lane.v:$(L)/final.v:lane-final \
-  $(foreach corner,$(HANDOFF_CORNERS),lib/pgt_top_$(corner).lib:$(T)/views/pgt_top_$(corner).lib:top-views \
+HANDOFF_COPIES := gds/pgt_top.gds:$(E)/final.gds:eco-gds gds/pgt_lane.gds:$(L)/final.gds:lane-gds \
+  lef/pgt_top.lef:$(E)/views/pgt_top.lef:eco-views lef/pgt_lane.lef:$(L)/views/pgt_lane.lef:lane-views \
+  netlist/pgt_top.v:$(E)/final.v:eco-final netlist/pgt_lane.v:$(L)/final.v:lane-final \
+  $(foreach corner,$(HANDOFF_CORNERS),lib/pgt_top_$(corner).lib:$(E)/views/pgt_top_$(corner).lib:eco-views \
     lib/pgt_lane_$(corner).lib:$(L)/views/pgt_lane_$(corner).lib:lane-views)
 
 define handoff_copy
@@ -126,10 +128,10 @@ handoff_origin.reports/pins.rst := make handoff, scripts/lef_pins.py --rst
 HANDOFF_FILES += reports/pins.txt reports/pins.rst
 
 # CHAINS
-$(H)/scan/chains.txt: $(T)/scan_chains.txt $(L)/scan_chains.txt $(H)/netlist/pgt_top.v $(H)/netlist/pgt_lane.v \
+$(H)/scan/chains.txt: $(E)/scan_chains.txt $(L)/scan_chains.txt $(H)/netlist/pgt_top.v $(H)/netlist/pgt_lane.v \
   scripts/chain_definitions.py
 	@mkdir -p $(@D)
-	@python3 scripts/chain_definitions.py --top-chains $(T)/scan_chains.txt --lane-chains $(L)/scan_chains.txt \
+	@python3 scripts/chain_definitions.py --top-chains $(E)/scan_chains.txt --lane-chains $(L)/scan_chains.txt \
 	  --top-netlist $(H)/netlist/pgt_top.v --lane-netlist $(H)/netlist/pgt_lane.v --out $@ --cells $(H)/scan/cells.txt
 $(H)/scan/cells.txt: $(H)/scan/chains.txt ;
 handoff_origin.scan/chains.txt := make handoff, scripts/chain_definitions.py
@@ -137,26 +139,31 @@ handoff_origin.scan/cells.txt  := make handoff, scripts/chain_definitions.py --c
 HANDOFF_FILES += scan/chains.txt scan/cells.txt
 
 # POWER
-# The power checks run first, and their reports are taken as they wrote them.
-$(H)/power/idle_power.txt: check-idle-power
+# The power checks of the ECO top run first, and their reports are taken as they wrote them.
+HANDOFF_POWER := $(ECO_POWER)
+handoff_power_check = $(MAKE) -s $(1) POWER_BUILD=$(HANDOFF_POWER) $(eco_check_top) POWER_SIM_FLAGS="$(ECO_POWER_FLAGS)"
+
+$(H)/power/idle_power.txt: FORCE
+	@$(call handoff_power_check,check-idle-power)
 	@mkdir -p $(@D)
 	@{ echo "# Idle against full-load power of the standard cells, typ_1p20V_25C, from make check-idle-power"; \
-	  cat $(POWER_BUILD)/idle_power.txt; } > $@
+	  cat $(HANDOFF_POWER)/idle_power.txt; } > $@
 
-$(H)/power/ir_drop.txt: check-ir-drop
+$(H)/power/ir_drop.txt: FORCE
+	@$(call handoff_power_check,check-ir-drop)
 	@mkdir -p $(@D)
 	@{ echo "# Static IR drop at $(IR_SCALE) times the power of the workload and of shift, from make check-ir-drop"; \
 	  echo "# TAPS"; \
 	  echo "# rail, centre x and y, size in um, volts; TopMetal2, each fed at full supply"; \
-	  for net in VDD VSS; do sed "s/^/$$net, /" $(POWER_BUILD)/ir/taps/taps_$$net.vsrc; done; \
+	  for net in VDD VSS; do sed "s/^/$$net, /" $(HANDOFF_POWER)/ir/taps/taps_$$net.vsrc; done; \
 	  echo "# TOP GRID, taps to the pins of the top's cells and of the lanes"; \
-	  grep -E "^(IR DROP|  at the pins|  worst at|workload:|shift:)" $(POWER_BUILD)/ir/top.log; \
+	  grep -E "^(IR DROP|  at the pins|  worst at|workload:|shift:)" $(HANDOFF_POWER)/ir/top.log; \
 	  echo "# LANE GRIDS, lane pins to its cells, and in total from the taps"; \
-	  grep -E "^(IR DROP|  worst at|workload |shift )" $(POWER_BUILD)/ir/lane.log; } > $@
+	  grep -E "^(IR DROP|  worst at|workload |shift )" $(HANDOFF_POWER)/ir/lane.log; } > $@
 	@test $$(grep -c "^IR DROP PASS" $@) -gt 0 || { echo "no IR drop verdicts in $@"; exit 1; }
 
-handoff_origin.power/idle_power.txt := make check-idle-power, $(POWER_BUILD)/idle_power.txt
-handoff_origin.power/ir_drop.txt := make check-ir-drop, $(POWER_BUILD)/ir
+handoff_origin.power/idle_power.txt := make check-idle-power on the ECO top, $(HANDOFF_POWER)/idle_power.txt
+handoff_origin.power/ir_drop.txt := make check-ir-drop on the ECO top, $(HANDOFF_POWER)/ir
 HANDOFF_FILES += power/idle_power.txt power/ir_drop.txt
 
 # MANIFEST
@@ -172,8 +179,9 @@ $(H)/MANIFEST.txt: $(addprefix $(H)/,$(HANDOFF_FILES)) FORCE
 	@cd $(H) && sha256sum $(HANDOFF_LISTED) > MANIFEST.txt.sums || { rm -f MANIFEST.txt.sums; exit 1; }
 	@commit=$$(git rev-parse HEAD) || exit 1; \
 	if [ -n "$$(git status --porcelain)" ]; then commit=$$commit-dirty; fi; \
-	{ echo "# Hand-off of pgt_top for chip integration, written by make handoff (handoff.mk)"; \
+	{ echo "# Hand-off of pgt_top for chip integration, release 1.1 (the ECO top), written by make handoff (handoff.mk)"; \
 	  echo "commit $$commit"; \
+	  echo "run $(if $(HANDOFF_RUN),$(HANDOFF_RUN),not named)"; \
 	  echo "# sha256, file, made by"; \
 	  paste -d' ' <(cut -d' ' -f1 $(H)/MANIFEST.txt.sums) \
 	    <(printf '%s\n' $(foreach file,$(HANDOFF_LISTED),' $(file)  $(handoff_origin.$(file))')); \

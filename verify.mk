@@ -37,36 +37,46 @@ netlist-checks: check-scan-shift test-check-scan-shift check-mbist-gate test-che
 power-checks: check-idle-power test-check-idle-power check-ir-drop test-check-ir-drop
 
 # WHOLE SIGN-OFF
-# Both levels from the sources to GDS, the lane's whole run, then the top's, then the project's
-# own checks on the routed netlists. One whole sign-off run at a time.
-# Every part runs even when an earlier one fails, so one run shows every miss; make then fails.
-# SIGNOFF_FLAGS=--release applies the release bars in the same runs.
-SIGNOFF_JOBS  ?= 12
+# The lane, the released top and the ECO top from the sources to GDS, then the three whole sign-off
+# runs, one at a time, then the project's own checks on the ECO top with the lane. Every part runs
+# even when an earlier one fails, so one run shows every miss; make then fails.
+# SIGNOFF_FLAGS=--release applies the release bars in the same runs. SIGNOFF_RUN names the run in
+# the hand-off's manifest.
+# Eight jobs leave the mutants check's proofs more of the machine: three of them finish inside
+# their fixed CPU limits only when the load is low (runs/mutants_repeat.rst).
+SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?=
+SIGNOFF_RUN   ?=
+SIGNOFF_CONFIGS := pgt_lane pgt_top pgt_top_rxmer
 
-signoff: all handoff
+signoff: all eco
 	@status=0; \
-	$(SIGNOFF) run signoff/pgt_lane.toml --record $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
-	$(SIGNOFF) run signoff/pgt_top.toml --record $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) -k checks netlist-checks power-checks || status=1; \
+	$(MAKE) handoff HANDOFF_RUN=$(SIGNOFF_RUN) || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  $(SIGNOFF) run signoff/$$config.toml --record $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
+	done; \
+	$(MAKE) -k eco-checks || status=1; \
 	exit $$status
 
 # RELEASE
 # The release bars compare every figure with runs/signoff.csv, so the record comes from make signoff
-# first. The hand-off is built beside the two runs.
-release: all
+# first. The hand-off is built beside the three runs.
+release: all eco
 	@status=0; \
-	$(MAKE) handoff > $(BUILD)/handoff.log 2>&1 & handoff=$$!; \
-	$(SIGNOFF) run signoff/pgt_lane.toml --release -j $(SIGNOFF_JOBS) || status=1; \
-	$(SIGNOFF) run signoff/pgt_top.toml --release -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) handoff HANDOFF_RUN=$(SIGNOFF_RUN) > $(BUILD)/handoff.log 2>&1 & handoff=$$!; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  $(SIGNOFF) run signoff/$$config.toml --release -j $(SIGNOFF_JOBS) || status=1; \
+	done; \
 	wait $$handoff || { tail -20 $(BUILD)/handoff.log; status=1; }; \
 	exit $$status
 
 # LANDING CHECKS
 # The top's run holds the whole RTL, so its coverage and mutants cover the lanes too.
-ci-signoff:
+# The ECO's configuration runs its lock, design and bench on the patched copy of the sources.
+ci-signoff: eco-src
 	$(SIGNOFF) run signoff/pgt_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top
 	$(SIGNOFF) run signoff/pgt_lane.toml --only lock,design,bench --out $(BUILD)/signoff/ci_lane
+	$(SIGNOFF) run signoff/pgt_top_rxmer.toml --only lock,design,bench --out $(BUILD)/signoff/ci_eco
 
 ci: model checks ci-signoff ci-flow early
 

@@ -133,6 +133,12 @@ caught. Passing runs do not change. ``signoff run ... --only
 lock,design,bench`` passed at both levels with the new bench (bench_a6 and
 bench_lane_a6), and the lane's runs took 40 s in all there.
 
+``make signoff`` and ``make release`` now run sign-off with 8 jobs in
+place of 12 (``SIGNOFF_JOBS``), so that the whole run loads the machine
+less while the proofs run. This makes the three proofs more likely to
+finish but does not guarantee it, and with other work on the machine the
+counts can still move within the range above.
+
 Not done
 --------
 
