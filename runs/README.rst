@@ -35,6 +35,11 @@ release-1   lane   release      +0.464   0        +0.095  0         0 [2]  616,7
 release-1   top    release      +0.541   0        +0.078  1 [3]     0 [2]  627,334      signoff.rst
 base-6      lane   routed       +0.410   0        +0.100  0         0      616,727      releases.rst
 base-6      top    routed       +0.453   0        +0.061  1 [3]     0      627,334      releases.rst
+views-2     top    routed       +0.609   0        +0.084  --        0      --           views_per_corner.rst
+views-3     top    routed       +0.608   0        +0.150  0         0      632,260      views_per_corner.rst
+ECO-1       eco    routed       +0.244   0        +0.059  0         0      --           eco.rst
+ECO-h       eco    routed       +0.177   0        +0.151  0         0      680,150      eco.rst
+ECO-2       eco    routed       +0.247   0        +0.150  0         0      657,041      eco.rst
 ==========  =====  ===========  =======  =======  ======  ========  =====  ===========  =================================
 
 [1] includes the map SRAM; the lanes are black boxes at this level.
