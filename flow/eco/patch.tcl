@@ -1005,7 +1005,8 @@ report_scenes_slack "global route, before repair"
 report_checks -path_delay max -scenes func_slow -fields {fanout capacitance slew} > $reports/eco_patch_before_repair.txt
 set hold_margin [flow_env HOLD_SLACK_MARGIN 0.1]
 # Cells of the release are not resized: repairs buffer their nets instead, so that they keep their
-# places and their neighbours stay where they are.
+# places and their neighbours stay where they are. The mark stays in the database, so that the
+# flow's ECO stage after this one neither resizes nor moves them either.
 set held {}
 foreach inst [$block getInsts] {
   if {[dict exists $cells_before [$inst getName]] && ![$inst isDoNotTouch]} {
@@ -1019,9 +1020,6 @@ global_route -start_incremental
 repair_design -cap_margin 30
 layout_repair_in_place -setup -skip_last_gasp
 layout_repair_in_place -hold -hold_margin $hold_margin -max_buffer_percent [flow_env HOLD_BUFFER_PERCENT 10]
-foreach inst $held {
-  $inst setDoNotTouch 0
-}
 place_new_cells $cells_before
 global_connect
 report_scenes_slack "global route, after repair"
