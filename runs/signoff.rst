@@ -298,3 +298,53 @@ The hand-off of that run has 50 files, and its manifest names commit
 acbe9ef with a clean tree. Against the hand-off built from run signoff-5's
 layouts, every netlist, LEF, Liberty and SDC file is byte for byte the
 same. The GDS and SPEF files differ in their date stamps.
+
+Release 1.1: run signoff-6
+--------------------------
+
+Run signoff-6 is ``make signoff THREADS=4 SIGNOFF_JOBS=8
+SIGNOFF_RUN=signoff-6`` in a clean clone of commit de4c2f3 with an empty
+build folder, on 2026-12-20: the lane, the released top and the ECO top
+from the sources to GDS, the hand-off, the three whole sign-off runs with
+``--record``, then every own check on the ECO top. The lane and the
+released top passed::
+
+  SIGNOFF PASS pgt_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  SIGNOFF PASS pgt_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The ECO top failed one check::
+
+  FAIL  frozen       5 of 6 items passed, 285 s
+          fail placement: 1 changes: hold8463 (was 1503.36 1341.9 MX, is 1502.4 1341.9 MX)
+          note: placement: frozen.except allows 586 changes
+  PASS  goals        5 of 5 items passed, 0 s
+  SIGNOFF FAIL pgt_top_rxmer (not signed off): 30 passed; failed: frozen; not applicable: rebuilt, faults, record
+
+``hold8463`` is a hold buffer that the released top's ECO stage added. The
+ECO's patch step keeps every released cell in place, but the flow's ECO
+stage that follows it on extracted wires (hold target 0.15 ns) resized it
+and legalized it one site to the west. The patch step marked the released
+cells do-not-touch for its own repair and cleared the mark before writing
+its database. Commit 59ba974 keeps the mark, so the later stage neither
+resizes nor moves a released cell. ``signoff run signoff/pgt_top_rxmer.toml
+--only frozen,structure,placement`` on the development build of that
+commit passed frozen with 6 of 6 items.
+
+Figures of the ECO top in signoff-6: setup +0.154 ns, hold +0.126 ns, power
+138.69 mW (sustained workload), IR drop 0.746%, 35,381 cells
+synthesized (34,392 without buffers and ties), 42,673 placed, mutants 27 of
+30 and 15 of 20, coverage 98.95% of lines and 98.43% of branches. Its goals
+passed: 2,117 cells added (at most 2,400), 138 moved (at most 140, the
+137 channel cells and ``hold8463``), 5,374 nets rerouted (at most 6,000).
+The ECO configuration's mutant survivors (13, 15, 29, 90, 97, 98, 106, 108)
+are the top's listed survivors; the patched files move two of them (29 was
+28, and ``pgt_regs.v`` line 174 was 159).
+
+Own checks on the ECO top, same run: four-state reset (545 samples, 6 APB
+answers), stagger on the patched RTL (39 fine-grain gates), scan shift
+through 8 chains, MBIST of all 17 SRAMs on the final netlist, flat timing in
+every mode and corner (worst setup +0.119 ns, func slow; hold +0.027 ns,
+func fast), stagger timing (launches at least 7.311 ns apart, 8 chains of
+3,138 to 3,139 flops), hold buffers (top 1.52%, lane 0.66%), idle power,
+IR drop at 1.25 times the power and the floorplan check with only link
+repeaters in the channels, each with its failure cases.
