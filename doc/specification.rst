@@ -48,20 +48,22 @@ to 6 (the multiplier count that gives the smallest lane, runs/
 first_synthesis.rst) the design stands well above them, so the plan is
 corrected to the counts below. Nothing was padded or cut to reach them.
 
-=====================================  ==========  ==========  ==========
-count                                  lane        top         block
-=====================================  ==========  ==========  ==========
-first estimate                         17,000      12,000      80,000
-synthesized, all cells                 28,946      34,359      --
-synthesized, buffers and ties aside    27,996      33,397      --
-placed, after detailed placement       32,554      38,005      168,221
-routed, without fill                   34,993      40,389      180,361
-=====================================  ==========  ==========  ==========
+=====================================  ======  ======  ======  =======
+count                                  lane    top     ECO     block
+=====================================  ======  ======  ======  =======
+first estimate                         17,000  12,000  --      80,000
+synthesized, all cells                 28,946  34,359  35,381  --
+synthesized, buffers and ties aside    27,996  33,397  34,392  --
+placed, after detailed placement       32,554  37,951  --      168,167
+routed, without fill                   34,993  41,005  42,673  182,645
+=====================================  ======  ======  ======  =======
 
-The block's count is four lanes and the top. Synthesized counts are those
-of run signoff-5. The placed and routed counts were taken from the DEF of
-run base-6 (``make all`` on the design of signoff-5), with macros and fill
-cells left out.
+"Top" is the released top and "ECO" the top of release 1.1, the released
+top's routed database with the RxMER summary taken in (``runs/eco.rst``),
+which has no placement stage of its own. The block is four lanes and the
+top of release 1.1, and its placed count takes the released top's. All counts come from run signoff-6 (``make signoff``
+from a clean clone), the synthesized ones from the size check and the
+others from the DEF files with macros and fill cells left out.
 
 * The lane's synthesized count is set by its arithmetic: the pilot unit's
   two 16 x 16 products and one 15 x 13 product, which the fit-latency cap
@@ -72,10 +74,14 @@ cells left out.
 * The top's synthesized count is set by the fit's four 24 x 26 products,
   the FIFOs of the six map streams and of the merge, the pilot plan, and
   about 4,540 flip-flops, latches and clock gates.
-* Placement adds repair buffers (about 4,300 a lane and 4,500 at the top)
+* Placement adds repair buffers (about 4,300 a lane and 4,400 at the top)
   and the tie cells of flops without a reset (542 a lane). The clock tree
-  (889 and 937 buffers), hold buffers (406 and 325) and routing repairs add
-  another 2,400 cells a lane and 2,400 at the top.
+  (889 and 925 buffers), hold buffers (406 and 953) and routing repairs add
+  another 2,400 cells a lane and 3,000 at the top.
+* The ECO adds the RxMER summary (162 flops, four clock gates and about
+  900 gates synthesized), rebuilds the cones of the APB answer registers,
+  and adds clock, repair and hold buffers: 1,668 cells more than the
+  released top after routing.
 
 The limit files plan 34,000 synthesized cells a lane and 24,000 at the top,
 and the size check allows 1.5 times each (51,000 and 36,000), counting
