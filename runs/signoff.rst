@@ -348,3 +348,22 @@ func fast), stagger timing (launches at least 7.311 ns apart, 8 chains of
 3,138 to 3,139 flops), hold buffers (top 1.52%, lane 0.66%), idle power,
 IR drop at 1.25 times the power and the floorplan check with only link
 repeaters in the channels, each with its failure cases.
+
+Run signoff-6e is the clone of signoff-6 updated to commit 59ba974 (the
+fix), ``make eco`` and then ``signoff run signoff/pgt_top_rxmer.toml -j 8``
+without ``--record``. The ECO stage gave the same patch figures, and the
+flow's ECO stage added its hold buffers without touching a released cell::
+
+  PASS  frozen       6 of 6 items passed, 213 s
+  PASS  goals        5 of 5 items passed, 0 s
+  ERROR record       0 of 1 items passed, 0 s
+          error run: runs/signoff.csv has no row for pgt_top_rxmer: run once with --record, and commit it
+  SIGNOFF FAIL pgt_top_rxmer (not signed off): 31 passed; failed: record; not applicable: rebuilt, faults
+
+The record check failed only because that clone's ``runs/signoff.csv`` was
+taken before signoff-6's record was committed. Its figures: 2,120 cells
+added, 137 moved, 0 resized, 5,376 nets rerouted, setup +0.154 ns, hold
++0.126 ns, 138.69 mW, IR drop 0.746%, mutants 27 of 30 and 15 of 20 with
+the same survivors. ``make eco-checks`` on the same build passed again,
+with flat timing at setup +0.118 ns and hold +0.027 ns and the top's hold
+buffers at 1.52%.

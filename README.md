@@ -12,14 +12,80 @@ with a staggered shift, and MBIST from a TAP.
 
 ![Routed top: four lanes beside the 400 um spine](runs/top_routed.png)
 
-**Both levels pass the sign-off command at one commit.** Run signoff-5,
-`make signoff` in a clean clone of commit 07228fe with an empty build
-folder, gave `SIGNOFF PASS pgt_lane` and `SIGNOFF PASS pgt_top` with the
-die-area goals judged, and every own check passed: four-state reset,
-stagger, scan shift through all eight chains, MBIST on the routed netlists,
-flat timing in every mode and corner, stagger timing, hold buffers, idle
-power, IR drop for the workload and for shift, and the floorplan
-(`runs/signoff.rst`). Nothing is pending in `signoff/`.
+From release 1.1 the top also sums the slicer error of one QAM order over
+every symbol (`MER_CTRL`, `MER_SUM`, `MER_BINS`), so that the meter's host
+can show the channel's RxMER. That change is an ECO on the released top's
+routed database.
+
+## Release 1.1
+
+Release 1.1 is the hand-off corrections of release 1.0 and the RxMER
+summary as an ECO. It is not yet signed off from one commit.
+
+- Run signoff-6, `make signoff THREADS=4 SIGNOFF_JOBS=8` in a clean clone of
+  commit de4c2f3 with an empty build folder, gave `SIGNOFF PASS pgt_lane`
+  (29 checks), `SIGNOFF PASS pgt_top` (30 checks, the released top rebuilt
+  with the corrected lane views) and `SIGNOFF FAIL` for `pgt_top_rxmer`, the
+  ECO top. Its one failed check was frozen placement: the flow's ECO stage after
+  the patch resized a released hold buffer and moved it by one site
+  (0.96 um). Its goals passed (2,117 cells added, 138 moved, 5,374 nets
+  rerouted). Every own check on the ECO top passed in the same
+  run (`runs/signoff.rst`, Release 1.1).
+- The fix followed in commit 59ba974: the ECO's released cells keep their
+  do-not-touch mark into the flow's ECO stage. Run signoff-6e rebuilt the ECO top and
+  repeated its whole sign-off run in the clone of signoff-6 updated to that
+  commit: frozen passed (6 of 6), 31 checks passed, the goals passed (2,120
+  cells added, 137 moved, 5,376 nets rerouted), and only record failed,
+  because that clone's `runs/signoff.csv` predated the commit of
+  signoff-6's record. The own checks on that ECO top passed again.
+- Not done yet: `make signoff` and `make release` from a clean clone of one
+  commit with all three levels passing. The hand-off of release 1.1 was
+  built in signoff-6 (`make handoff`, ECO top with the unchanged lane).
+
+What changed, against release 1.0:
+
+- The RxMER summary (specification, "Modulation error summary";
+  interface, `MER_CTRL`, `MER_SUM`, `MER_BINS`), as patches in `eco/rxmer/`
+  (RTL, model, bench) applied to a copy of the released sources, and an
+  ECO stage on the released top (`runs/eco.rst`): 2,066 cells added and 449
+  removed by the patch, 55 hold buffers added after routing, 137 released
+  cells moved out of the channels into the spine, and 4,383 nets rerouted
+  by the patch (sign-off counted 2,117 added, 138 moved and 5,374 rerouted
+  in signoff-6, where the later stage also moved one released cell). Trial synthesis 35,381
+  cells against the size check's 36,000 (`runs/eco_trial_synthesis.rst`).
+  Findings E1 to E8 of its review are in `doc/design_review.rst`.
+- Each corner's Liberty view of the lane and the top is written from that
+  corner's parasitics; the top's stages rerun when the lane's views change,
+  and the top's ECO stage holds hold to 0.15 ns for flat timing
+  (`runs/views_per_corner.rst`).
+- Release naming by commit and run (`runs/releases.rst`), the floorplan
+  figures and the corrected planned size in the specification, the mutant
+  survivors whose verdicts follow the machine's load
+  (`runs/mutants_repeat.rst`), and the top's DRC with the kit's extra rules
+  (`make drc-extra-top`).
+
+Top figures, release 1.0 (signoff-5) against release 1.1 (signoff-6, ECO
+top):
+
+| figure | release 1.0 | release 1.1 |
+|---|---|---|
+| sign-off setup / hold slack | +0.541 / +0.078 ns | +0.154 / +0.126 ns |
+| flat timing with the lanes, setup / hold | +0.365 / +0.019 ns | +0.119 / +0.027 ns |
+| synthesized cells (all / without buffers and ties) | 34,359 / 33,397 | 35,381 / 34,392 |
+| cells after routing, without fill | 40,389 | 42,673 |
+| cell area | 627,334 um2 | 657,041 um2 |
+| power, sustained workload (sign-off) | 137.38 mW | 138.69 mW |
+| IR drop (sign-off) | 0.745% | 0.746% |
+| IR drop at 1.25 times, total workload / shift (estimate) | 0.898% / 0.592% | 0.896% / 0.605% |
+| idle power against full load (estimate) | 6.59% | 6.80% |
+| chains | 8 of 3,118 to 3,119 flops | 8 of 3,138 to 3,139 flops |
+| stagger launch separation | 7.751 ns | 7.311 ns |
+| hold buffers, top | 0.58% | 1.52% |
+| mutants (all, control) | 28 of 30, 15 of 20 | 27 of 30, 15 of 20 |
+| coverage (lines, branches) | 98.9%, 98.4% | 98.95%, 98.43% |
+| die | 2708.64 x 2906.82 um | same |
+
+![Routed ECO top: new cells orange, moved cells red, channels outlined](runs/eco_routed.png)
 
 ## Release 1.0
 
@@ -58,9 +124,9 @@ command.
 | symbol clear time (`bench_clear_cycles`) | 2,508 cycles | 2,047 | sign-off bench, goal |
 | fit latency at the ports | 20 cycles inside: L_IN 1 + 20 + L_OUT 23 + offset | 98 of 99 cycles (workload), 99 of 100 (drift), every symbol | bench `+test=workload`, `+test=drift` |
 | bit-exact output | model | every beat of eleven runs, RTL and netlists | sign-off bench, gatesim |
-| lane cells (MULTS = 6) | first estimate 17,000; corrected plan 28,946 synthesized, 34,993 routed; size check at most 51,000 | 28,946 synthesized (27,996 without buffers and ties), 34,993 routed | sign-off size; run base-6 DEF |
-| top cells (lanes as blocks) | first estimate 12,000; corrected plan 34,359 synthesized, 40,389 routed; size check at most 36,000 | 34,359 synthesized (33,397 without buffers and ties), 40,389 routed | sign-off size; run base-6 DEF |
-| placed cells, four lanes and the top | first estimate 80,000; corrected plan 180,361 routed | 168,221 placed, 180,361 routed | run base-6 DEF |
+| lane cells (MULTS = 6) | first estimate 17,000; corrected plan (specification, Size) 28,946 synthesized, 34,993 routed; size check at most 51,000 without buffers and ties | 28,946 synthesized (27,996 without buffers and ties), 34,993 routed | signoff-6, size check and DEF |
+| top cells (lanes as blocks), release 1.1 | first estimate 12,000; corrected plan 35,381 synthesized, 42,673 routed; size check at most 36,000 without buffers and ties | 35,381 synthesized (34,392 without buffers and ties), 42,673 routed | signoff-6, size check and DEF |
+| cells of the block, four lanes and the top | first estimate 80,000 placed; corrected plan 182,645 routed | 168,167 placed (with the released top's placement), 182,645 routed | signoff-6 DEF |
 | die area | lane 1,634,500 um2, top 7,873,600 um2 | 1,634,472 um2 and 7,873,529 um2 | sign-off goals |
 | lane utilization after routing | 53% | 53.2% | routing stage |
 | global-route overflow | none | lane 0; top 1 track at the first global route, 0 when detailed routing starts | routing stage, `runs/congestion.rst` |
@@ -73,7 +139,7 @@ command.
 | four-state reset | no unknown control output | pass | `make check-reset-x` |
 | mutants (all, control) | 26 of 30, 14 of 20 | top 28 and 15; lane 26 and 18 | sign-off mutants |
 | coverage (lines, branches) | 90%, 90% | top 98.9%, 98.4%; lane 98.1%, 96.7% | sign-off coverage |
-| DRC, LVS, antenna, routing | clean | clean at both levels | sign-off |
+| DRC, LVS, antenna, routing | clean | clean at both levels with the kit's deck. The lane's whole runs include the kit's extra rules; the top's whole runs and the release bars of both levels leave them out (over 10,000 cells). The top's DRC with the extra rules on release 1.0's GDS: three of its six parts finished with no marker, and three had not finished after five hours, so it gave no verdict (`runs/drc_extra_top.rst`) | sign-off; `make drc-extra-top` |
 | static IR drop (sign-off, sustained workload) | 0.8% a level | lane 0.094%, top 0.745% | sign-off ir |
 | static IR drop, 1.25 times power | 1% a level, 2% in total | workload: top 0.811%, lane 0.091%, total 0.898%; shift: total 0.592% | `make check-ir-drop` (estimate, typ) |
 | idle power | 15% of full load | 6.59% (7.095 of 107.604 mW) | `make check-idle-power` (estimate, typ) |
@@ -83,12 +149,13 @@ command.
 | folder | contents |
 |---|---|
 | `doc/` | specification, interface, constraints, design review, integration notes, verification notes |
-| `rtl/` | hand-written Verilog: `common/` wrappers, `lane/`, `top/` |
+| `rtl/` | hand-written Verilog of the released design: `common/` wrappers, `lane/`, `top/` |
+| `eco/` | the change of release 1.1 as patches to the RTL, model and bench, and its design file |
 | `model/` | bit-exact reference model, channel and case generator |
-| `tb/` | self-checking top-level testbench (eleven runs) |
+| `tb/` | self-checking top-level testbench (eleven runs; the ECO's twelfth, `rxmer`, comes from `eco/rxmer/tb.patch`) |
 | `tests/` | generated cases and the project's own checks |
 | `constraints/` | SDC of both levels, every mode (`TIMING_MODE`) |
-| `flow/`, `scripts/` | layout scripts and own checks |
+| `flow/`, `scripts/` | layout scripts (`flow/eco/` for the ECO) and own checks |
 | `tools/` | the make include and scripts that name the synthesis, layout, equivalence and simulation tools; versions and steps in `tools/README.rst` |
 | `signoff/` | sign-off configurations and the specification's limits |
 | `runs/` | run table, run records, layout pictures |
@@ -104,9 +171,12 @@ with numpy, and the IHP SG13G2 kit under `/opt/pdk`.
 make ci              # the landing checks: model, own checks, bench, coverage and mutants
                      # under sign-off, lane flow to placement with equivalence, early sign-off
 make all             # both levels to routed GDS and views
-make handoff         # hand-off views, constraints, chains, IR reports and manifest in build/handoff
-make signoff         # both levels from the sources, both whole sign-off runs with --record, every own check
-make release         # both levels from the sources, both whole runs under the release bars, the hand-off
+make eco             # the ECO top of release 1.1 on the released top, with its GDS and views
+make eco-checks      # every own check on the ECO top with the lane
+make handoff         # hand-off of the ECO top and the lane: views, constraints, chains, IR reports, manifest
+make signoff         # all three from the sources, three whole sign-off runs with --record, own checks on the ECO top
+make release         # all three from the sources, three whole runs under the release bars, the hand-off
+make drc-extra-top   # the kit's extra DRC rules on the routed top (several hours)
 make netlist-checks  # scan shift, MBIST, flat timing, stagger and hold on the routed netlists
 make model           # reference model self-checks
 ```
@@ -119,6 +189,20 @@ change followed: commit fd90d64 clears the APB request at the assertion of
 a core reset (design review R6, after the bench run apb failed).
 
 ## Open items
+
+- Release 1.1 is not signed off from one commit: run signoff-6 failed the
+  ECO top's frozen placement on one released hold buffer, fixed in commit
+  59ba974 and checked on a partial run only (above). `make signoff` and
+  `make release` from a clean clone remain to be run.
+- The kit's extra DRC rules on the top did not finish (above).
+- Three mutant proofs (lane 10 and 109, top 13) finish inside the sign-off
+  command's fixed CPU limits only on a lightly loaded machine, so the
+  lane's count moves between 26 and 27 of 30 from run to run. None of them
+  can change an output (`tb/README.rst`, `runs/mutants_repeat.rst`).
+- The released top's placed utilization is 50.4%, below the flow's own
+  band of 53 to 60% that the floorplan check applies to a placed DEF; after
+  routing it is 55% (ECO top 55.2%). The requirements set no utilization
+  for the top.
 
 - Power and IR drop rest on the typical corner and on activity without cell
   delays, so they are estimates.
