@@ -25,7 +25,7 @@ part    started   finished                  markers
 ======  ========  ========================  ===================
 
 The three parts that finished found no marker. The other three had not
-finished after about five hours, when the session's runs were stopped, so
+finished after about 5.3 hours (stopped at 00:20 on 2026-12-21), so
 the check gave no verdict and the result is incomplete. Nothing was found
 to fix. The parts ran beside other work on the machine (up to a load of
 20 on 15 cores), which slowed them. The next attempt should run alone.

@@ -367,3 +367,9 @@ added, 137 moved, 0 resized, 5,376 nets rerouted, setup +0.154 ns, hold
 the same survivors. ``make eco-checks`` on the same build passed again,
 with flat timing at setup +0.118 ns and hold +0.027 ns and the top's hold
 buffers at 1.52%.
+
+A repeat of that run from the clone updated to the commit of signoff-6's
+record (signoff-6f) was spoiled and stopped: ``make eco-checks``, still
+running beside it, rebuilt ``build/eco/src`` after the update, and the
+mutants check then found the ``rxmer`` case files gone (``config.hex has
+-1 lines``). It gives no verdict.

@@ -81,7 +81,7 @@ foreach net [$block getNets] {
 }
 
 # PLAN
-# The helper compares the two synthesized netlists register by register and writes the cells and
+# flow/eco/cones.py compares the two synthesized netlists register by register and writes the cells and
 # connections that the layout needs, and the cells left without loads.
 write_verilog $results/start.v
 write_def $results/start.def
