@@ -81,10 +81,12 @@ ci-signoff: eco-src
 ci: model checks ci-signoff ci-flow early
 
 # EXTRA DRC RULES ON THE TOP
-# The kit's extra rules take over an hour on the top's die, so the whole runs leave them out and they
-# run once a release, on the routed top, from a copy of the top's configuration with them switched on.
+# The kit's extra rules take hours on the top's die, so the whole runs leave them out and they run
+# once a release, on a routed top, from a copy of its configuration with them switched on:
+# DRC_EXTRA_CONFIG=pgt_top_rxmer checks the ECO top of release 1.1, pgt_top the released top.
+DRC_EXTRA_CONFIG ?= pgt_top_rxmer
 drc-extra-top:
 	@mkdir -p $(BUILD)/signoff
-	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/pgt_top.toml > $(BUILD)/signoff/pgt_top_extra_rules.toml
-	grep -q '^extra_rules = true$$' $(BUILD)/signoff/pgt_top_extra_rules.toml
-	$(SIGNOFF) run $(BUILD)/signoff/pgt_top_extra_rules.toml --only drc -j $(THREADS) --out $(BUILD)/signoff/drc_extra_top
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(DRC_EXTRA_CONFIG).toml > $(BUILD)/signoff/$(DRC_EXTRA_CONFIG)_extra_rules.toml
+	grep -q '^extra_rules = true$$' $(BUILD)/signoff/$(DRC_EXTRA_CONFIG)_extra_rules.toml
+	$(SIGNOFF) run $(BUILD)/signoff/$(DRC_EXTRA_CONFIG)_extra_rules.toml --only drc -j $(THREADS) --out $(BUILD)/signoff/drc_extra_$(DRC_EXTRA_CONFIG)
