@@ -83,7 +83,7 @@ def read_report(path):
     for item in root.iter("item"):
         cat = (item.findtext("category") or "").strip("'")
         counts[cat] = counts.get(cat, 0) + 1
-    return counts
+    return counts, len(names)
 
 
 def check(args):
@@ -110,14 +110,14 @@ def check(args):
             raise SystemExit(f"FAIL: the deck did not finish in {args.timeout} s (log {log})")
     if rc != 0:
         raise SystemExit(f"FAIL: the deck ended with code {rc} (log {log})")
-    counts = read_report(report)
+    counts, categories = read_report(report)
     total = sum(counts.values())
     for cat in sorted(counts):
         print(f"  {cat}: {counts[cat]} markers")
     if total:
         print(f"ANTENNA FAIL: {total} markers in {args.gds} ({report})")
         return 1
-    print(f"ANTENNA PASS: no marker in {len(REQUIRED)} or more rule categories, {args.gds}")
+    print(f"ANTENNA PASS: no marker in {categories} report categories, {args.gds}")
     return 0
 
 
