@@ -34,17 +34,17 @@ pgt_top,wire_length_um,2.91718e+06
 pgt_top_rxmer,bench_clear_cycles,2047
 pgt_top_rxmer,bench_sustained_from_ns,1.13877e+06
 pgt_top_rxmer,bench_sustained_to_ns,1.30214e+06
-pgt_top_rxmer,cell_area_um2,657041
+pgt_top_rxmer,cell_area_um2,657054
 pgt_top_rxmer,core_area_um2,7.80759e+06
 pgt_top_rxmer,die_area_um2,7.87353e+06
 pgt_top_rxmer,excepted_endpoints,20560
 pgt_top_rxmer,exceptions,16
-pgt_top_rxmer,hold_slack_ns,0.126136
+pgt_top_rxmer,hold_slack_ns,0.126434
 pgt_top_rxmer,max_delays_ns,8.333
 pgt_top_rxmer,multicycles,9
 pgt_top_rxmer,period_ns,8.333
 pgt_top_rxmer,power_mw,138.695
-pgt_top_rxmer,setup_slack_ns,0.153818
+pgt_top_rxmer,setup_slack_ns,0.15378
 pgt_top_rxmer,synth_cells,35381
 pgt_top_rxmer,timed_endpoints,64265
 pgt_top_rxmer,wire_length_um,3.05047e+06

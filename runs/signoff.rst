@@ -373,3 +373,73 @@ record (signoff-6f) was spoiled and stopped: ``make eco-checks``, still
 running beside it, rebuilt ``build/eco/src`` after the update, and the
 mutants check then found the ``rxmer`` case files gone (``config.hex has
 -1 lines``). It gives no verdict.
+
+Release 1.1: run signoff-7
+--------------------------
+
+Run signoff-7 is ``make signoff THREADS=4 SIGNOFF_JOBS=8
+SIGNOFF_RUN=signoff-7`` in a clean clone of commit 0fec276 with an empty
+build folder and an empty HOME, on 2026-12-21 from 00:40 to 02:55 (134
+minutes): the lane, the released top and the ECO top from the sources to
+GDS, the hand-off (51 files, manifest naming 0fec276 and signoff-7), the
+three whole sign-off runs with ``--record``, then every own check on the
+ECO top. make ended with exit status 0. The kit's extra-rules DRC of the ECO
+top and the stricter antenna check ran beside it at low priority
+(``runs/drc_extra_top.rst``, ``runs/antenna_strict.rst``). The verdicts::
+
+  SIGNOFF PASS pgt_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  SIGNOFF PASS pgt_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+  PASS  frozen       6 of 6 items passed, 296 s
+          note: placement: frozen.except allows 586 changes
+  PASS  mutants      2 of 2 items passed, 1543 s
+  PASS  goals        5 of 5 items passed, 0 s
+  SIGNOFF PASS pgt_top_rxmer: 31 passed; not applicable: rebuilt, faults, record
+
+The ECO top's goals: 2,120 cells added (at most 2,400), 137 moved (at most
+140), 0 resized, 449 removed, 5,376 nets rerouted (at most 6,000).
+``runs/signoff.csv`` is this run's record; against signoff-6 only the ECO
+top's cell area (657,054 um2), setup (+0.154 ns) and hold (+0.126 ns) moved,
+by the one released hold buffer that now stays in place.
+
+==========================  ==================  ==================  ==================
+figure                      pgt_lane            pgt_top             pgt_top_rxmer
+==========================  ==================  ==================  ==================
+setup slack                 +0.464 ns           +0.644 ns           +0.154 ns
+hold slack                  +0.095 ns           +0.142 ns           +0.126 ns
+power (typ, window)         29.69 mW            137.60 mW           138.69 mW
+synthesized cells           28,946              34,359              35,381
+cells after routing         34,993              41,005              42,676
+cell area                   616,727 um2         632,260 um2         657,054 um2
+mutants (all, control)      26 of 30, 18 of 20  28 of 30, 15 of 20  27 of 30, 15 of 20
+DRC, LVS                    clean [1]           clean [2]           clean [2]
+==========================  ==================  ==================  ==================
+
+[1] with the kit's extra rules. [2] without them (``extra_rules = false``,
+over 10,000 cells); the ECO top's extra-rules run is in
+``runs/drc_extra_top.rst``.
+
+Lane survivors 1, 4, 10, 21 (all) and 90, 104 (control); top 15, 28 and
+90, 97, 98, 106, 108; ECO top 13, 15, 29 and 90, 97, 98, 106, 108; all
+listed in ``tb/README.rst``.
+
+Own checks on the ECO top, same run, each also failing on its bad input:
+
+====================  =====================================================
+check                 result
+====================  =====================================================
+four-state reset      545 clk samples, 6 APB answers, no unknown
+stagger (RTL)         39 fine-grain gates on the scan enable, 50 guards
+scan shift            8 chains, every bit through
+MBIST (final netlist) done 1ffff, fail 00000, a start while armed refused
+flat timing           every mode at slow and fast: worst setup +0.118 ns
+                      (func and capture, slow), worst hold +0.027 ns
+                      (func, fast)
+stagger timing        8 chains of 3,138 to 3,139 flops, 32 crossings behind
+                      a lockup latch, launches at least 7.308 ns apart
+hold buffers          lane 0.66%, top 1.52% of cell area (limit 10%)
+idle power            6.80% of full load (7.395 of 108.676 mW, typ, estimate)
+IR drop, 1.25 times   workload: top 0.808% (VSS), total 0.896%; shift: top
+                      0.567%, total 0.605% (typ, estimate)
+floorplan             utilization 55.85%; channels hold 316 cells: 307 link
+                      repeaters and 9 diodes on link nets, nothing else
+====================  =====================================================
