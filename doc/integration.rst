@@ -142,6 +142,15 @@ its own, since its cells stand at least 4.32 um inside the outline, but the
 chip should leave room in front of the three pin spans above to reach the
 pins on their own layers.
 
+Metal fill and density
+----------------------
+
+The block's GDS holds filler cells in every free site but no metal or
+Activ fill, and the kit's density rules were not run on it (sign-off's
+``density`` setting is off at both levels). Fill to the kit's density
+rules is left to chip assembly, over the whole die; the block's timing
+views and SPEF do not include the coupling that fill adds.
+
 Supply
 ------
 
