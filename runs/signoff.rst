@@ -381,7 +381,7 @@ Run signoff-7 is ``make signoff THREADS=4 SIGNOFF_JOBS=8
 SIGNOFF_RUN=signoff-7`` in a clean clone of commit 0fec276 with an empty
 build folder and an empty HOME, on 2026-12-21 from 00:40 to 02:55 (134
 minutes): the lane, the released top and the ECO top from the sources to
-GDS, the hand-off (51 files, manifest naming 0fec276 and signoff-7), the
+GDS, the hand-off (50 files and a manifest naming 0fec276 and signoff-7), the
 three whole sign-off runs with ``--record``, then every own check on the
 ECO top. make ended with exit status 0. The kit's extra-rules DRC of the ECO
 top and the stricter antenna check ran beside it at low priority
