@@ -40,6 +40,15 @@ views-3     top    routed       +0.608   0        +0.150  0         0      632,2
 ECO-1       eco    routed       +0.244   0        +0.059  0         0      --           eco.rst
 ECO-h       eco    routed       +0.177   0        +0.151  0         0      680,150      eco.rst
 ECO-2       eco    routed       +0.247   0        +0.150  0         0      657,041      eco.rst
+signoff-6   lane   whole run    +0.464   0        +0.095  0         0 [2]  616,727      signoff.rst
+signoff-6   top    whole run    +0.644   0        +0.142  1 [3]     0 [2]  632,260      signoff.rst
+signoff-6   eco    whole run    +0.154   0        +0.126  0         0 [2]  657,041      signoff.rst
+signoff-7   lane   whole run    +0.464   0        +0.095  0         0 [2]  616,727      signoff.rst
+signoff-7   top    whole run    +0.644   0        +0.142  1 [3]     0 [2]  632,260      signoff.rst
+signoff-7   eco    whole run    +0.154   0        +0.126  0         0 [2]  657,054      signoff.rst
+release-2   lane   release      +0.464   0        +0.095  0         0 [2]  616,727      signoff.rst
+release-2   top    release      +0.644   0        +0.142  1 [3]     0 [2]  632,260      signoff.rst
+release-2   eco    release      +0.154   0        +0.126  0         0 [2]  657,054      signoff.rst
 ==========  =====  ===========  =======  =======  ======  ========  =====  ===========  =================================
 
 [1] includes the map SRAM; the lanes are black boxes at this level.

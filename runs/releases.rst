@@ -9,7 +9,7 @@ or document depends on one.
 release  commit    design as of  runs                   contents
 =======  ========  ============  =====================  ===========================================
 1.0      2691aa8   acbe9ef       signoff-5, release-1   lane and top; hand-off of 50 files
-1.1      --        --            signoff-6 (failed)     lane, released top, ECO top; not signed off
+1.1      c010690   0fec276       signoff-7, release-2   lane, released top, ECO top; hand-off of 50 files
 =======  ========  ============  =====================  ===========================================
 
 Release 1.0 is commit 2691aa8. Its design, flow, constraints and checks are
@@ -25,9 +25,17 @@ of the development machine, on 2026-12-20. Its stages repeat those of
 signoff-5 (same flow figures at both levels), and the cell counts of the
 corrected plan in the specification (Size) were taken from its DEF files.
 
-Release 1.1 is not yet signed off. Run signoff-6 (``make signoff`` in a
-clean clone of de4c2f3) passed the lane and the released top and every own
-check on the ECO top, and failed the ECO top's frozen placement on one
-released cell (``runs/signoff.rst``, Release 1.1). The fix is commit
-59ba974. The release commit will be named here with the clean-clone run of
-``make signoff`` and ``make release`` that signs it off.
+Release 1.1 is commit c010690. Its design, flow, constraints and checks are
+those of commit 0fec276; the commits between them add the stricter antenna
+check (``make check-antenna-strict``, run on the release's ECO top, not
+part of ``make signoff``), let ``make drc-extra-top`` take a configuration,
+and record run signoff-7 (``git diff --stat 0fec276 c010690``). Run
+signoff-7 was ``make signoff`` in a clean clone of 0fec276 and gave SIGNOFF
+PASS for the lane, the released top and the ECO top, with every own check
+on the ECO top passing; run release-2 was ``make release`` in a clean clone
+of c010690 with an empty build folder and passed the release bars at all
+three, with the hand-off (``runs/signoff.rst``). Runs signoff-6 and
+signoff-6e came before and did not sign it off (frozen placement of one
+released cell, fixed in 59ba974). To rebuild it, check out c010690 and run
+``make all eco`` or ``make release``. Release 1.0 still builds from its own
+commit, 2691aa8.

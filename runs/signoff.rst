@@ -443,3 +443,41 @@ IR drop, 1.25 times   workload: top 0.808% (VSS), total 0.896%; shift: top
 floorplan             utilization 55.85%; channels hold 316 cells: 307 link
                       repeaters and 9 diodes on link nets, nothing else
 ====================  =====================================================
+
+Release 1.1: run release-2
+--------------------------
+
+Run release-2 is ``make release THREADS=4 SIGNOFF_JOBS=8
+SIGNOFF_RUN=release-2`` in a clean clone of commit c010690 (the record of
+signoff-7) with an empty build folder and an empty HOME, on 2026-12-21 from
+03:00 to 04:17 (76 minutes): the lane, the released top and the ECO top
+from the sources to GDS, then ``signoff run --release`` on each, with
+``make handoff`` beside them. make ended with exit status 0. Every release
+bar passed, nothing was open, and the record check held every figure within
+its tolerance of ``runs/signoff.csv`` from signoff-7. Lines from the three
+runs::
+
+  PASS  lock         2 of 2 items passed, 1 s
+  PASS  lvs          11 of 11 items passed, 493 s
+  PASS  slack        84 of 84 items passed, 548 s
+  PASS  drc          3 of 3 items passed, 620 s
+  PASS  mutants      2 of 2 items passed, 1202 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS pgt_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  PASS  slack        93 of 93 items passed, 335 s
+  PASS  drc          3 of 3 items passed, 894 s
+  PASS  mutants      2 of 2 items passed, 1279 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS pgt_top: 31 passed; not applicable: frozen, rebuilt, faults
+  PASS  frozen       6 of 6 items passed, 216 s
+  PASS  drc          3 of 3 items passed, 1061 s
+  PASS  mutants      2 of 2 items passed, 1357 s
+  PASS  goals        5 of 5 items passed, 0 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS pgt_top_rxmer: 32 passed; not applicable: rebuilt, faults
+
+Mutants as in signoff-7: lane 26 of 30 and 18 of 20, released top 28 and
+15, ECO top 27 and 15. The hand-off has 50 files and a manifest naming
+commit c010690 and run release-2. Against the hand-off of signoff-7, every
+netlist, LEF, Liberty, SDC, chain and report file is byte for byte the
+same; the GDS and SPEF files differ (date stamps).

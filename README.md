@@ -19,28 +19,29 @@ routed database.
 
 ## Release 1.1
 
-Release 1.1 is the hand-off corrections of release 1.0 and the RxMER
-summary as an ECO. It is not yet signed off from one commit.
+Release 1.1 is commit c010690, signed off by runs signoff-7 and release-2.
+It holds the hand-off corrections of release 1.0 and the RxMER summary as
+an ECO on the released top. Its design, flow, constraints and checks are
+those of commit 0fec276; the commits between them add the stricter antenna
+check, let `make drc-extra-top` take a configuration, and record runs.
 
-- Run signoff-6, `make signoff THREADS=4 SIGNOFF_JOBS=8` in a clean clone of
-  commit de4c2f3 with an empty build folder, gave `SIGNOFF PASS pgt_lane`
-  (29 checks), `SIGNOFF PASS pgt_top` (30 checks, the released top rebuilt
-  with the corrected lane views) and `SIGNOFF FAIL` for `pgt_top_rxmer`, the
-  ECO top. Its one failed check was frozen placement: the flow's ECO stage after
-  the patch resized a released hold buffer and moved it by one site
-  (0.96 um). Its goals passed (2,117 cells added, 138 moved, 5,374 nets
-  rerouted). Every own check on the ECO top passed in the same
-  run (`runs/signoff.rst`, Release 1.1).
-- The fix followed in commit 59ba974: the ECO's released cells keep their
-  do-not-touch mark into the flow's ECO stage. Run signoff-6e rebuilt the ECO top and
-  repeated its whole sign-off run in the clone of signoff-6 updated to that
-  commit: frozen passed (6 of 6), 31 checks passed, the goals passed (2,120
-  cells added, 137 moved, 5,376 nets rerouted), and only record failed,
-  because that clone's `runs/signoff.csv` predated the commit of
-  signoff-6's record. The own checks on that ECO top passed again.
-- Not done yet: `make signoff` and `make release` from a clean clone of one
-  commit with all three levels passing. The hand-off of release 1.1 was
-  built in signoff-6 (`make handoff`, ECO top with the unchanged lane).
+- Run signoff-7, `make signoff THREADS=4 SIGNOFF_JOBS=8` in a clean clone of
+  0fec276 with an empty build folder and an empty HOME (134 minutes), built
+  the lane, the released top and the ECO top from the sources to GDS, the
+  hand-off, and gave `SIGNOFF PASS` for `pgt_lane` (29 checks), `pgt_top`
+  (30 checks) and `pgt_top_rxmer` (31 checks, frozen 6 of 6 and its goals
+  judged: 2,120 cells added, 137 moved, 5,376 nets rerouted). Every own
+  check on the ECO top passed in the same run. `runs/signoff.csv` is its
+  record (`runs/signoff.rst`, Release 1.1: run signoff-7).
+- Run release-2, `make release THREADS=4 SIGNOFF_JOBS=8` in a clean clone
+  of c010690 with an empty build folder, rebuilt all three and passed the
+  release bars at all three, with the hand-off of the ECO top and the
+  unchanged lane beside them (`runs/signoff.rst`, Release 1.1: run
+  release-2).
+- Runs signoff-6 and signoff-6e came before: signoff-6 failed the ECO top's
+  frozen placement on one released hold buffer, which the flow's ECO stage
+  had resized and moved one site; commit 59ba974 keeps released cells
+  do-not-touch through that stage (`runs/signoff.rst`).
 
 What changed, against release 1.0:
 
@@ -51,7 +52,8 @@ What changed, against release 1.0:
   removed by the patch, 55 hold buffers added after routing, 137 released
   cells moved out of the channels into the spine, and 4,383 nets rerouted
   by the patch (sign-off counted 2,117 added, 138 moved and 5,374 rerouted
-  in signoff-6, where the later stage also moved one released cell). Trial synthesis 35,381
+  in signoff-6, where the later stage also moved one released cell; 2,120,
+  137 and 5,376 in signoff-7, with that cell held). Trial synthesis 35,381
   cells against the size check's 36,000 (`runs/eco_trial_synthesis.rst`).
   Findings E1 to E8 of its review are in `doc/design_review.rst`.
 - Each corner's Liberty view of the lane and the top is written from that
@@ -61,25 +63,26 @@ What changed, against release 1.0:
 - Release naming by commit and run (`runs/releases.rst`), the floorplan
   figures and the corrected planned size in the specification, the mutant
   survivors whose verdicts follow the machine's load
-  (`runs/mutants_repeat.rst`), and the top's DRC with the kit's extra rules
-  (`make drc-extra-top`).
+  (`runs/mutants_repeat.rst`), the top's DRC with the kit's extra rules
+  (`make drc-extra-top`), and a stricter reading of the antenna rules on the
+  merged GDS (`make check-antenna-strict`).
 
-Top figures, release 1.0 (signoff-5) against release 1.1 (signoff-6, ECO
+Top figures, release 1.0 (signoff-5) against release 1.1 (signoff-7, ECO
 top):
 
 | figure | release 1.0 | release 1.1 |
 |---|---|---|
 | sign-off setup / hold slack | +0.541 / +0.078 ns | +0.154 / +0.126 ns |
-| flat timing with the lanes, setup / hold | +0.365 / +0.019 ns | +0.119 / +0.027 ns |
+| flat timing with the lanes, setup / hold | +0.365 / +0.019 ns | +0.118 / +0.027 ns |
 | synthesized cells (all / without buffers and ties) | 34,359 / 33,397 | 35,381 / 34,392 |
-| cells after routing, without fill | 40,389 | 42,673 |
-| cell area | 627,334 um2 | 657,041 um2 |
+| cells after routing, without fill | 40,389 | 42,676 |
+| cell area | 627,334 um2 | 657,054 um2 |
 | power, sustained workload (sign-off) | 137.38 mW | 138.69 mW |
 | IR drop (sign-off) | 0.745% | 0.746% |
 | IR drop at 1.25 times, total workload / shift (estimate) | 0.898% / 0.592% | 0.896% / 0.605% |
 | idle power against full load (estimate) | 6.59% | 6.80% |
 | chains | 8 of 3,118 to 3,119 flops | 8 of 3,138 to 3,139 flops |
-| stagger launch separation | 7.751 ns | 7.311 ns |
+| stagger launch separation | 7.751 ns | 7.308 ns |
 | hold buffers, top | 0.58% | 1.52% |
 | mutants (all, control) | 28 of 30, 15 of 20 | 27 of 30, 15 of 20 |
 | coverage (lines, branches) | 98.9%, 98.4% | 98.95%, 98.43% |
@@ -119,30 +122,30 @@ command.
 
 | target | limit | result | source |
 |---|---|---|---|
-| core clock, every mode, slow and fast | 8.333 ns, 5% OCV, 250 ps | lane setup +0.464 ns, hold +0.095 ns; top +0.541 ns, +0.078 ns | sign-off slack |
-| flat timing across the hierarchy | no negative slack | setup +0.365 ns (func, slow), hold +0.019 ns (capture, fast), every mode | `make check-flat-timing` |
+| core clock, every mode, slow and fast | 8.333 ns, 5% OCV, 250 ps | lane setup +0.464 ns, hold +0.095 ns; released top +0.644 ns, +0.142 ns; ECO top +0.154 ns, +0.126 ns | sign-off slack, signoff-7 |
+| flat timing across the hierarchy | no negative slack | ECO top with the four lanes: setup +0.118 ns (func and capture, slow), hold +0.027 ns (func, fast), every mode | `make eco-checks`, signoff-7 |
 | symbol clear time (`bench_clear_cycles`) | 2,508 cycles | 2,047 | sign-off bench, goal |
 | fit latency at the ports | 20 cycles inside: L_IN 1 + 20 + L_OUT 23 + offset | 98 of 99 cycles (workload), 99 of 100 (drift), every symbol | bench `+test=workload`, `+test=drift` |
 | bit-exact output | model | every beat of eleven runs, RTL and netlists | sign-off bench, gatesim |
 | lane cells (MULTS = 6) | first estimate 17,000; corrected plan (specification, Size) 28,946 synthesized, 34,993 routed; size check at most 51,000 without buffers and ties | 28,946 synthesized (27,996 without buffers and ties), 34,993 routed | signoff-6, size check and DEF |
-| top cells (lanes as blocks), release 1.1 | first estimate 12,000; corrected plan 35,381 synthesized, 42,673 routed; size check at most 36,000 without buffers and ties | 35,381 synthesized (34,392 without buffers and ties), 42,673 routed | signoff-6, size check and DEF |
+| top cells (lanes as blocks), release 1.1 | first estimate 12,000; corrected plan 35,381 synthesized, 42,673 routed; size check at most 36,000 without buffers and ties | 35,381 synthesized (34,392 without buffers and ties), 42,676 routed (signoff-7) | signoff-6 and signoff-7, size check and DEF |
 | cells of the block, four lanes and the top | first estimate 80,000 placed; corrected plan 182,645 routed | 168,167 placed (with the released top's placement), 182,645 routed | signoff-6 DEF |
 | die area | lane 1,634,500 um2, top 7,873,600 um2 | 1,634,472 um2 and 7,873,529 um2 | sign-off goals |
 | lane utilization after routing | 53% | 53.2% | routing stage |
 | global-route overflow | none | lane 0; top 1 track at the first global route, 0 when detailed routing starts | routing stage, `runs/congestion.rst` |
 | plain channels | at most 50 um | 49.14 um | floorplan check |
 | top supply taps | six per rail on TopMetal2 | six per rail | floorplan check |
-| chains | 8, lengths within 5% | 8 chains of 3,118 to 3,119 flops (0.03%) | `make check-stagger-timing` |
-| stagger launch separation | at least 6 ns | 7.751 ns (worst pair and corner) | `make check-stagger-timing` |
-| hold buffers | under 10% of cell area | lane 0.66%, top 0.58% | `make check-hold-buffers` |
-| scan shift, MBIST on routed netlists | every bit, all 17 SRAMs | pass | `make check-scan-shift check-mbist-gate` |
-| four-state reset | no unknown control output | pass | `make check-reset-x` |
-| mutants (all, control) | 26 of 30, 14 of 20 | top 28 and 15; lane 26 and 18 | sign-off mutants |
-| coverage (lines, branches) | 90%, 90% | top 98.9%, 98.4%; lane 98.1%, 96.7% | sign-off coverage |
-| DRC, LVS, antenna, routing | clean | clean at both levels with the kit's deck. The lane's whole runs include the kit's extra rules; the top's whole runs and the release bars of both levels leave them out (over 10,000 cells). The top's DRC with the extra rules on release 1.0's GDS: three of its six parts finished with no marker, and three had not finished after five hours, so it gave no verdict (`runs/drc_extra_top.rst`) | sign-off; `make drc-extra-top` |
-| static IR drop (sign-off, sustained workload) | 0.8% a level | lane 0.094%, top 0.745% | sign-off ir |
-| static IR drop, 1.25 times power | 1% a level, 2% in total | workload: top 0.811%, lane 0.091%, total 0.898%; shift: total 0.592% | `make check-ir-drop` (estimate, typ) |
-| idle power | 15% of full load | 6.59% (7.095 of 107.604 mW) | `make check-idle-power` (estimate, typ) |
+| chains | 8, lengths within 5% | ECO top: 8 chains of 3,138 to 3,139 flops (0.03%) | `make eco-checks`, signoff-7 |
+| stagger launch separation | at least 6 ns | ECO top: 7.308 ns (worst pair and corner) | `make eco-checks`, signoff-7 |
+| hold buffers | under 10% of cell area | lane 0.66%, ECO top 1.52% | `make eco-checks`, signoff-7 |
+| scan shift, MBIST on routed netlists | every bit, all 17 SRAMs | pass (ECO top and lane) | `make eco-checks`, signoff-7 |
+| four-state reset | no unknown control output | pass (patched RTL) | `make eco-checks`, signoff-7 |
+| mutants (all, control) | 26 of 30, 14 of 20 | ECO top 27 and 15; released top 28 and 15; lane 26 and 18 | sign-off mutants, signoff-7 |
+| coverage (lines, branches) | 90%, 90% | ECO top 98.95%, 98.43%; released top 98.9%, 98.4%; lane 98.1%, 96.7% | sign-off coverage, signoff-7 |
+| DRC, LVS, antenna, routing | clean | clean at all three levels with the kit's deck (signoff-7). The lane's whole runs include the kit's extra rules; the tops' whole runs and the release bars leave them out (over 10,000 cells). The ECO top's DRC with the extra rules, lanes as black boxes on their own passing run: PASS (drc-extra-3, `runs/drc_extra_top.rst`). Antenna rules read stage by stage on the merged GDS: no marker (antenna-strict-1, `runs/antenna_strict.rst`) | sign-off; `make drc-extra-top`, `make check-antenna-strict` |
+| static IR drop (sign-off, sustained workload) | 0.8% a level | lane 0.094%, released top 0.730%, ECO top 0.746% | sign-off ir, signoff-7 |
+| static IR drop, 1.25 times power | 1% a level, 2% in total | ECO top, workload: top 0.808%, lane 0.091%, total 0.896%; shift: top 0.567%, total 0.605% | `make eco-checks`, signoff-7 (estimate, typ) |
+| idle power | 15% of full load | ECO top: 6.80% (7.395 of 108.676 mW) | `make eco-checks`, signoff-7 (estimate, typ) |
 
 ## Layout of the repository
 
@@ -176,7 +179,8 @@ make eco-checks      # every own check on the ECO top with the lane
 make handoff         # hand-off of the ECO top and the lane: views, constraints, chains, IR reports, manifest
 make signoff         # all three from the sources, three whole sign-off runs with --record, own checks on the ECO top
 make release         # all three from the sources, three whole runs under the release bars, the hand-off
-make drc-extra-top   # the kit's extra DRC rules on the routed top (several hours)
+make drc-extra-top   # the kit's extra DRC rules on the routed ECO top (DRC_EXTRA_CONFIG=pgt_top for the released top)
+make check-antenna-strict  # antenna rules read stage by stage on the merged GDS of the ECO top (30 minutes)
 make netlist-checks  # scan shift, MBIST, flat timing, stagger and hold on the routed netlists
 make model           # reference model self-checks
 ```
@@ -190,11 +194,11 @@ a core reset (design review R6, after the bench run apb failed).
 
 ## Open items
 
-- Release 1.1 is not signed off from one commit: run signoff-6 failed the
-  ECO top's frozen placement on one released hold buffer, fixed in commit
-  59ba974 and checked on a partial run only (above). `make signoff` and
-  `make release` from a clean clone remain to be run.
-- The kit's extra DRC rules on the top did not finish (above).
+- The kit's extra DRC rules were run on the ECO top with the lanes as black
+  boxes (drc-extra-3, pass); a flat check of the merged GDS with them did not
+  finish within this machine's 47 GB (`runs/drc_extra_top.rst`). The kit's
+  density rules were not run: the block carries no metal fill, which is left
+  to chip assembly (`doc/integration.rst`, Metal fill and density).
 - Three mutant proofs (lane 10 and 109, top 13) finish inside the sign-off
   command's fixed CPU limits only on a lightly loaded machine, so the
   lane's count moves between 26 and 27 of 30 from run to run. None of them
@@ -205,7 +209,8 @@ a core reset (design review R6, after the bench run apb failed).
   for the top.
 
 - Power and IR drop rest on the typical corner and on activity without cell
-  delays, so they are estimates.
+  delays, so they are estimates. No crosstalk or dynamic IR analysis was
+  run.
 - Top mutant 108 (a shorter hold after an APB access cut by `rst_n`)
   survives, because it changes only timing that the interface leaves free
   (`tb/README.rst`, Mutant survivors).
