@@ -21,6 +21,10 @@ as well as passing on the design.
   - idle power and static IR drop ("Power checks")
   - the floorplan check of utilization, keep-outs, pin sides, macro
     orientation, routing layers and chains (``scripts/check_floorplan.py``)
+  - a stricter reading of the kit's antenna rules on the merged GDS of the
+    ECO top, stage by stage (``make check-antenna-strict``, once a release:
+    ``runs/antenna_strict.rst``); its bad input is a gate whose diode is
+    joined only through Metal2, which the kit's deck passes
 
 ``make ci`` runs the model's checks, the RTL checks, the bench with coverage
 and mutants, the lane's flow to placement with its equivalence proof and the
