@@ -195,8 +195,10 @@ a core reset (design review R6, after the bench run apb failed).
 ## Open items
 
 - The kit's extra DRC rules were run on the ECO top with the lanes as black
-  boxes (drc-extra-3, pass); a flat check of the merged GDS with them did not
-  finish within this machine's 47 GB (`runs/drc_extra_top.rst`). The kit's
+  boxes (drc-extra-3, pass). Both flat checks of the merged GDS with them
+  lost parts to the kernel for memory (8 to 18 GB a part) while other runs
+  shared the 47 GB machine, so no flat verdict exists; a flat run alone was
+  not tried (`runs/drc_extra_top.rst`). The kit's
   density rules were not run: the block carries no metal fill, which is left
   to chip assembly (`doc/integration.rst`, Metal fill and density).
 - Three mutant proofs (lane 10 and 109, top 13) finish inside the sign-off
