@@ -1,7 +1,7 @@
 Netlist scan and MBIST checks
 -----------------------------
 
-Two simulations run the test features on the netlists that layout writes:
+Two benches run the test features on the netlists that layout writes:
 the top netlist, with the lane netlist standing for all four lane
 instances, the PDK's standard-cell models and the SRAM models with
 ``FUNCTIONAL``. The runs are four-state and zero-delay, with the simulator's
@@ -16,10 +16,13 @@ command                          runs                                       pass
 ``make test-check-scan-shift``   copies of the netlists with scan links     all three runs fail on the
                                  swapped, two cells reordered and a cell    named chains
                                  tied to 1
-``make check-mbist-gate``        ``mbist_gate_tb``: a start while armed,    ``MBIST GATE PASS``
-                                 then a full March C- run from the TAP
-``make test-check-mbist-gate``   one data output bit of lane2's gain bank   fail bit 12 alone is set
-                                 1 held at 0
+``make check-mbist-gate``        ``mbist_gate_tb``: a start while armed,    ``MBIST GATE PASS``: the
+                                 then a full March C- run from the TAP,     clean run passes, and each
+                                 then 17 runs with a data output bit of     fault run ends with all 17
+                                 one SRAM held at 0                         done bits and that SRAM's
+                                                                            fail bit alone
+``make test-check-mbist-gate``   the fault of SRAM 15 judged as SRAM 16's,  both are refused for their
+                                 and a clean run judged as SRAM 15's        fail bits
 ===============================  =========================================  ============================
 
 The targets come from ``tests/scan_shift/scan_shift.mk`` and
@@ -32,14 +35,15 @@ or a log without a verdict fails the check.
 =================  ==================================  ====================================
 variable           default                             meaning
 =================  ==================================  ====================================
-``TOP_NETLIST``    ``build/top/pgt_top.placed.v``      top netlist
-``LANE_NETLIST``   ``build/lane/pgt_lane.placed.v``    lane netlist, used for all four lanes
+``TOP_NETLIST``    ``build/top/final.v``               top netlist
+``LANE_NETLIST``   ``build/lane/final.v``              lane netlist, used for all four lanes
 ``TOP_CHAINS``     ``scan_chains.txt`` beside the top  top segments and whole chains
 ``LANE_CHAINS``    ``scan_chains.txt`` beside the      lane segments
                    lane
+``MBIST_JOBS``     4                                   MBIST simulations at a time, 1 to 4
 =================  ==================================  ====================================
 
-The routed netlists are checked by setting the two netlist variables.
+The defaults are the routed netlists of the released top and the lane.
 
 Scan shift check
 ~~~~~~~~~~~~~~~~
@@ -128,7 +132,42 @@ checks that ``STATUS`` shows the datapath disarmed and drained, then:
 
 The bench counts the clk cycles while the run register in the netlist
 (``u_regs.mbist_run``) is set. ``+stuck=N`` forces bit 5 of the data output
-of SRAM N (MBIST_STATUS order) to 0 through the model's read register.
+of SRAM N to 0 through the model's read register. The SRAMs are numbered as
+their bits in MBIST_STATUS, where SRAM N has done bit N and fail bit 17 + N:
+
+==============  ======================================
+SRAM            instance
+==============  ======================================
+0               map SRAM of the top
+4L + 1, 4L + 2  symbol store banks 0 and 1 of lane L
+4L + 3, 4L + 4  gain banks 0 and 1 of lane L
+==============  ======================================
+
+``scripts/check_mbist_gate.py`` runs the bench once without a fault, then
+once with ``+stuck=N`` for each of the 17 SRAMs, four runs at a time. A
+fault run passes when:
+
+* the log names SRAM N as the planted fault
+* the last MBIST_STATUS read shows busy and ``refused`` at 0, all 17 done
+  bits and fail bit N alone, and no earlier read shows another fail bit
+* the bench's only failure is its check for no fail bit, so it exits with 1
+
+The script prints one line per SRAM and a summary, and passes only when the
+clean run and all 17 fault runs pass. The fault runs show that every fail
+flag rises on a bad read word and reaches its own bit of MBIST_STATUS
+through the TAP, which the clean run cannot show. Each fault run also fails
+the clean run's verdict, since the bench exits with 1.
+
+``make test-check-mbist-gate`` judges two runs against the wrong SRAM:
+
+* a stuck bit in SRAM 15 judged as SRAM 16's, as for a fault reported
+  under a neighbour's flag
+* a clean run judged as SRAM 15's, as for a fail flag that never rises
+  (top mutant 15 in ``tb/README.rst`` holds bit 32, SRAM 15's fail bit, at 0)
+
+Both must be refused for their fail bits. A refusal counts only when the
+run itself finished with all 17 done bits, so a run that did not start or
+cannot be read fails the target.
 
 Status
 ~~~~~~
@@ -153,8 +192,37 @@ run                               netlists                     time    result
 ``make test-check-scan-shift``    the same                     117 s   all three faults fail on their chains
 ``make check-mbist-gate``         placed                       4 s     pass, run of 5,128 clk cycles, start
                                                                        while armed refused
-``make test-check-mbist-gate``    placed                       4 s     fails with done 1ffff, fail 01000
+``make test-check-mbist-gate``    placed                       4 s     fails with done 1ffff, fail 01000 (the
+                                                                       test then held SRAM 12 alone)
 ================================  ===========================  ======  ========================================
+
+Runs of the check with one stuck bit per SRAM, four simulations at a time
+with one simulator thread each. Release 1.1 stands for the routed netlists
+of that release (``TOP_NETLIST=build/eco/final.v`` and
+``LANE_NETLIST=build/lane/final.v``), and the other inputs are copies of
+them:
+
+================================  ===========================  ======  ========================================
+run                               input                        time    result
+================================  ===========================  ======  ========================================
+``make check-mbist-gate``         release 1.1                  12.6 s  pass: clean run of 5,128 clk cycles in
+                                                                       1.8 s, 17 fault runs of 1.9 to 2.7 s
+                                                                       in 10.7 s, each with its own fail bit
+                                                                       alone
+``make test-check-mbist-gate``    release 1.1                  1.7 s   both bad inputs refused: fail 08000
+                                                                       where 10000 was expected, fail 00000
+                                                                       where 08000 was expected
+``make check-mbist-gate``         ECO top with the TAP's       11.7 s  fail: SRAM 15 shows fail 00000, the
+                                  capture of MBIST_STATUS              other 16 SRAMs and the clean run pass
+                                  bit 32 tied to 0
+``scripts/check_mbist_gate.py``   release 1.1, bench with      12.6 s  fail: SRAM 15 shows fail 10000, the
+                                  ``+stuck=15`` forcing gain           other 16 SRAMs and the clean run pass
+                                  bank 1 of lane 3
+================================  ===========================  ======  ========================================
+
+The copy of the ECO top is the netlist form of top mutant 15. The check
+that ran before the fault runs, a clean run and a fault in SRAM 12, passes
+it.
 
 In the lane netlist all eight ``scan_out`` ports are driven from the
 lockup latch of segment 7, and the latches of segments 0 to 6 have no
@@ -184,3 +252,8 @@ Note the following limits:
 * The MBIST run is checked at its done and fail flags. The SRAM models have
   no fault of their own, so a detection is shown only with a forced
   output.
+* Each SRAM gets one fault, bit 5 of its read data stuck at 0. Address,
+  control and write faults, and the compare of the other data bits, are not
+  exercised.
+* The fault runs use the netlists, not a mutated RTL, so they kill no RTL
+  mutant of the sign-off mutant check.
