@@ -114,7 +114,8 @@ address        name                  domain  access
 0x0000         ``ID``                pclk    RO 0x5047_5431
 0x0004         ``CONFIG``            pclk    RW, written only while disarmed
 0x0008         ``CTRL``              clk     RW
-0x000C         ``STATUS``            clk     RO, W1C on bits 4 to 7
+0x000C         ``STATUS``            clk     RO, W1C on bits 4 to 7 and,
+                                             from release 1.2, bit 9
 0x0010         ``FIT_ZERO``          clk     RO count of zero ramps, saturating
 0x0014         ``SYMBOLS``           clk     RO count of symbols taken, wrapping
 0x0018         ``LAST_RAMP``         clk     RO a in 15:0, b in 31:16
@@ -175,7 +176,27 @@ bit    field               meaning
 6      ``arm_refused``     the last arming was refused; W1C
 7      ``access_refused``  an SRAM access was refused; W1C
 8      ``mbist_busy``      MBIST runs
+9      ``mer_ready``       an RxMER result was copied since the bit was
+                           last cleared; W1C; from release 1.2
 =====  ==================  =================================================
+
+``STATUS.mer_ready`` (release 1.2) tells the host that ``MER_SUM`` and
+``MER_BINS`` hold a new result:
+
+* Every result copy sets it, in the clk cycle of the copy.
+* A ``STATUS`` write with bit 9 set clears it. A write with bit 9 at 0
+  leaves it as it is.
+* A copy and a clearing write performed in the same clk cycle leave it set.
+* ``rst_n`` clears it. ``presetn`` alone, ``trst_n`` and MBIST leave it
+  unchanged.
+* Releases 1.0 and 1.1 read 0 in bit 9.
+
+The host polls ``STATUS``, and on reading ``mer_ready`` = 1 it first
+clears bit 9 and then reads ``MER_SUM`` and ``MER_BINS`` as below. A copy
+that lands between the ``STATUS`` read and the clear is the result that
+the pair then returns, and a copy after the clear sets the flag again, so
+no result goes unseen. Clearing after the two reads would lose a copy that
+lands between the ``MER_BINS`` read and the clear.
 
 The modulation error summary (specification, "Modulation error summary")
 is read through three registers. In release 1.0, 0x0020 to 0x0028 are not
