@@ -366,6 +366,8 @@ top-views: $(TOP_VIEWS)
 
 # ECO OF RELEASE 1.1, AND THE HAND-OFF, which takes the ECO top
 include eco.mk
+include spares.mk
+include metal.mk
 include handoff.mk
 
 # ---------------------------------------------------------------------------

@@ -717,3 +717,71 @@ The supply of the top is six TopMetal2 taps a rail, three on the west and
 three on the east edge. The static IR drop limit of 2% at 1.25 times the
 workload's or shift power leaves 1.6% at nominal power, shared as 0.8% for
 the top grid and 0.8% inside a lane.
+
+Spare cells
+-----------
+
+From release 1.2 both levels carry spare cells, so that a later fix can be
+made by a metal-only ECO, which costs a few metal masks instead of a full
+set. Spares hold no function. They stand in sites that held filler, every
+released cell keeps its place and size, and every count and utilization in
+this document lists them apart from the design's cells.
+
+Spares stand in clusters of one mix:
+
+===========================  =====  =========================================
+cell                         count  use
+===========================  =====  =========================================
+``sg13g2_nand2_1``           2      decode, AND and OR with inverted inputs
+``sg13g2_nor2_1``            2      decode, OR and AND with inverted inputs
+``sg13g2_inv_1``             3      polarity of taps and outputs
+``sg13g2_a21oi_1``           1      set and hold terms of a flag
+``sg13g2_o21ai_1``           1      clear and hold terms of a flag
+``sg13g2_mux2_1``            1      select or load enable
+``sg13g2_xor2_1``            1      compare and parity
+``sg13g2_buf_4``             1      strong buffer for a tapped net at its
+                                    fanout limit
+``sg13g2_dlygate4sd3_1``     2      hold repair
+``sg13g2_sdfrbpq_1``         2      scan flop with asynchronous reset
+``sg13g2_tielo``,            5      tie cells of the cluster's inputs
+``sg13g2_tiehi``
+===========================  =====  =========================================
+
+The mix builds a next-state cone of a few two-input terms for one or two
+registers, with its hold repair, from one cluster. A cluster takes about
+300 um2.
+
+Clusters stand on a regular grid of points at the centres of equal cells
+over the level's rows: six columns by six rows over the lane's rows (36
+clusters), and three columns by sixteen rows over the spine's rows at the
+top (48 clusters, about 127 um by 180 um apart). A point that falls in a
+macro or its halo moves to the nearest edge of the halo inside the rows.
+The spine has only two clusters' width, so a third column keeps every site
+in reach when one cluster is used up. Spares stay out of both channels,
+which hold the link repeaters only.
+
+The reach rule is that from every row site of the lane and of the top's
+spine, a free spare of each kind lies within 200 um, measured Manhattan
+from the site's centre to the cell's centre, before and after a metal-only
+change. A cluster counts for a kind while it holds a free spare of that
+kind.
+
+A spare's inputs are held by the cluster's tie cells, at most seven inputs
+a tie cell, low except the flops' reset pins, which are held high. Outputs
+stay open. Each spare flop has its scan input and scan enable on the
+level's chains like every other scan flop, so that a flop taken into use
+keeps its clock and scan. The eight chains of a level stay within 5% of
+each other. A spare flop's enable joins the nearest net of the scan-enable
+tree with fewer than eight loads. Its clock pin joins the nearest leaf of
+the level's own tree (from the lane's clk port, at the top from the top
+group's root gate) that drives only flop clock pins, is reached from the
+root through buffers only, so that no fine-grain gate stands above it, and
+has fewer than eight sinks. Where no such leaf lies within 150 um of the
+flop, the cluster gets a leaf buffer of its own, of the master of the
+nearest register leaf whose parent net has room, on that parent net. Each
+spare flop's leaf is listed in the spare-cell view of the hand-off.
+
+Spares are marked do-not-touch, so no repair resizes or uses them. A
+metal-only change joins their inputs and outputs to the nets that it
+needs, in Metal1 to Metal4, with every base layer and the upper metals
+unchanged.

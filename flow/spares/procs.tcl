@@ -1,0 +1,545 @@
+# NETS AND CELLS
+
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+  return [lsort [concat $pins [lmap bterm [$net getBTerms] {$bterm getName}]]]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc is_buffer {inst} {
+  return [regexp {^sg13g2_(buf|dlygate\w*)_\d+$} [[$inst getMaster] getName]]
+}
+
+proc is_inverter {inst} {
+  return [regexp {^sg13g2_inv_\d+$} [[$inst getMaster] getName]]
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc cells_area {insts} {
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + [dbu [$master getWidth]] * [dbu [$master getHeight]]}]
+  }
+  return $area
+}
+
+proc overlaps_any {box boxes} {
+  foreach other $boxes {
+    if {[$box xMax] > [$other xMin] && [$box xMin] < [$other xMax] && [$box yMax] > [$other yMin] && [$box yMin] < [$other yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The net that a chain of buffers, and of inverter pairs, starts from
+proc net_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return $net
+    }
+    set inst [$driver getInst]
+    if {[is_buffer $inst]} {
+      set net [input_net $inst]
+      continue
+    }
+    if {[is_inverter $inst]} {
+      set before [driver_of [input_net $inst]]
+      while {$before ne "" && [is_buffer [$before getInst]]} {
+        set before [driver_of [input_net [$before getInst]]]
+      }
+      if {$before ne "" && [is_inverter [$before getInst]]} {
+        set net [input_net [$before getInst]]
+        continue
+      }
+    }
+    return $net
+  }
+  error "buffer chain from [$net getName] does not end"
+}
+
+# Every net that a root reaches through buffers only
+proc tree_nets {root} {
+  set nets [list $root]
+  for {set i 0} {$i < [llength $nets]} {incr i} {
+    foreach iterm [[lindex $nets $i] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend nets [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc sink_count {net} {
+  return [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+}
+
+# CLOCK
+# The level's root: the clock port's net in the lane, the top group's root gate output at the top.
+proc clock_root_net {} {
+  set block [ord::get_db_block]
+  lassign [split [flow_env SPARE_CLOCK_ROOT port:clk] :] kind name
+  if {$kind eq "port"} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "no clock port $name"
+    }
+    return [$bterm getNet]
+  }
+  lassign [split $name /] inst_name pin
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "no clock root $inst_name"
+  }
+  return [[$inst findITerm $pin] getNet]
+}
+
+# A leaf that a buffer drives and whose every sink is a flop's clock pin
+proc is_register_leaf {net} {
+  set driver [driver_of $net]
+  if {$driver eq "" || ![is_buffer [$driver getInst]] || [llength [$net getBTerms]] > 0} {
+    return 0
+  }
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [[$iterm getMTerm] getName] ne "CLK" || ![string match sg13g2_*df* [$master getName]]} {
+      return 0
+    }
+    incr sinks
+  }
+  return [expr {$sinks > 0}]
+}
+
+# A leaf buffer for a cluster's flops, on the nearest net of the level's tree that has room. The
+# buffer stands at that net's pin nearest to the cluster, so that the long wire is the spare leaf's
+# own and the released registers' latency barely moves.
+proc add_leaf_buffer {cluster tree x y} {
+  set block [ord::get_db_block]
+  set best ""
+  set best_pin ""
+  set best_distance 1e30
+  foreach net $tree {
+    if {[driver_of $net] eq "" || [sink_count $net] >= $::fanout_limit || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      lassign [inst_centre [$iterm getInst]] px py
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_pin [list $px $py]
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no clock tree net has room for the leaf buffer of cluster $cluster"
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [flow_env SPARE_LEAF_BUFFER sg13g2_buf_8]] spare_${cluster}_clkbuf]
+  set out [odb::dbNet_create $block spare_${cluster}_clk]
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm X] connect $out
+  $out setSigType CLOCK
+  $buffer setLocation {*}$best_pin
+  $buffer setPlacementStatus PLACED
+  puts [format "spare clock: leaf buffer for cluster %s on %s, %.1f um from the cluster" $cluster [$best getName] [dbu $best_distance]]
+  return $buffer
+}
+
+# PLACES
+
+proc rows_bbox {} {
+  set boxes [lmap row [[ord::get_db_block] getRows] {$row getBBox}]
+  return [list [tcl::mathfunc::min {*}[lmap b $boxes {$b xMin}]] [tcl::mathfunc::min {*}[lmap b $boxes {$b yMin}]] \
+    [tcl::mathfunc::max {*}[lmap b $boxes {$b xMax}]] [tcl::mathfunc::max {*}[lmap b $boxes {$b yMax}]]]
+}
+
+proc inside {x y box} {
+  lassign $box xl yl xh yh
+  return [expr {$x > $xl && $x < $xh && $y > $yl && $y < $yh}]
+}
+
+# A point inside a keep-out moves to the nearest of its edges that is inside the bounds and outside
+# every other keep-out.
+proc out_of_keepouts {x y keepouts bounds} {
+  foreach box $keepouts {
+    if {![inside $x $y $box]} {
+      continue
+    }
+    lassign $box xl yl xh yh
+    set step 2000
+    set choices [list [list [expr {$xl - $step}] $y] [list [expr {$xh + $step}] $y] [list $x [expr {$yl - $step}]] [list $x [expr {$yh + $step}]]]
+    set best ""
+    set best_distance 1e30
+    foreach choice $choices {
+      lassign $choice cx cy
+      if {![inside $cx $cy $bounds]} {
+        continue
+      }
+      set blocked 0
+      foreach other $keepouts {
+        if {[inside $cx $cy $other]} {
+          set blocked 1
+        }
+      }
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {!$blocked && $distance < $best_distance} {
+        set best $choice
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "grid point [dbu $x] [dbu $y] um has no free edge of its keep-out"
+    }
+    puts [format "spare grid: point %.1f %.1f um in a macro's halo moves to %.1f %.1f um" [dbu $x] [dbu $y] \
+      [dbu [lindex $best 0]] [dbu [lindex $best 1]]]
+    return $best
+  }
+  return [list $x $y]
+}
+
+# Released cells are locked around each legalization, so that only new cells move.
+proc lock_cells {cells_before {moving {}}} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving $name]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+
+# TIMING
+
+proc report_scenes_slack {label} {
+  puts [format "%s: %-8s %-6s %9s %9s %9s %9s" $label mode corner setup_ns setup_tns hold_ns hold_tns]
+  foreach mode [flow_env FLOW_MODES func] {
+    foreach corner {slow fast} {
+      lassign [scene_slack ${mode}_$corner max] setup setup_tns
+      lassign [scene_slack ${mode}_$corner min] hold hold_tns
+      puts [format "%s: %-8s %-6s %9.3f %9.3f %9.3f %9.3f" $label $mode $corner $setup $setup_tns $hold $hold_tns]
+    }
+  }
+}
+
+# SCAN CHAINS
+# A chain record lists segments: index, length, scan input, scan output, clock and lockup latch,
+# then the segment's cells in shift order.
+proc read_chains {path} {
+  set segments {}
+  set in [open $path]
+  while {[gets $in line] >= 0} {
+    if {[string match "segment *" $line]} {
+      lappend segments [dict create header [lrange $line 0 end] cells {}]
+    } elseif {[string match "  *" $line] && [llength $segments] > 0} {
+      set last [lindex $segments end]
+      dict lappend last cells [string trim $line]
+      lset segments end $last
+    }
+  }
+  close $in
+  if {[llength $segments] == 0} {
+    error "no segments in $path"
+  }
+  return $segments
+}
+
+proc chain_lengths {segments lane_segments lane_count} {
+  set lengths {}
+  foreach segment $segments {
+    lappend lengths [llength [dict get $segment cells]]
+  }
+  if {$lane_count > 0} {
+    set lengths [lmap length $lengths lane $lane_segments {expr {$length + $lane_count * [llength [dict get $lane cells]]}}]
+  }
+  return $lengths
+}
+
+proc flop_distance {a b} {
+  lassign [inst_centre $a] ax ay
+  lassign [inst_centre $b] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+# Shares go one at a time to the shortest chain. A segment takes its share as one run in
+# nearest-neighbour order, entered just before the segment's flop nearest to the run, so that its
+# tail and lockup latch stay as they were.
+proc stitch_flops {segments lane_segments lane_count flops} {
+  set block [ord::get_db_block]
+  set chain_count [llength $segments]
+  set lengths [chain_lengths $segments $lane_segments $lane_count]
+  set shares [lrepeat $chain_count 0]
+  foreach flop $flops {
+    set shortest 0
+    for {set i 1} {$i < $chain_count} {incr i} {
+      if {[lindex $lengths $i] + [lindex $shares $i] < [lindex $lengths $shortest] + [lindex $shares $shortest]} {
+        set shortest $i
+      }
+    }
+    lset shares $shortest [expr {[lindex $shares $shortest] + 1}]
+  }
+
+  set waiting $flops
+  for {set i 0} {$i < $chain_count} {incr i} {
+    set share [lindex $shares $i]
+    if {$share == 0} {
+      continue
+    }
+    set segment [lindex $segments $i]
+    set members [lmap name [dict get $segment cells] {$block findInst $name}]
+
+    set best_distance 1e30
+    foreach member $members {
+      foreach flop $waiting {
+        set d [flop_distance $member $flop]
+        if {$d < $best_distance} {
+          set best_distance $d
+          set entry $member
+          set first $flop
+        }
+      }
+    }
+    set run [list $first]
+    set waiting [lsearch -all -inline -not -exact $waiting $first]
+    while {[llength $run] < $share} {
+      set best_distance 1e30
+      foreach flop $waiting {
+        set d [flop_distance [lindex $run end] $flop]
+        if {$d < $best_distance} {
+          set best_distance $d
+          set next $flop
+        }
+      }
+      lappend run $next
+      set waiting [lsearch -all -inline -not -exact $waiting $next]
+    }
+
+    # What fed the entry flop feeds the run, and the run feeds the entry flop.
+    set entry_scan [$entry findITerm SCD]
+    set previous [$entry_scan getNet]
+    foreach flop $run {
+      [$flop findITerm SCD] connect $previous
+      set q [$flop findITerm Q]
+      if {[$q getNet] eq "NULL"} {
+        $q connect [odb::dbNet_create $block "[$flop getName]_Q"]
+      }
+      set previous [$q getNet]
+    }
+    $entry_scan disconnect
+    $entry_scan connect $previous
+
+    set position [lsearch -exact $members $entry]
+    dict set segment cells [linsert [dict get $segment cells] $position {*}[lmap flop $run {$flop getName}]]
+    lset segments $i $segment
+  }
+  if {[llength $waiting] > 0} {
+    error "[llength $waiting] spare flops were not stitched"
+  }
+  set lengths [chain_lengths $segments $lane_segments $lane_count]
+  set spread [expr {100.0 * ([tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]) / [tcl::mathfunc::max {*}$lengths]}]
+  puts [format "spare scan: %d flops, shares %s, chains of %d to %d flops (%.2f%% apart)" \
+    [llength $flops] $shares [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths] $spread]
+  return $segments
+}
+
+# Every segment is walked again from its scan input, through buffers, to its lockup latch.
+proc check_segments {segments} {
+  set block [ord::get_db_block]
+  foreach segment $segments {
+    set header [dict get $segment header]
+    set previous [net_root [[$block findBTerm [lindex $header 3]] getNet]]
+    foreach name [dict get $segment cells] {
+      set inst [$block findInst $name]
+      set scan_net [net_root [[$inst findITerm SCD] getNet]]
+      if {$scan_net ne $previous} {
+        error "segment [lindex $header 1] is broken before $name: its scan input comes from [$scan_net getName], not [$previous getName]"
+      }
+      set previous [[$inst findITerm Q] getNet]
+    }
+    set latch [$block findInst [lindex $header 6]]
+    if {[net_root [[$latch findITerm D] getNet]] ne $previous} {
+      error "segment [lindex $header 1] does not end at [lindex $header 6]"
+    }
+  }
+}
+
+proc write_chains {path segments lane_segments lane_count} {
+  set block [ord::get_db_block]
+  set lengths [chain_lengths $segments $lane_segments $lane_count]
+  set out [open $path w]
+  puts $out "# segment index length scan_in scan_out clock lockup, then its cells in shift order"
+  foreach segment $segments {
+    set header [dict get $segment header]
+    set cells [dict get $segment cells]
+    lset header 2 [llength $cells]
+    lset header 5 [[[[$block findInst [lindex $cells end]] findITerm CLK] getNet] getName]
+    puts $out [join $header " "]
+    foreach name $cells {
+      puts $out "  $name"
+    }
+  }
+  if {$lane_count > 0} {
+    set lane_names [lsort [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq $::env(LANE_MASTER) ? [$inst getName] : [continue]}}]]
+    for {set i 0} {$i < [llength $segments]} {incr i} {
+      set top [llength [dict get [lindex $segments $i] cells]]
+      puts $out "# chain $i: top segment $i ($top), then segment $i of $lane_names, [lindex $lengths $i] flops"
+    }
+  }
+  close $out
+}
+
+# ROUTING
+# Wires go from every net that gained, lost or moved a pin.
+proc touched_nets {cells_before nets_before} {
+  set block [ord::get_db_block]
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set cell [list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getOrient]]
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $cell} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && (![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net])} {
+      dict set touched $name $net
+    }
+  }
+  return $touched
+}
+
+# The incremental pass gives up after a few rounds. Where it leaves overflow, the nets without wires
+# are routed again from the start while every other net keeps its wires; where a round still
+# overflows, the nets through the crowded gcells lose their wires for the next one.
+proc reroute {cells_before nets_before} {
+  set touched [touched_nets $cells_before $nets_before]
+  set cleared 0
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  tee -variable ::route_messages {global_route -end_incremental}
+  set overflow 0
+  regexp {exceed the adjusted capacity by (\d+) tracks} $::route_messages -> overflow
+  for {set round 0} {$overflow > 0 && $round < [flow_env SPARE_REROUTE_ROUNDS 8]} {incr round} {
+    puts "spare route: $overflow tracks over the reserves, all nets without wires routed again"
+    tee -variable ::route_messages [list global_route -congestion_iterations 100]
+    set overflow 0
+    regexp {exceed the adjusted capacity by (\d+) tracks} $::route_messages -> overflow
+    if {$overflow > 0} {
+      set freed 0
+      foreach name [crowded_nets [expr {$round + 1}]] {
+        set net [[ord::get_db_block] findNet $name]
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          dict set ::ripped_nets $name 1
+          incr freed
+        }
+      }
+      puts "spare route: wires of $freed nets through the crowded gcells removed"
+    }
+  }
+  return [list [dict size $touched] $cleared $overflow]
+}
+
+proc crowded_nets {reach} {
+  set block [ord::get_db_block]
+  set category [$block findMarkerCategory "Global route"]
+  if {$category eq "NULL"} {
+    return {}
+  }
+  set boxes {}
+  foreach marker [$category getAllMarkers] {
+    set box [$marker getBBox]
+    set width [expr {$reach * [$box dx]}]
+    lappend boxes [odb::Rect [expr {[$box xMin] - $width}] [expr {[$box yMin] - $width}] [expr {[$box xMax] + $width}] [expr {[$box yMax] + $width}]]
+  }
+  set nets {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL" || ![overlaps_any [$wire getBBox] $boxes]} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      if {[overlaps_any [$guide getBox] $boxes]} {
+        lappend nets [$net getName]
+        break
+      }
+    }
+  }
+  return $nets
+}
+
+# FIGURES
+# Cells added, removed, resized and moved against the start.
+proc compare_cells {cells_before} {
+  set cells_after [dict create]
+  set names {added {} removed {} resized {} moved {}}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    dict set cells_after $name 1
+    if {![dict exists $cells_before $name]} {
+      dict lappend names added "$name $master"
+      continue
+    }
+    lassign [dict get $cells_before $name] master_before x y orient
+    if {$master ne $master_before} {
+      dict lappend names resized "$name $master_before $master"
+    }
+    if {[list $x $y $orient] ne [list {*}[$inst getOrigin] [$inst getOrient]]} {
+      lassign [$inst getOrigin] new_x new_y
+      dict lappend names moved [format "%s %.2f %.2f %.2f %.2f" $name [dbu $x] [dbu $y] [dbu $new_x] [dbu $new_y]]
+    }
+  }
+  dict for {name cell} $cells_before {
+    if {![dict exists $cells_after $name]} {
+      dict lappend names removed "$name [lindex $cell 0]"
+    }
+  }
+  return $names
+}
