@@ -777,9 +777,13 @@ the level's own tree (from the lane's clk port, at the top from the top
 group's root gate) that drives only flop clock pins, is reached from the
 root through buffers only, so that no fine-grain gate stands above it, and
 has fewer than eight sinks. Where no such leaf lies within 150 um of the
-flop, the cluster gets a leaf buffer of its own, of the master of the
-nearest register leaf whose parent net has room, on that parent net. Each
-spare flop's leaf is listed in the spare-cell view of the hand-off.
+flop, the cluster gets a leaf buffer of its own (``sg13g2_buf_8``) on the
+nearest net of that tree with room, placed at the net's pin nearest to the
+cluster, so that the long wire is the spare leaf's own and the released
+registers' clock barely moves. Such a flop's clock arrives earlier than
+the registers' by the tree levels below that net, which hold repair covers
+on the scan path and a metal-only change must allow for. Each spare flop's
+leaf is listed in the spare-cell view of the hand-off.
 
 Spares are marked do-not-touch, so no repair resizes or uses them. A
 metal-only change joins their inputs and outputs to the nets that it
