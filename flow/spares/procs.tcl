@@ -231,6 +231,105 @@ proc out_of_keepouts {x y keepouts bounds} {
   return [list $x $y]
 }
 
+# Free gaps of every row, as lists of low and high x, with the keep-outs taken out. Cells and the
+# keep-outs are cut from the rows that they cover.
+proc free_gaps {keepouts} {
+  set block [ord::get_db_block]
+  set rows [$block getRows]
+  set height [[[lindex $rows 0] getSite] getHeight]
+  set base [tcl::mathfunc::min {*}[lmap row $rows {[$row getBBox] yMin}]]
+  set buckets [dict create]
+  set boxes $keepouts
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED} || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach box $boxes {
+    lassign $box bxl byl bxh byh
+    set first [expr {max(0, ($byl - $base) / $height)}]
+    set last [expr {($byh - $base - 1) / $height}]
+    for {set k $first} {$k <= $last} {incr k} {
+      dict lappend buckets $k [list $bxl $bxh]
+    }
+  }
+  set ::gap_rows [dict create]
+  foreach row $rows {
+    set box [$row getBBox]
+    set k [expr {([$box yMin] - $base) / $height}]
+    set cuts [expr {[dict exists $buckets $k] ? [dict get $buckets $k] : {}}]
+    dict set ::gap_rows [$row getName] [list [$box yMin] [$box yMax] [cut_intervals [list [list [$box xMin] [$box xMax]]] $cuts] \
+      [$row getOrient] [[$row getSite] getWidth] [$box xMin]]
+  }
+  return [dict size $::gap_rows]
+}
+
+proc cut_intervals {free cuts} {
+  foreach cut [lsort -integer -index 0 $cuts] {
+    lassign $cut cl ch
+    set next {}
+    foreach interval $free {
+      lassign $interval fl fh
+      if {$ch <= $fl || $cl >= $fh} {
+        lappend next $interval
+        continue
+      }
+      if {$cl > $fl} {
+        lappend next [list $fl $cl]
+      }
+      if {$ch < $fh} {
+        lappend next [list $ch $fh]
+      }
+    }
+    set free $next
+  }
+  return $free
+}
+
+# Puts a cell into the free gap whose sites lie nearest to a point, on the site grid and with the
+# row's orientation, and takes that span from the gap.
+proc place_in_gap {inst x y} {
+  set width [[$inst getMaster] getWidth]
+  set best ""
+  set best_distance 1e30
+  dict for {name row} $::gap_rows {
+    lassign $row yl yh free orient site origin
+    set dy [expr {abs(($yl + $yh) / 2 - $y)}]
+    if {$dy >= $best_distance} {
+      continue
+    }
+    foreach interval $free {
+      lassign $interval fl fh
+      set low [expr {$origin + int(ceil(double($fl - $origin) / $site)) * $site}]
+      set high [expr {$fh - $width}]
+      if {$low > $high} {
+        continue
+      }
+      set want [expr {$x - $width / 2}]
+      set cx [expr {min(max($want, $low), $high)}]
+      set cx [expr {$origin + int(floor(double($cx - $origin) / $site)) * $site}]
+      if {$cx < $low} {
+        set cx $low
+      }
+      set distance [expr {abs($cx + $width / 2 - $x) + $dy}]
+      if {$distance < $best_distance} {
+        set best [list $name $cx $yl $orient]
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no free gap takes [$inst getName]"
+  }
+  lassign $best name cx yl orient
+  $inst setOrient $orient
+  $inst setLocation $cx $yl
+  lassign [dict get $::gap_rows $name] ryl ryh free rorient site origin
+  dict set ::gap_rows $name [list $ryl $ryh [cut_intervals $free [list [list $cx [expr {$cx + $width}]]]] $rorient $site $origin]
+}
+
 # Released cells are locked around each legalization, so that only new cells move.
 proc lock_cells {cells_before {moving {}}} {
   set locked {}

@@ -214,11 +214,19 @@ foreach inst $added {
 puts "spares: [llength $points] clusters, [llength $spares] spare cells ([llength $spare_flops] flops), [llength $ties] tie cells"
 
 # PLACEMENT
-# Every released cell is locked, so only the spares, their ties and leaf buffers move, to the nearest
-# free sites.
+# The flops are the widest spares, and the crowded parts of the spine have few gaps that take one,
+# so each goes first into the free gap nearest to its grid point. The other spares and the ties
+# then go to the nearest free sites, with every released cell and the placed flops locked.
+set gaps [free_gaps [concat $keepouts [lmap b $hard_blockages {set box [$b getBBox]; list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]]]
+foreach flop $spare_flops {
+  set cluster [dict get $cluster_of [$flop getName]]
+  lassign [lindex $points [scan [string range $cluster 1 end] %d]] x y
+  place_in_gap $flop $x $y
+  $flop setPlacementStatus FIRM
+}
 set locked [lock_cells $cells_before]
-detailed_placement -max_displacement {60 30} -use_diamond_legalizer
-foreach inst $locked {
+detailed_placement -max_displacement {60 30}
+foreach inst [concat $locked $spare_flops] {
   $inst setPlacementStatus PLACED
 }
 set worst_spread 0.0
