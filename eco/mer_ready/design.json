@@ -1,0 +1,131 @@
+{
+ "top": "pgt_top",
+ "files": [
+  "build/metal/src/rtl/common/pgt_clock_gate.v",
+  "build/metal/src/rtl/common/pgt_clock_mux.v",
+  "build/metal/src/rtl/common/pgt_mbist.v",
+  "build/metal/src/rtl/common/pgt_reset_sync.v",
+  "build/metal/src/rtl/common/pgt_sram_1p_256x64.v",
+  "build/metal/src/rtl/common/pgt_sram_1p_512x32.v",
+  "build/metal/src/rtl/common/pgt_sram_2p_512x32.v",
+  "build/metal/src/rtl/common/pgt_sync.v",
+  "build/metal/src/rtl/lane/pgt_cordic.v",
+  "build/metal/src/rtl/lane/pgt_derotator.v",
+  "build/metal/src/rtl/lane/pgt_gain_store.v",
+  "build/metal/src/rtl/lane/pgt_gain_update.v",
+  "build/metal/src/rtl/lane/pgt_lane.v",
+  "build/metal/src/rtl/lane/pgt_lane_core.v",
+  "build/metal/src/rtl/lane/pgt_lane_input.v",
+  "build/metal/src/rtl/lane/pgt_lane_output.v",
+  "build/metal/src/rtl/lane/pgt_mult_pool.v",
+  "build/metal/src/rtl/lane/pgt_multiplier.v",
+  "build/metal/src/rtl/lane/pgt_pilot_unit.v",
+  "build/metal/src/rtl/lane/pgt_slicer.v",
+  "build/metal/src/rtl/lane/pgt_slot_records.v",
+  "build/metal/src/rtl/lane/pgt_symbol_store.v",
+  "build/metal/src/rtl/lane/pgt_walker.v",
+  "build/metal/src/rtl/top/pgt_apb.v",
+  "build/metal/src/rtl/top/pgt_clock_ctrl.v",
+  "build/metal/src/rtl/top/pgt_datapath.v",
+  "build/metal/src/rtl/top/pgt_fit.v",
+  "build/metal/src/rtl/top/pgt_in_dist.v",
+  "build/metal/src/rtl/top/pgt_map_reader.v",
+  "build/metal/src/rtl/top/pgt_out_merge.v",
+  "build/metal/src/rtl/top/pgt_pilot_plan.v",
+  "build/metal/src/rtl/top/pgt_regs.v",
+  "build/metal/src/rtl/top/pgt_rxmer.v",
+  "build/metal/src/rtl/top/pgt_tap.v",
+  "build/metal/src/rtl/top/pgt_top.v"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 8.333,
+   "target_ns": 8.333
+  },
+  {
+   "port": "pclk",
+   "period_ns": 25.0,
+   "target_ns": 25.0
+  },
+  {
+   "port": "tck",
+   "period_ns": 50.0,
+   "target_ns": 50.0
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "presetn",
+   "active": "low",
+   "sync": false
+  },
+  {
+   "port": "trst_n",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "pgt_tb",
+  "files": [
+   "build/metal/src/tb/pgt_tb.sv"
+  ],
+  "inc": [
+   "build/metal/src/tb"
+  ],
+  "data": [
+   "build/metal/src/tests/cases"
+  ],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload",
+   "+test=drift",
+   "+test=stall",
+   "+test=edge",
+   "+test=idle",
+   "+test=apb",
+   "+test=resets",
+   "+test=tap",
+   "+test=gap",
+   "+test=modes",
+   "+test=fit",
+   "+test=rxmer_mer_ready"
+  ],
+  "timescale": "1ns/1ps",
+  "defines": {
+   "PGT_CASE_DIR": "\"build/metal/src/tests/cases/\""
+  }
+ },
+ "spec": "doc/specification.rst",
+ "model": "build/metal/src/model/pgt_model.py",
+ "macros": [
+  "RM_IHPSG13_2P_512x32_c2_bm_bist",
+  "RM_IHPSG13_1P_512x32_c2_bm_bist",
+  "RM_IHPSG13_1P_256x64_c2_bm_bist",
+  "pgt_lane"
+ ],
+ "platform": "ihp-sg13g2",
+ "flow": {
+  "config": "tools/flow.mk",
+  "sdc": [
+   "constraints/pgt_top.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_clear_cycles",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": [
+   "Design of Body Channel Communication Emulation Platform"
+  ]
+ }
+}
