@@ -102,8 +102,9 @@ test:
 ================  ============================================  ==========================
 fault             change                                        must fail
 ================  ============================================  ==========================
-swapped-links     scan data of cell 100 of lane segment 7 and   wrong bits on chains 3
-                  cell 300 of lane segment 3 swapped            and 7
+swapped-links     scan data of cell 100 of lane segment 7 and   wrong bits, or cells out
+                  cell 300 of lane segment 3 swapped            of place, on chains 3
+                                                                and 7
 reordered-cells   cells 200 and 201 of lane segment 5 change    both cells out of place
                   places                                        in ``u_lane0``
 stuck-cell        output net of cell 200 of top segment 7       wrong bits on chain 7
@@ -111,7 +112,11 @@ stuck-cell        output net of cell 200 of top segment 7       wrong bits on ch
 ================  ============================================  ==========================
 
 The reordered cells keep every chain length, so only the cell check sees
-them.
+them. So do the swapped links when the two lane segments are equally long,
+as in the spare lane of release 1.2 (652 cells each): the data crosses
+between the chains in each of the four lanes and leaves them as long as
+before, so ``scan_out`` stays right and the cells out of place show the
+fault (1,225 on each chain).
 
 MBIST check
 ~~~~~~~~~~~

@@ -343,6 +343,11 @@ def main():
             chains = SWAP["chains"] if options.fault == "swapped-links" else STUCK["chains"]
             shown = all(wrong.get(c, 0) > 0 for c in chains) and status not in (0, "timeout")
             found = [f"chain {c} {wrong.get(c)} wrong bits" for c in chains]
+            # Swapped links between segments of equal length, crossed in each of the four lanes, leave
+            # every chain as long as before, so scan_out can stay right; the cells out of place show it.
+            if options.fault == "swapped-links" and not shown:
+                shown = all(misplaced.get(c, 0) > 0 for c in chains)
+                found = [f"chain {c} {wrong.get(c)} wrong bits, {misplaced.get(c)} cells out of place" for c in chains]
         if not passed and status != "timeout" and shown:
             print(f"scan shift check failed as expected with the {options.fault} fault ({seconds:.1f} s): "
                   + ", ".join(found))
