@@ -1,0 +1,205 @@
+include = ["signoff/pgt_top.limits.toml"]
+design = "eco/mer_ready/design.json"
+
+# The metal top of release 1.2: the spare top with STATUS.mer_ready made by rewiring spare cells
+# only (flow/metal, metal.mk). Sources are those of release 1.1 with eco/mer_ready's patches, in
+# build/metal/src; the patched top's synthesis is the reference of equivalence.
+[files]
+synth = "build/metal/synth/pgt_top.v"
+def = "build/metal/final.def"
+gds = "build/metal/final.gds"
+
+# Only wires and vias of Metal1 to Metal4 change; the upper metals and their vias are held.
+[frozen]
+start = "build/spare_top/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
+layers = ["Metal5", "TopMetal1", "TopMetal2", "Via4", "TopVia1", "TopVia2"]
+reason = "a metal-only change: spare cells are rewired, no cell is added, removed, moved or resized, and the masks above Metal4 are kept"
+
+# Goals from the ECO plan (runs/metal_plan.rst), set before routing.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 20
+
+# Power and IR drop judge the sustained workload: from the first symbol after the gains are loaded
+# and tracking has settled to the end of the last symbol, as the bench prints them.
+[power]
+from_ns = "sustained_from_ns"
+to_ns = "sustained_to_ns"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "pgt_lane"
+lef = "build/spare_lane/views/pgt_lane.lef"
+gds = "build/spare_lane/final.gds"
+lib = { slow = "build/spare_lane/views/pgt_lane_slow.lib", typical = "build/spare_lane/views/pgt_lane_typ.lib", fast = "build/spare_lane/views/pgt_lane_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pgt_top.sdc"]
+vars = { TIMING_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pgt_top.sdc"]
+vars = { TIMING_MODE = "shift" }
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/pgt_top.sdc"]
+vars = { TIMING_MODE = "capture" }
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/pgt_top.sdc"]
+vars = { TIMING_MODE = "bist" }
+
+[[inserted]]
+hold = { test_se = 0, test_mode = 0, "sg13g2_sdfrbpq_1/SCE" = 0, "sg13g2_sdfrbpq_2/SCE" = 0, "pgt_lane/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched in layout; the RTL ties the scan outputs"
+
+# Budgets for the modes the specification leaves open; every port is timed in every mode
+[[timing.port]]
+name = "fft_*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "dm_*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["capture"]
+input_ns = [0.0, 4.166]
+output_ns = [0.0, 4.166]
+
+[[timing.port]]
+name = "tap_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 25.0]
+output_ns = [0.0, 25.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "capture", "bist"]
+input_ns = [0.0, 4.166]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["capture"]
+input_ns = [0.0, 0.833]
+
+[[timing.port]]
+name = "presetn"
+modes = ["capture"]
+input_ns = [0.0, 0.833]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch, transparent while its group clock is low, ends every scan segment that feeds another shift group"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable", "apb_pprot"]
+reason = "the APB slave takes word accesses and follows psel and its own pready; the interface ignores pprot"
+
+# CROSSINGS
+# Test modes first: there the synchronizers are chained for scan, so a first stage also feeds the
+# next scan flop, and the MBIST and TAP handshakes are idle.
+[[crossing]]
+scheme = "other"
+modes = ["shift", "capture"]
+from = ["u_tap.mbist_request", "u_lane*.mbist_done", "u_lane*.mbist_fail", "u_mbist.done", "u_mbist.fail", "u_regs.mbist_refused", "u_regs.mbist_request_ack", "u_regs.mbist_run"]
+reason = "the MBIST request and status cross between tck and clk only in func and bist; in shift and capture no MBIST runs and the TAP does not read the status"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_regs.answer", "u_regs.config_lock", "u_regs.core_up", "u_tap.mbist_request", "u_regs.mbist_request_ack", "u_regs.mbist_run", "u_regs.mbist_refused", "u_lane*.mbist_done", "u_lane*.mbist_fail", "u_mbist.done", "u_mbist.fail"]
+reason = "two-stage synchronizers (pgt_sync) at the receiving side: the APB request and answer, the core status to pclk, and the MBIST request, acknowledge and status between clk and tck"
+
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["rst_n", "presetn"]
+reason = "in test modes the reset synchronizers are bypassed and the tester drives both resets like its other inputs, timed by their port budgets in capture; the scan enable is not held in capture, so the synchronizers' stages also feed their scan neighbours"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage"]
+reason = "the core reset is asserted asynchronously and released through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_apb_core_reset_sync.first_stage", "u_apb_core_reset_sync.second_stage", "u_apb_core_reset_sync.g_third.third_stage"]
+reason = "the APB side learns of a core reset from its assertion, and releases that notice through a three-stage synchronizer in the pclk domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.first_stage", "u_apb_reset_sync.second_stage"]
+reason = "the APB reset is asserted asynchronously and released through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_addr", "u_apb.request_wdata", "u_apb.request_write", "u_apb.config_value"]
+reason = "held by the pclk side while the synchronized request is high; the clk side takes them, and the CONFIG copy at arming, only on a request that u_regs.u_request_sync has passed"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.answer_rdata", "u_regs.answer_error"]
+reason = "held by the clk side while the answer is high; the pclk side takes them only when u_apb.u_answer_sync has passed the answer"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "IEEE 1149.1: trst_n resets the TAP directly and is released asynchronously, so that no tck edge after the release is lost; the controller stays in Test-Logic-Reset while tms is high, which the test protocol holds at release, so a metastable release changes no state"
+
+# The kit's extra DRC rules take over an hour on this die; a release of over 10,000 cells leaves
+# them out too.
+[decks]
+extra_rules = false
