@@ -377,7 +377,9 @@ LANE_CHECK := --lef $(SC_LEF) $(foreach lef,$(LANE_LEFS),--lef $(lef)) --limits 
   --utilization $(LANE_UTILIZATION) --halo $(LANE_HALO) --pin-side '*=$(LANE_PORT_EDGE)' --clock-pin clk \
   --macro-orient 'RM_IHPSG13_*=north:N' --macro-orient 'RM_IHPSG13_*=south:FS' --max-routing-layer $(LANE_TOP_LAYER) \
   --sync-first-stage '*first_stage*'
-TOP_CHECK := --lef $(SC_LEF) --lef $(call sram_lef,$(MAP_SRAM)) --lef $(L)/views/pgt_lane.lef --limits signoff/pgt_top.limits.toml \
+# The lane under the top's check: the released lane, or the spare lane of release 1.2
+FLOORPLAN_LANE ?= $(L)
+TOP_CHECK = --lef $(SC_LEF) --lef $(call sram_lef,$(MAP_SRAM)) --lef $(FLOORPLAN_LANE)/views/pgt_lane.lef --limits signoff/pgt_top.limits.toml \
   --utilization $(TOP_UTILIZATION) --utilization-tolerance 3.5 --halo $(TOP_HALO) --pin-side 'fft_*=west' --pin-side 'dm_*=east' --pin-side '*=south' --clock-pin clk \
   --macro-orient 'pgt_lane=west:N' --macro-orient 'pgt_lane=east:FN' --macro-orient '$(MAP_SRAM)=any:W' \
   --column-gap 'pgt_lane=$(TOP_CHANNEL)' --max-routing-layer $(TOP_TOP_LAYER) --supply-taps 6 \
@@ -395,7 +397,7 @@ TOP_FLOORPLAN_FLAGS  ?=
 
 check-floorplan-top: $(TOP_FLOORPLAN_LAYOUT)
 	$(CHECK_FLOORPLAN) --def $(TOP_FLOORPLAN_DEF) $(TOP_CHECK) --chains $(TOP_FLOORPLAN_CHAINS) \
-	  --lane-chains $(L)/scan_chains.txt --lanes 4 $(TOP_FLOORPLAN_FLAGS)
+	  --lane-chains $(FLOORPLAN_LANE)/scan_chains.txt --lanes 4 $(TOP_FLOORPLAN_FLAGS)
 
 check-floorplan: check-floorplan-lane check-floorplan-top
 

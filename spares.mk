@@ -133,3 +133,32 @@ spare-top-route: $(ST)/route.odb
 spare-top-final: $(ST)/final.odb
 spare-top: spare-top-final $(ST)/final.gds $(SPARE_TOP_VIEWS)
 spares: spare-lane spare-top
+
+# OWN CHECKS
+# The spare lane: its floorplan on the routed DEF with the new chain records, the spread of its
+# spares and their view. The spare top: every check of the ECO top (eco.mk) on the spare top with
+# the spare lane, the spread of the spine's spares with the check's bad input, and their view.
+SPARE_LANE_CHECKS ?= $(BUILD)/checks_spare_lane
+SPARE_TOP_CHECKS  ?= $(BUILD)/checks_spare_top
+spare_lane_overrides = LANE_NETLIST=$(SL)/final.v LANE_DEF=$(SL)/final.def LANE_ABSTRACT=$(SL)/views/pgt_lane.lef \
+  LANE_TYP_LIB=$(SL)/views/pgt_lane_typ.lib LANE_CHAINS=$(SL)/scan_chains.txt TIMING_LANE=$(SL) FLOORPLAN_LANE=$(SL)
+
+.PHONY: spare-lane-checks spare-top-checks spare-checks
+spare-lane-checks: spare-lane
+	@status=0; mkdir -p $(SPARE_LANE_CHECKS); \
+	echo "spare lane floorplan check"; \
+	$(CHECK_FLOORPLAN) --def $(SL)/final.def $(LANE_CHECK) --chains $(SL)/scan_chains.txt > $(SPARE_LANE_CHECKS)/floorplan.txt \
+	  || { cat $(SPARE_LANE_CHECKS)/floorplan.txt; status=1; }; tail -1 $(SPARE_LANE_CHECKS)/floorplan.txt; \
+	$(MAKE) -s check-spare-spread spare-view SPARE_LEVEL=lane SPARE_DEF=$(SL)/final.def CHECKS_BUILD=$(SPARE_LANE_CHECKS) \
+	  SPARE_VIEW_OUT=$(SPARE_LANE_CHECKS)/spare_view.txt || status=1; \
+	exit $$status
+
+spare-top-checks: spare-top
+	@status=0; \
+	$(MAKE) -k eco-checks ECO_CHECK_INPUTS=eco-src ECO_CHECK_TOP=$(ST) ECO_CHECKS=$(SPARE_TOP_CHECKS) \
+	  ECO_TIMING=$(BUILD)/timing_spare_top ECO_POWER=$(BUILD)/power_checks_spare_top $(spare_lane_overrides) || status=1; \
+	$(MAKE) -s check-spare-spread test-check-spare-spread spare-view SPARE_LEVEL=top SPARE_DEF=$(ST)/final.def \
+	  CHECKS_BUILD=$(SPARE_TOP_CHECKS) SPARE_VIEW_OUT=$(SPARE_TOP_CHECKS)/spare_view.txt || status=1; \
+	exit $$status
+
+spare-checks: spare-lane-checks spare-top-checks

@@ -57,4 +57,7 @@ release-2   eco    release      +0.154   0        +0.126  0         0 [2]  657,0
 
 [3] at the first global route; none was left when detailed routing started.
 
+The worst setup and hold paths of signoff-7 at each level are named in
+``worst_paths.rst``.
+
 Layout pictures: ``lane_placed.png`` and ``top_placed.png`` (run place-2), ``lane_routed.png`` and ``top_routed.png`` (run signoff-5, commit 07228fe), ``top_congestion_before.png`` (route-4) and ``top_congestion_after.png`` (gr-16).

@@ -1,0 +1,132 @@
+Spare cells of release 1.2
+==========================
+
+Release 1.2 puts spare cells into the lane and the top, so that later fixes
+can be made by metal-only ECOs (specification, Spare cells). The spare stage
+(``flow/spares/spares.tcl``, run by ``spares.mk``) starts from each level's
+released routed database before fill: the lane's ``build/lane/eco.odb``
+(unchanged since release 1.0) and the ECO top's ``build/eco/eco.odb`` of
+release 1.1. The flow's own ECO, finish, GDS and view steps follow, with
+``build/spare_lane`` and ``build/spare_top`` as their folders. The spare top
+reads the spare lane's views, chain records and GDS.
+
+Plan
+----
+
+The goals of the two sign-off configurations come from the cluster mix and
+the grids, which are fixed in ``spares.mk`` and the specification before
+any layout. A cluster is 16 spares and 5 tie cells (7 inputs a tie cell: 27
+low inputs on 4 ``sg13g2_tielo``, the two reset pins on one
+``sg13g2_tiehi``).
+
+==============================================  ======  ======
+count                                           lane    top
+==============================================  ======  ======
+clusters                                        36      48
+spares (16 a cluster)                           576     768
+tie cells (5 a cluster)                         180     240
+leaf buffers, at most one a cluster             36      48
+hold cells, at most two a spare flop            144     192
+``cells_added`` goal                            950     1,250
+new tie nets (5 a cluster)                      180     240
+clock leaves joined, at most one a spare flop   72      96
+scan-enable nets joined, one a spare flop       72      96
+scan links: new ``Q`` nets and entry pins       80      104
+leaf buffer nets (two each)                     72      96
+hold cell nets (two each)                       288     384
+sum, then a quarter more for neighbours         764     1,016
+``nets_rerouted`` goal                          1,000   1,300
+==============================================  ======  ======
+
+``cells_moved``, ``cells_resized`` and ``cells_removed`` are 0: every
+released cell is locked while the spares are legalized, and every released
+cell carries a do-not-touch mark through the repairs. The start of
+``[frozen]`` is the DEF that the stage writes as it reads the released
+database (``start.def``), before fill, so fill cells are not compared.
+
+A first trial of the lane's stage ran on this machine while the stage was
+written, before these goals were committed; its figures (790 cells added,
+387 nets rerouted) were not used to set them. The goals have not moved.
+
+What the stage does
+-------------------
+
+* Removes nothing: the starts carry no fill.
+* Places the grid points at the centres of equal cells over the level's
+  rows (lane: 6 by 6 over x 2.40 to 1,147.68 um and y 215.46 to
+  1,205.82 um; top: 3 by 16 over the spine, x 1,154.32 to 1,554.32 um).
+  Four points of the spine's west column fell in the map SRAM's halo and
+  moved to its east edge at x = 1,295.1 um.
+* Puts each spare flop into the free gap nearest to its grid point, then
+  legalizes the other spares and the ties with every released cell locked.
+  The flops go first because they are the widest cells (16.8 um).
+* Joins each spare flop's clock to the nearest register leaf of the level's
+  own tree with room, or to a leaf buffer of its cluster, and its scan
+  enable to the nearest net of the enable's tree with room.
+* Stitches the spare flops into the chains, each segment's share as one run
+  entered before its flop nearest to the run.
+* Routes the changed nets incrementally, repairs hold on global routes with
+  released cells held, and routes in detail. The ECO stage then repairs
+  hold on extracted wires to the level's target.
+
+Results
+-------
+
+Figures from the layout reports of the build that signed off below
+(``reports/spares.txt``, ``reports/eco_timing.txt``, ``reports/final_*``).
+
+==============================================  ==========  ==========
+figure                                          lane        top
+==============================================  ==========  ==========
+clusters, spares, tie cells                     36, 576,    48, 768,
+                                                180         240
+spare area (spares and ties)                    11,039 um2  14,718 um2
+share of the level's own cell area              1.8%        2.2%
+spare flops on a register leaf with room        42          6
+leaf buffers added                              15          45
+hold cells, spare stage and ECO stage           10 and 0    17 and 98
+cells added (goal)                              781 (950)   1,168
+                                                            (1,250)
+cells moved, resized, removed                   0, 0, 0     0, 0, 0
+nets rerouted by the spare stage                379         517
+chains after stitching                          652 to 653  3,186 to
+                                                            3,187
+router and antenna violations                   0, 0        0, 0
+worst setup and hold in the flow               +0.287,     +0.231,
+                                                +0.103 ns   +0.150 ns
+utilization with spares (without)               54.2%       57.3%
+                                                (53.3%)     (56.0%)
+==============================================  ==========  ==========
+
+The top's spare flops found register leaves with room only near the
+ungated registers of the register block: the top group's tree has 98
+register leaves, 92 of them full at eight sinks, so three clusters' flops
+sit on such leaves. The other 45 clusters got
+a leaf buffer on the nearest tree net with room, placed at that net's pin
+nearest to the cluster. Those flops are clocked up to a few tree levels
+early, which is why the ECO stage added 98 hold cells on the scan paths
+into and out of them.
+
+Spare spread
+------------
+
+``make spare-lane-checks`` and ``make spare-top-checks`` run the spread
+check (``scripts/check_spare_spread.py``) on the routed DEFs:
+
+* Lane: pass, 601,612 sites, every kind within 200 um (worst ``buf``,
+  193.3 um).
+* Top: fail. Every kind but the flop is within 200 um of every spine site
+  (worst ``oai21``, 178.9 um). For flops, 2,649 of 548,861 sites lie beyond
+  200 um (worst 247.4 um at x = 1,543.92, y = 1,725.57 um), all in the
+  spine's north-east band, x above about 1,460 um and y 1,700 to 1,780 um.
+
+The cause is the free space that release 1.1 left there. Its ECO packed the
+spine north of the channel line, and the widest run of free sites within
+200 um of that corner is under 16 um, less than a spare flop's 16.8 um. No
+placement of spares into free sites can meet the reach there, so the item
+stays open (README, Open items). Meeting it needs released cells moved,
+which the spare stage's ``[frozen]`` placement forbids, or a spare flop of
+the kit that is narrower, which the mix does not have.
+
+The bad input of the check, the spare top without its south-west edge
+cluster, fails as it must (5,608 sites beyond reach, worst 293.5 um).
