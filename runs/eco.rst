@@ -66,10 +66,12 @@ ECO-1 passed sign-off's frozen, equiv, structure, placement, routing,
 slack, electrical and clocks checks (``--only`` runs), and missed the first
 goals on cells added, moved and rerouted, which had left out the rebuilt
 cones, the channel cells and the stripped nets (``runs/
-eco_trial_synthesis.rst``, Goals). The project's own checks on ECO-1 all
-passed except flat timing, which failed hold at fast by 0.019 ns on three
-inputs from ``fft_data`` into ``u_dp.u_in_dist.skid_data``, two of whose
-registers had moved out of the west channel. The released top's ECO stage
+eco_trial_synthesis.rst``, Goals). The second goal on rerouted nets, 6,000
+in place of the first 1,800, was set from this run. The project's own
+checks on ECO-1 all passed except flat timing, which failed hold at fast by
+0.019 ns on three inputs from ``fft_data`` into
+``u_dp.u_in_dist.skid_data``, two of whose registers had moved out of the
+west channel. The released top's ECO stage
 already holds its hold target at 0.15 ns for flat timing
 (``runs/views_per_corner.rst``, views-3). ECO-h raised the patch's own hold
 target instead, which on global routes repaired far more paths than needed

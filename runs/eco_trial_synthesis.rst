@@ -170,7 +170,26 @@ three (2,066, 137 and 5,269), for causes that the first goals left out:
 * Clearing global-route overflow along the channels' north edge strips
   the wires of about 1,200 released nets there, which are then rerouted.
 
-The goals were therefore set again from these figures, all known before
-layout, ahead of the release run: ``cells_added`` at most 2,400 (the
-planned 1,388 plus clock, repair and hold buffers), ``cells_moved`` at most
-140 (the channels' cells) and ``nets_rerouted`` at most 6,000.
+The goals were set again after ECO-1, ahead of the release run. The goal
+on moved cells and the planned part of the goal on added cells rest on
+figures known before layout. The goal on rerouted nets rests on ECO-1:
+
+=================  =====  ===========  ======  ==========================================
+goal               first  from         second  from
+=================  =====  ===========  ======  ==========================================
+``cells_added``    1,550  synthesized  2,400   the cone plan's 1,388 cells (before
+                          counts               layout) plus clock, repair and hold
+                                               buffers
+``cells_moved``    0      synthesized  140     the 137 channel cells of the released
+                          counts               top's DEF (before layout)
+``nets_rerouted``  1,800  synthesized  6,000   ECO-1: about 1,200 released nets stripped
+                          counts               to clear the overflow, 5,269 rerouted nets
+                                               counted by sign-off
+=================  =====  ===========  ======  ==========================================
+
+The first value of ``nets_rerouted``, 1,800, came from the synthesized
+counts alone. It was raised to 6,000 because ECO-1 stripped about 1,200
+released nets to clear the overflow of its first global route and sign-off
+counted 5,269 rerouted nets. Neither figure could be known before that
+run. The allowance for buffers in ``cells_added`` is not derived in these
+records, so it cannot be said whether ECO-1's 2,066 added cells set it.

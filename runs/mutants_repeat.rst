@@ -139,6 +139,66 @@ less while the proofs run. This makes the three proofs more likely to
 finish but does not guarantee it, and with other work on the machine the
 counts can still move within the range above.
 
+Recorded counts
+---------------
+
+Every count of the default draw that the records hold is listed below as
+all modules, then control. The lane's and the top's runs share a row
+where they ran together. mut_lane_0, mut_lane_1 and their top runs used a
+bench that did not yet catch lane mutants 35 and 93 (tb/README.rst). The
+clean-checkout run of main at 6948dcd is a later ``make signoff`` in a
+clean clone of that commit. Its lane survivors were 1, 4, 10, 21, 90, 104
+and 109, as in mut_lane_p3, and its counts are recorded here only.
+
+============================  ==========  ==========  ==========  ======================
+run                           lane        top         ECO top     recorded in
+============================  ==========  ==========  ==========  ======================
+mut_lane_0, mut_top_0         26, 17      28, 15                  tb/README.rst
+mut_lane_1, mut_top_1         26, 17      28, 15                  tb/README.rst
+mut_lane_2, mut_top_2         27, 18      28, 15                  tb/README.rst
+release-1 (release_build)     27, 18      28, 15                  this note
+proof_build                   26, 18      28, 15                  this note
+mut_lane_a, mut_top_a         26, 18      28, 15                  this note
+mut_lane_p3, mut_top_p3       26, 17      28, 15                  this note
+mut_lane_b, mut_top_b         26, 18      28, 15                  this note
+whole run of the released     26, 17      27, [1]                 this note
+commit, folder not kept
+signoff-5                     26, 18      28, 15                  runs/signoff.rst
+signoff-6                     [2]         [2]         27, 15      runs/signoff.rst
+signoff-6e                                            27, 15      runs/signoff.rst
+signoff-7                     26, 18      28, 15      27, 15      runs/signoff.rst
+release-2                     26, 18      28, 15      27, 15      runs/signoff.rst
+clean-checkout run of main    26, 17      28, 15      27, 15      this note
+at 6948dcd
+============================  ==========  ==========  ==========  ======================
+
+[1] The control count of that run was not recorded. [2] The lane and the
+released top passed in signoff-6, but their counts were not recorded.
+
+Over these runs the counts move as follows (of 30 and of 20):
+
+=========  ========  ========  =====================================================
+level      all       control   runs at the low end
+=========  ========  ========  =====================================================
+lane       26 to 27  17 to 18  all 26 in every run but mut_lane_2 and release-1;
+                               control 17 in mut_lane_0, mut_lane_1, mut_lane_p3,
+                               the whole run whose folder was not kept and the
+                               clean-checkout run of main at 6948dcd
+top        27 to 28  15        all 27 only in the whole run whose folder was not
+                               kept
+ECO top    27        15        every run (signoff-6, signoff-6e, signoff-7,
+                               release-2, the clean-checkout run of main at 6948dcd)
+=========  ========  ========  =====================================================
+
+The lane, the top and the ECO top meet their bars (26 and 14) at the low
+end. At the ECO top, mutant 13 (the top's 13) is among the survivors of
+signoff-6, signoff-6e and signoff-7, the runs whose ECO survivors are
+recorded, so its proof did not finish there, and no count above 27 has
+been recorded for that level. signoff-6f gave no verdict and is left out,
+as are the lane's first whole run (signoff-l1, 23 of 30) and the first
+mutation run of runs/bench.rst (25 of 30), which came before the bench
+changes that the draw above rests on.
+
 Not done
 --------
 

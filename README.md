@@ -122,7 +122,7 @@ command.
 
 | target | limit | result | source |
 |---|---|---|---|
-| core clock, every mode, slow and fast | 8.333 ns, 5% OCV, 250 ps | lane setup +0.464 ns, hold +0.095 ns; released top +0.644 ns, +0.142 ns; ECO top +0.154 ns, +0.126 ns | sign-off slack, signoff-7 |
+| core clock, every mode, slow and fast | 8.333 ns, 5% OCV, 250 ps | lane setup +0.464 ns, hold +0.095 ns; released top +0.644 ns, +0.142 ns; ECO top +0.154 ns, +0.126 ns | sign-off slack, signoff-7; worst paths in `runs/worst_paths.rst` |
 | flat timing across the hierarchy | no negative slack | ECO top with the four lanes: setup +0.118 ns (func and capture, slow), hold +0.027 ns (func, fast), every mode | `make eco-checks`, signoff-7 |
 | symbol clear time (`bench_clear_cycles`) | 2,508 cycles | 2,047 | sign-off bench, goal |
 | fit latency at the ports | 20 cycles inside: L_IN 1 + 20 + L_OUT 23 + offset | 98 of 99 cycles (workload), 99 of 100 (drift), every symbol | bench `+test=workload`, `+test=drift` |
@@ -140,7 +140,7 @@ command.
 | hold buffers | under 10% of cell area | lane 0.66%, ECO top 1.52% | `make eco-checks`, signoff-7 |
 | scan shift, MBIST on routed netlists | every bit, all 17 SRAMs | pass (ECO top and lane) | `make eco-checks`, signoff-7 |
 | four-state reset | no unknown control output | pass (patched RTL) | `make eco-checks`, signoff-7 |
-| mutants (all, control) | 26 of 30, 14 of 20 | ECO top 27 and 15; released top 28 and 15; lane 26 and 18 | sign-off mutants, signoff-7 |
+| mutants (all, control) | 26 of 30, 14 of 20 | ECO top 27 and 15; released top 28 and 15; lane 26 and 18. Over every recorded run: lane 26 to 27 and 17 to 18, released top 27 to 28 and 15, ECO top 27 and 15 (Open items) | sign-off mutants, signoff-7; range from `runs/mutants_repeat.rst` |
 | coverage (lines, branches) | 90%, 90% | ECO top 98.95%, 98.43%; released top 98.9%, 98.4%; lane 98.1%, 96.7% | sign-off coverage, signoff-7 |
 | DRC, LVS, antenna, routing | clean | clean at all three levels with the kit's deck (signoff-7). The lane's whole runs include the kit's extra rules; the tops' whole runs and the release bars leave them out (over 10,000 cells). The ECO top's DRC with the extra rules, lanes as black boxes on their own passing run: PASS (drc-extra-3, `runs/drc_extra_top.rst`). Antenna rules read stage by stage on the merged GDS: no marker (antenna-strict-1, `runs/antenna_strict.rst`) | sign-off; `make drc-extra-top`, `make check-antenna-strict` |
 | static IR drop (sign-off, sustained workload) | 0.8% a level | lane 0.094%, released top 0.730%, ECO top 0.746% | sign-off ir, signoff-7 |
@@ -203,8 +203,15 @@ a core reset (design review R6, after the bench run apb failed).
   to chip assembly (`doc/integration.rst`, Metal fill and density).
 - Three mutant proofs (lane 10 and 109, top 13) finish inside the sign-off
   command's fixed CPU limits only on a lightly loaded machine, so the
-  lane's count moves between 26 and 27 of 30 from run to run. None of them
-  can change an output (`tb/README.rst`, `runs/mutants_repeat.rst`).
+  counts move from run to run. Over the recorded runs the lane gave 26 to
+  27 of 30 and 17 to 18 of 20 (27 only in mut_lane_2 and release-1, 17 in
+  five runs, among them the clean-checkout run of main at 6948dcd with
+  survivor 109), the released top 27 to 28 of 30 (27 only in a whole run
+  whose folder was not kept) and 15 of 20, and the ECO top 27 of 30 and 15
+  of 20 in every run (signoff-6, signoff-6e, signoff-7, release-2 and the
+  run at 6948dcd). Every level meets its bars at the low end. None of the
+  three mutants can change an output (`tb/README.rst`;
+  `runs/mutants_repeat.rst`, Recorded counts, lists every run).
 - The released top's placed utilization is 50.4%, below the flow's own
   band of 53 to 60% that the floorplan check applies to a placed DEF; after
   routing it is 55% (ECO top 55.2%). The requirements set no utilization
