@@ -56,20 +56,6 @@ $(METAL_VIEW): $(ST)/final.def scripts/spare_view.py
 	@$(PYTHON) scripts/spare_view.py --def $(ST)/final.def --lef $(spare_lefs_top) --out $@ > $(M)/spare_view.log \
 	  || { cat $(M)/spare_view.log; false; }
 
-# The first held routing found no way into the output pin of spare_c30_inv0 (DRT-0073): held wires
-# of neighbours shut it in. The plan takes another inverter of the cluster instead of letting the
-# router move neighbours.
-METAL_PLAN_AVOID := spare_c30_inv0
-
-$(M)/plan.txt: $(ST)/final.v $(ST)/final.def $(METAL_VIEW) $(M)/synth/pgt_top.v $(E)/synth/pgt_top.v flow/metal/plan.py metal.mk
-	@echo "metal plan"
-	@$(PYTHON) flow/metal/plan.py --netlist $(ST)/final.v --def $(ST)/final.def --liberty $(call cell_lib,$(CORNER)) \
-	  --lef $(METAL_PLAN_LEFS) --view $(METAL_VIEW) --synth $(M)/synth/pgt_top.v --synth-base $(E)/synth/pgt_top.v \
-	  $(if $(METAL_PLAN_AVOID),--avoid $(METAL_PLAN_AVOID)) --out $@.new --report $(M)/reports/plan.txt > $(M)/logs/plan.log 2>&1 \
-	  || { tail -20 $(M)/logs/plan.log; rm -f $@.new; false; }
-	@mv $@.new $@
-
-$(M)/reports/plan.txt: $(M)/plan.txt ;
 
 # LAYOUT
 # Spare inputs are cut from their ties and joined, and only the changed nets are routed, in Metal2
@@ -78,45 +64,71 @@ METAL_THREADS := 4
 metal_env = $(spare_top_env) RESULTS_DIR=$(M) REPORTS_DIR=$(M)/reports NUM_CORES=$(METAL_THREADS) \
   METAL_START=$(ST)/final.odb METAL_PLAN=$(M)/plan.txt METAL_LAYERS=Metal2-Metal4
 
-$(M)/patched.def $(M)/held.def $(M)/final.odb $(M)/views/pgt_top_%.lib: THREADS := $(METAL_THREADS)
+$(M)/held.def $(M)/final.odb $(M)/views/pgt_top_%.lib: THREADS := $(METAL_THREADS)
 
 # Three sessions and a splice: the edits on the spare top's database, a scratch routing session
 # that holds every other net's wires as special wiring, the splice of the new wires into the
 # patched DEF with a check that nothing else moved, and the finish on the spliced DEF.
 metal_held_env = TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) ADDITIONAL_LEFS="$(call sram_lef,$(MAP_SRAM)) $(SL)/views/pgt_lane.lef" \
-  FLOW_DIR=$(FLOW_DIR) REPORTS_DIR=$(M)/reports METAL_PATCHED_DEF=$(M)/patched.def METAL_CHANGED_NETS=$(M)/changed_nets.txt METAL_GAINED_PINS=$(M)/gained_pins.txt METAL_ANCHOR_AVOID="$(METAL_ANCHOR_AVOID)" \
-  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=$(TOP_TOP_LAYER) METAL_ROUTED_DEF=$(M)/held.def METAL_FREE_NETS=$(M)/free_nets.txt METAL_LAYERS=Metal2-Metal4 METAL_FREE_REACH=-1
+  FLOW_DIR=$(FLOW_DIR) REPORTS_DIR=$(M)/reports METAL_PATCHED_DEF=$(M)/trimmed.def METAL_CHANGED_NETS=$(M)/changed_nets.txt METAL_GAINED_PINS=$(M)/gained_pins.txt \
+  METAL_TRIMMED_NETS=$(M)/trimmed_nets.txt \
+  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=$(TOP_TOP_LAYER) METAL_ROUTED_DEF=$(M)/held.def METAL_LAYERS=Metal2-Metal4
 METAL_SPLICE_LAYERS := Metal1 Metal2 Metal3 Metal4
 
-# The branch of u_apb.request_wdata[9] from its nearest old pin, _53057_/B1, left a spacing marker
-# with the held wires of _23235_ beside that pin in the first held routing; it starts from another
-# old pin instead.
-METAL_ANCHOR_AVOID := _53057_/B1
 
-$(M)/patch.hash: $(ST)/final.odb $(M)/plan.txt flow/metal/metal.tcl flow/spares/procs.tcl flow/common/scenes.tcl $(FLOW_COMMON) \
-  $(TOP_SDC) $(SPARE_LANE_VIEWS) tools/flow.mk FORCE
-	$(call stamp,$(TOP_LAYOUT_SETTINGS) $(TOP_LIBS) $(TOP_CLOSE_SETTINGS) $(TOP_FAST_LIBS) METAL_THREADS=$(METAL_THREADS))
 
-$(M)/patched.def: $(M)/patch.hash
+# The plan, the edits and the held routing run as one step. Where the held routing finds no way
+# into a spare's pin (DRT-0073), because held wires of neighbours shut it in, the plan is made again
+# without that spare, up to six times; the spares passed over are listed in reports/avoided.txt.
+METAL_ATTEMPTS := 6
+metal_plan = $(PYTHON) flow/metal/plan.py --netlist $(ST)/final.v --def $(ST)/final.def --liberty $(call cell_lib,$(CORNER)) \
+  --lef $(METAL_PLAN_LEFS) --view $(METAL_VIEW) --synth $(M)/synth/pgt_top.v --synth-base $(E)/synth/pgt_top.v
+
+$(M)/route.hash: $(ST)/final.odb $(ST)/final.v $(ST)/final.def $(METAL_VIEW) $(M)/synth/pgt_top.v $(E)/synth/pgt_top.v \
+  flow/metal/plan.py scripts/spare_view.py scripts/check_spare_spread.py flow/metal/metal.tcl flow/metal/trim.py flow/metal/route_held.tcl \
+  flow/spares/procs.tcl flow/common/scenes.tcl $(FLOW_COMMON) $(TOP_SDC) $(SPARE_LANE_VIEWS) tools/flow.mk FORCE
+	$(call stamp,$(call cell_lib,$(CORNER)) $(METAL_PLAN_LEFS) $(TOP_LAYOUT_SETTINGS) $(TOP_LIBS) $(TOP_CLOSE_SETTINGS) \
+	  $(TOP_FAST_LIBS) METAL_THREADS=$(METAL_THREADS) METAL_ATTEMPTS=$(METAL_ATTEMPTS) $(metal_held_env))
+
+$(M)/held.def: $(M)/route.hash
 	@mkdir -p $(M)/logs $(M)/reports
-	@echo "metal patch"
-	@$(metal_env) $(TIMED) -o $(M)/logs/patch.time $(RUN_LAYOUT) flow/metal/metal.tcl > $(M)/logs/patch.log 2>&1 \
-	  || { tail -30 $(M)/logs/patch.log; false; }
-$(M)/changed_nets.txt $(M)/reports/metal_patch.txt: $(M)/patched.def ;
+	@avoid=""; \
+	for attempt in $$(seq $(METAL_ATTEMPTS)); do \
+	  echo "metal plan, patch and held routing, attempt $$attempt$${avoid:+, without$$avoid}"; \
+	  $(metal_plan) $${avoid:+--avoid$$avoid} --out $(M)/plan.txt --report $(M)/reports/plan.txt > $(M)/logs/plan.log 2>&1 \
+	    || { tail -20 $(M)/logs/plan.log; exit 1; }; \
+	  $(metal_env) $(TIMED) -o $(M)/logs/patch.time $(RUN_LAYOUT) flow/metal/metal.tcl > $(M)/logs/patch.log 2>&1 \
+	    || { tail -30 $(M)/logs/patch.log; exit 1; }; \
+	  $(PYTHON) flow/metal/trim.py --patched $(M)/patched.def --trimmed $(M)/trimmed_nets.txt --cut-pins $(M)/cut_pins.txt \
+	    --layers $(METAL_SPLICE_LAYERS) --out $(M)/trimmed.def > $(M)/logs/trim.log 2>&1 || { cat $(M)/logs/trim.log; exit 1; }; \
+	  if $(metal_held_env) $(TIMED) -o $(M)/logs/held.time $(RUN_LAYOUT) flow/metal/route_held.tcl > $(M)/logs/held.log 2>&1; then \
+	    printf '%s\n' $$avoid > $(M)/reports/avoided.txt; exit 0; \
+	  fi; \
+	  shut=$$(sed -n 's/.*No access point for \(spare_[^/]*\)\/.*/\1/p' $(M)/logs/held.log | sort -u | tr '\n' ' '); \
+	  [ -n "$$shut" ] || { tail -30 $(M)/logs/held.log; exit 1; }; \
+	  echo "  no way into a pin of $$shut"; \
+	  avoid="$$avoid $$shut"; \
+	done; \
+	echo "no plan of the metal change routed in $(METAL_ATTEMPTS) attempts"; exit 1
+$(M)/plan.txt $(M)/patched.def $(M)/trimmed.def $(M)/changed_nets.txt $(M)/gained_pins.txt $(M)/trimmed_nets.txt $(M)/cut_pins.txt $(M)/reports/metal_patch.txt $(M)/reports/avoided.txt: $(M)/held.def ;
 
-$(M)/held.def: $(M)/patched.def flow/metal/route_held.tcl metal.mk
-	@echo "metal held routing"
-	@$(metal_held_env) $(TIMED) -o $(M)/logs/held.time $(RUN_LAYOUT) flow/metal/route_held.tcl > $(M)/logs/held.log 2>&1 \
-	  || { tail -30 $(M)/logs/held.log; false; }
+.PHONY: metal-plan
+metal-plan: $(M)/held.def
 
-$(M)/spliced.def: $(M)/held.def $(ST)/final.def flow/metal/splice.py
-	@$(PYTHON) flow/metal/splice.py --start $(ST)/final.def --patched $(M)/patched.def --routed $(M)/held.def \
-	  --changed $(M)/changed_nets.txt --free $(M)/free_nets.txt --kept $(M)/held.def.kept --layers $(METAL_SPLICE_LAYERS) --out $@.new > $(M)/logs/splice.log 2>&1 \
+$(M)/splice.hash: $(M)/held.def $(ST)/final.def flow/metal/splice.py FORCE
+	$(call stamp,$(METAL_SPLICE_LAYERS))
+
+$(M)/spliced.def: $(M)/splice.hash
+	@$(PYTHON) flow/metal/splice.py --start $(ST)/final.def --patched $(M)/trimmed.def --routed $(M)/held.def \
+	  --changed $(M)/changed_nets.txt --kept $(M)/held.def.kept --trimmed $(M)/trimmed_nets.txt --layers $(METAL_SPLICE_LAYERS) --out $@.new > $(M)/logs/splice.log 2>&1 \
 	  || { cat $(M)/logs/splice.log; rm -f $@.new; false; }
 	@mv $@.new $@
 	@cat $(M)/logs/splice.log
 
-$(M)/final.odb: $(M)/spliced.def flow/metal/finish.tcl
+$(M)/finish.hash: $(M)/spliced.def flow/metal/finish.tcl flow/common/scenes.tcl $(FLOW_COMMON) $(TOP_SDC) $(SPARE_LANE_VIEWS) FORCE
+	$(call stamp,$(TOP_LIBS) $(TOP_FAST_LIBS) METAL_THREADS=$(METAL_THREADS))
+
+$(M)/final.odb: $(M)/finish.hash
 	@echo "metal finish"
 	@$(metal_env) METAL_SPLICED_DEF=$(M)/spliced.def $(TIMED) -o $(M)/logs/final.time $(RUN_LAYOUT) flow/metal/finish.tcl \
 	  > $(M)/logs/final.log 2>&1 || { tail -30 $(M)/logs/final.log; false; }
@@ -159,15 +171,17 @@ METAL_MASKS_ALLOWED := Metal1.drawing Via1.drawing Metal2.drawing Via2.drawing M
 compare_masks = $(GDS_PYTHON) scripts/compare_masks.py --top pgt_top --names $(MASK_NAMES) \
   $(foreach layer,$(METAL_MASKS_ALLOWED),--allow $(layer))
 
-$(M)/masks.txt: $(ST)/final.gds $(M)/final.gds scripts/compare_masks.py
+$(M)/masks.hash: $(ST)/final.gds $(M)/final.gds scripts/compare_masks.py FORCE
+	$(call stamp,$(METAL_MASKS_ALLOWED))
+
+$(M)/masks.txt: $(M)/masks.hash
 	@echo "metal masks against the spare top"
 	@$(compare_masks) --old $(ST)/final.gds --new $(M)/final.gds --out $@.new > $(M)/logs/masks.log 2>&1 \
 	  || { tail -5 $(M)/logs/masks.log; rm -f $@.new; false; }
 	@mv $@.new $@
 	@tail -1 $(M)/logs/masks.log
 
-.PHONY: metal metal-plan metal-final metal-gds metal-views metal-masks test-metal-masks
-metal-plan: $(M)/plan.txt
+.PHONY: metal metal-final metal-gds metal-views metal-masks test-metal-masks
 metal-final: $(M)/final.odb
 metal-gds: $(M)/final.gds
 metal-views: $(METAL_VIEWS)
@@ -181,3 +195,17 @@ test-metal-masks: $(E)/final.gds $(ST)/final.gds
 	@grep -q "^MASKS FAIL: layers outside" $(M)/tests/masks_bad.log || { tail -3 $(M)/tests/masks_bad.log; \
 	  echo "the mask comparison failed, but not on the base layers"; exit 1; }
 	@echo "the mask comparison failed the spare top against the ECO top: $$(tail -1 $(M)/tests/masks_bad.log | cut -c1-120)"
+
+# OWN CHECKS ON THE METAL TOP
+# Every check of the ECO top on the metal top with the spare lane and the patched sources, the
+# spread of the spine's spares after the change, and the spare view.
+METAL_CHECKS ?= $(BUILD)/checks_metal
+
+.PHONY: metal-checks
+metal-checks: metal metal-src
+	@status=0; \
+	$(MAKE) -k eco-checks ECO_CHECK_INPUTS=metal-src ECO_CHECK_TOP=$(M) ECO_CHECK_SOURCE=$(METAL_SRC) ECO_CHECKS=$(METAL_CHECKS) \
+	  ECO_TIMING=$(BUILD)/timing_metal ECO_POWER=$(BUILD)/power_checks_metal $(spare_lane_overrides) || status=1; \
+	$(MAKE) -s check-spare-spread spare-view SPARE_LEVEL=top SPARE_DEF=$(M)/final.def \
+	  CHECKS_BUILD=$(METAL_CHECKS) SPARE_VIEW_OUT=$(METAL_CHECKS)/spare_view.txt || status=1; \
+	exit $$status

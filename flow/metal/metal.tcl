@@ -38,6 +38,7 @@ foreach inst [$block getInsts] {
 # joins it. Only spare cells and the one released pin that the plan names change.
 set in [open $::env(METAL_PLAN)]
 set edits 0
+set cut_boxes {}
 while {[gets $in line] >= 0} {
   if {$line eq "" || [string match "#*" $line]} {
     continue
@@ -55,7 +56,12 @@ while {[gets $in line] >= 0} {
       if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
         error "no pin $name/$pin"
       }
-      [$inst findITerm $pin] disconnect
+      set iterm [$inst findITerm $pin]
+      if {[$iterm getNet] ne "NULL"} {
+        set box [$iterm getBBox]
+        lappend cut_boxes [list [[$iterm getNet] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+      $iterm disconnect
     }
     conn {
       lassign $fields - name pin net_name
@@ -89,22 +95,55 @@ foreach net [$block getNets] {
 }
 
 # CHANGED NETS
-# Every net that gained or lost a pin loses its wires here. The held routing session routes them
-# again with every other wire held, and the finish reads the result back.
 # A net that only gained pins keeps its wires, so that its shapes on the held layers stay, and the
-# router adds the branches to its new pins.
+# router adds the branches to its new pins. A net that only lost pins and has wires on the held
+# layers, a tie net of the spares taken, keeps them but for the paths onto the pins that it lost,
+# which the trim takes off. Every other changed net loses its wires and is routed again. The held
+# routing session routes them with every other wire held, and the finish reads the result back.
+proc on_held_layers {wire} {
+  set shape [odb::dbShape]
+  set itr [odb::dbWireShapeItr]
+  $itr begin $wire
+  while {[$itr next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set layer [[$via getTopLayer] getName]
+    } else {
+      set layer [[$shape getTechLayer] getName]
+    }
+    if {$layer ni [flow_env METAL_LAYER_NAMES {Metal1 Metal2 Metal3 Metal4}]} {
+      return 1
+    }
+  }
+  return 0
+}
 set touched [touched_nets $cells_before $nets_before]
-set kept 0
+set trimmed {}
 dict for {name net} $touched {
   set wire [$net getWire]
-  set gained_only [expr {[dict exists $nets_before $name] && [llength [lmap pin [dict get $nets_before $name] {expr {$pin in [net_pins $net] ? [continue] : $pin}}]] == 0}]
-  if {$wire ne "NULL" && !$gained_only} {
+  set pins [net_pins $net]
+  set gained [expr {![dict exists $nets_before $name] || [llength [lmap pin $pins {expr {$pin in [dict get $nets_before $name] ? [continue] : $pin}}]] > 0}]
+  set lost [expr {[dict exists $nets_before $name] && [llength [lmap pin [dict get $nets_before $name] {expr {$pin in $pins ? [continue] : $pin}}]] > 0}]
+  if {$wire ne "NULL" && $lost && !$gained && [on_held_layers $wire]} {
+    lappend trimmed $name
+  } elseif {$wire ne "NULL" && $lost} {
     odb::dbWire_destroy $wire
-  } elseif {$wire ne "NULL"} {
-    incr kept
   }
 }
-puts "metal patch: $kept nets that only gained pins keep their wires"
+puts "metal patch: [llength $trimmed] nets that only lost pins keep their wires but for the stubs: [join $trimmed {, }]"
+set out [open $results/trimmed_nets.txt w]
+foreach name $trimmed {
+  puts $out $name
+}
+close $out
+set out [open $results/cut_pins.txt w]
+foreach item $cut_boxes {
+  puts $out [join $item \t]
+}
+close $out
 set out [open $results/gained_pins.txt w]
 dict for {name net} $touched {
   if {[dict exists $nets_before $name]} {

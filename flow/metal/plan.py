@@ -7,10 +7,13 @@ import os
 import re
 import sys
 from collections import defaultdict
+
+import numpy as np
 from itertools import combinations_with_replacement, product
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
 import spare_view  # noqa: E402
+import check_spare_spread  # noqa: E402
 
 MAX_VARS = 24
 
@@ -846,6 +849,9 @@ def main():
     parser.add_argument("--synth", required=True, help="resynthesized patched top")
     parser.add_argument("--synth-base", required=True, help="synthesized top of the release")
     parser.add_argument("--leaf-reach", type=float, default=300.0)
+    parser.add_argument("--reach", type=float, default=200.0, help="um, Manhattan, of the spare-spread check")
+    parser.add_argument("--max-distance", type=float, default=250.0,
+                        help="um, Manhattan, from the answer register to a cluster that may be taken")
     parser.add_argument("--avoid", nargs="*", default=[],
                         help="spares not to use, such as one whose pin the held routing cannot reach")
     parser.add_argument("--out", required=True, help="plan file")
@@ -1060,13 +1066,60 @@ def plan(options):
         f"{cluster['name']} {distance(cluster['centre'], answer_place):.0f} um ({cluster['driver']})"
         for cluster in leaf_clusters) or "none"))
     within = [cluster for cluster in leaf_clusters if distance(cluster["centre"], answer_place) <= options.leaf_reach]
-    if within:
-        chosen = within[0]
-        say(f"cluster {chosen['name']}: the nearest on a register leaf")
+
+    # REACH
+    # The spares taken must leave every spine site within reach of a free spare of each kind, as before
+    # the change: a cluster whose loss puts more sites beyond reach, for any kind it gives up, is passed.
+    spread_design, spread_lef, spread_spares, _, _, spread_errors = check_spare_spread.load_spares(
+        options.def_file, options.lef, ["spare_c*_clkbuf"])
+    if spread_errors:
+        raise PlanError(f"spare cells of the DEF: {spread_errors[0]}")
+    bounds, _ = check_spare_spread.spine_bounds(spread_design, spread_lef, "pgt_lane")
+    lines = check_spare_spread.row_sites(spread_design, spread_lef, bounds)
+
+    def beyond(removed):
+        counts = {}
+        for kind in sorted(needed):
+            members = sorted((spare for spare in spread_spares if spare["kind"] == kind and spare["state"] == "free"
+                              and spare["name"] not in removed), key=lambda spare: spare["x"])
+            spare_x = np.array([spare["x"] for spare in members])
+            spare_y = np.array([spare["y"] for spare in members])
+            counts[kind] = sum(int((check_spare_spread.row_distances(xs, y, spare_x, spare_y) > options.reach).sum())
+                               for _, _, xs, y in lines)
+        return counts
+
+    def taken_from(cluster):
+        return {row["instance"] for kind, count in needed.items() for row in cluster["free"][kind][:count]}
+
+    before = beyond(set())
+    say("sites beyond reach before the change: " + ", ".join(f"{kind} {count}" for kind, count in sorted(before.items())))
+    # Only clusters within max_distance of the answer register are taken: the taps' branches on weak
+    # drivers run to the cluster and back, and at 470 um they broke the slew limit and setup.
+    chosen = None
+    near = [cluster for cluster in within + [cluster for cluster in by_distance if cluster not in within]
+            if distance(cluster["centre"], answer_place) <= options.max_distance]
+    if not near:
+        raise PlanError(f"no cluster with the spares needed lies within {options.max_distance:.0f} um")
+    for cluster in near:
+        after = beyond(taken_from(cluster))
+        worse = {kind: after[kind] - before[kind] for kind in after if after[kind] > before[kind]}
+        if worse:
+            say(f"  {cluster['name']} passed: it would put more sites beyond reach ("
+                + ", ".join(f"{kind} +{count}" for kind, count in sorted(worse.items())) + ")")
+            continue
+        chosen = cluster
+        break
+    if chosen is None:
+        chosen = near[0]
+        after = beyond(taken_from(chosen))
+        say(f"REACH LOSS: every cluster within {options.max_distance:.0f} um puts sites beyond reach; the nearest, "
+            f"{chosen['name']}, is taken, with sites beyond reach after the change: "
+            + ", ".join(f"{kind} {after[kind]} (before {before[kind]})" for kind in sorted(after)))
+    if chosen in within:
+        say(f"cluster {chosen['name']}: the nearest on a register leaf that keeps the reach")
     else:
-        chosen = by_distance[0]
-        say(f"cluster {chosen['name']}: no cluster on a register leaf within {options.leaf_reach:.0f} um, "
-            f"so the nearest, whose flops are on {chosen['clock']} from {chosen['driver']}")
+        say(f"cluster {chosen['name']}: the nearest that keeps the reach; no cluster on a register leaf within "
+            f"{options.leaf_reach:.0f} um does, so its flops are on {chosen['clock']} from {chosen['driver']}")
     site = chosen["centre"]
     clock_chain = []
     for net in (chosen["clock"], netlist.net(answer_flop, "CLK")):

@@ -1,9 +1,9 @@
 source $::env(FLOW_DIR)/common/open.tcl
 source $::env(FLOW_DIR)/spares/procs.tcl
 
-# A scratch session on the patched DEF. Every routed net becomes a special net with its shapes as
-# special wires, which the router keeps as they are, so only the changed nets get new wires. The
-# router would otherwise move neighbours' wires to make way, on any layer.
+# A scratch session on the patched DEF. Every routed net but the changed ones becomes a special net
+# with its shapes as special wires, which the router keeps as they are, so only the changed nets get
+# new wires. The router would otherwise move neighbours' wires to make way, on any layer.
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef [flow_env ADDITIONAL_LEFS] {
@@ -29,74 +29,16 @@ while {[gets $in name] >= 0} {
 }
 close $in
 
-# FREE NEIGHBOURS
-# The new wires need ways into the spares' pins. Nets whose wires lie within reach of a spare that
-# the change joins, and only on the layers that may change, stay free, so that the router can move
-# them within those layers; every other net is held.
-set reach [ord::microns_to_dbu [flow_env METAL_FREE_REACH 5]]
-set allowed [flow_env METAL_FREE_LAYERS {Metal1 Metal2 Metal3 Metal4}]
-set boxes {}
-foreach name [dict keys $changed] {
-  foreach iterm [[$block findNet $name] getITerms] {
-    set inst [$iterm getInst]
-    if {[string match spare_* [$inst getName]]} {
-      set box [$inst getBBox]
-      lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-    }
+# TRIMMED NETS
+# A net that only lost pins is not routed: the trim took its paths onto those pins off, and it is
+# held with the rest of its wires.
+set in [open $::env(METAL_TRIMMED_NETS)]
+while {[gets $in name] >= 0} {
+  if {$name ne ""} {
+    dict unset changed $name
   }
 }
-proc near_boxes {box boxes} {
-  foreach other $boxes {
-    lassign $other xl yl xh yh
-    if {[$box xMax] > $xl && [$box xMin] < $xh && [$box yMax] > $yl && [$box yMin] < $yh} {
-      return 1
-    }
-  }
-  return 0
-}
-proc wire_layers {wire} {
-  set layers {}
-  set shape [odb::dbShape]
-  set itr [odb::dbWireShapeItr]
-  $itr begin $wire
-  while {[$itr next $shape]} {
-    if {[$shape isVia]} {
-      set via [$shape getTechVia]
-      if {$via eq "NULL"} {
-        set via [$shape getVia]
-      }
-      lappend layers [[$via getBottomLayer] getName] [[$via getTopLayer] getName]
-    } else {
-      lappend layers [[$shape getTechLayer] getName]
-    }
-  }
-  return [lsort -unique $layers]
-}
-set free [dict create]
-if {[flow_env METAL_FREE_REACH 5] < 0} {
-  set boxes {}
-}
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {[$net isSpecial] || $wire eq "NULL" || [dict exists $changed [$net getName]] || ![near_boxes [$wire getBBox] $boxes]} {
-    continue
-  }
-  set outside 0
-  foreach layer [wire_layers $wire] {
-    if {$layer ni $allowed} {
-      set outside 1
-    }
-  }
-  if {!$outside} {
-    dict set free [$net getName] 1
-  }
-}
-set out [open $::env(METAL_FREE_NETS) w]
-foreach name [lsort [dict keys $free]] {
-  puts $out $name
-}
-close $out
-puts "held routing: [dict size $free] neighbour nets within [flow_env METAL_FREE_REACH 5] um of the joined spares stay free"
+close $in
 
 # KEPT WIRES
 # A changed net that only gained pins keeps its wires, so that its shapes on the held layers stay:
@@ -145,7 +87,7 @@ set shapes 0
 set shape [odb::dbShape]
 set itr [odb::dbWireShapeItr]
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $changed [$net getName]] || [dict exists $free [$net getName]]} {
+  if {[$net isSpecial] || [dict exists $changed [$net getName]]} {
     continue
   }
   set wire [$net getWire]
@@ -174,33 +116,31 @@ foreach net [$block getNets] {
 puts "held routing: $held nets held as special wires ($shapes shapes), [dict size $changed] nets to route"
 
 # OBSTRUCTIONS
-# A kept net with wires on Metal5 must not gain any: its branch could reach that layer only through
-# a new Via4. Over the reach of each such net, Via4 is obstructed in tiles, and a tile that holds an
-# existing via is split around it, so that no new Via4 fits anywhere there.
+# A routing range alone does not keep new wires off Metal5, which they can reach only through a new
+# Via4. Over the changed nets' reach, Via4 is obstructed in tiles, and a tile that holds an existing
+# via is split around it, so that no new Via4 fits anywhere there.
 set held_layers [flow_env METAL_HELD_LAYERS {Metal5 TopMetal1}]
 set tile [ord::microns_to_dbu [flow_env METAL_TILE 4]]
-set bloat [ord::microns_to_dbu 0.5]
+# A hole keeps clear of each existing cut beyond the reach of the adjacent-cut rule (0.311 um), and
+# leaves no room for a new cut, which must stand at least 0.41 um from an existing cut's centre.
+set clear [ord::microns_to_dbu [flow_env METAL_VIA_CLEARANCE 0.32]]
+set half_cut [ord::microns_to_dbu 0.095]
 set margin [ord::microns_to_dbu [flow_env METAL_OBSTRUCTION_REACH 30]]
 set cut [[ord::get_db_tech] findLayer Via4]
 set obstructions {}
-foreach name $kept {
+set xl 1e30
+set yl 1e30
+set xh -1e30
+set yh -1e30
+foreach name [dict keys $changed] {
   set net [$block findNet $name]
-  set high 0
-  $itr begin [$net getWire]
-  while {[$itr next $shape]} {
-    set layer [expr {[$shape isVia] ? [via_top_layer $shape] : [[$shape getTechLayer] getName]}]
-    if {$layer in $held_layers} {
-      set high 1
-    }
+  if {[$net getWire] ne "NULL"} {
+    set box [[$net getWire] getBBox]
+    set xl [expr {min($xl, [$box xMin] - $margin)}]
+    set yl [expr {min($yl, [$box yMin] - $margin)}]
+    set xh [expr {max($xh, [$box xMax] + $margin)}]
+    set yh [expr {max($yh, [$box yMax] + $margin)}]
   }
-  if {!$high} {
-    continue
-  }
-  set box [[$net getWire] getBBox]
-  set xl [expr {[$box xMin] - $margin}]
-  set yl [expr {[$box yMin] - $margin}]
-  set xh [expr {[$box xMax] + $margin}]
-  set yh [expr {[$box yMax] + $margin}]
   foreach iterm [$net getITerms] {
     set ibox [[$iterm getInst] getBBox]
     set xl [expr {min($xl, [$ibox xMin] - $margin)}]
@@ -208,60 +148,70 @@ foreach name $kept {
     set xh [expr {max($xh, [$ibox xMax] + $margin)}]
     set yh [expr {max($yh, [$ibox yMax] + $margin)}]
   }
-
-  # existing Via4 cuts in the window, widened by the spacing, in every tile that they reach
-  set vias [dict create]
-  proc add_via_hole {bxl byl bxh byh} {
-    upvar vias vias xl xl yl yl tile tile bloat bloat
-    set hole [list [expr {$bxl - $bloat}] [expr {$byl - $bloat}] [expr {$bxh + $bloat}] [expr {$byh + $bloat}]]
-    for {set tx [expr {([lindex $hole 0] - $xl) / $tile}]} {$tx <= ([lindex $hole 2] - $xl) / $tile} {incr tx} {
-      for {set ty [expr {([lindex $hole 1] - $yl) / $tile}]} {$ty <= ([lindex $hole 3] - $yl) / $tile} {incr ty} {
-        dict lappend vias "$tx $ty" $hole
-      }
-    }
-  }
-  foreach other [$block getNets] {
-    foreach swire [$other getSWires] {
-      foreach sbox [$swire getWires] {
-        if {[$sbox isVia] && [$sbox xMax] > $xl - $tile && [$sbox xMin] < $xh + $tile && [$sbox yMax] > $yl - $tile && [$sbox yMin] < $yh + $tile} {
-          set via [$sbox getTechVia]
-          if {$via eq "NULL"} {
-            set via [$sbox getBlockVia]
-          }
-          if {[[$via getTopLayer] getName] eq "Metal5" || [[$via getBottomLayer] getName] eq "Metal5"} {
-            add_via_hole [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]
-          }
-        }
-      }
-    }
-    set wire [$other getWire]
-    if {$wire ne "NULL" && [[$wire getBBox] xMax] > $xl - $tile && [[$wire getBBox] xMin] < $xh + $tile && [[$wire getBBox] yMax] > $yl - $tile && [[$wire getBBox] yMin] < $yh + $tile} {
-      $itr begin $wire
-      while {[$itr next $shape]} {
-        if {[$shape isVia] && [via_top_layer $shape] eq "Metal5"} {
-          add_via_hole [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
-        }
-      }
-    }
-  }
-  set count 0
-  for {set tx 0} {$xl + $tx * $tile < $xh} {incr tx} {
-    for {set ty 0} {$yl + $ty * $tile < $yh} {incr ty} {
-      set tile_box [list [expr {$xl + $tx * $tile}] [expr {$yl + $ty * $tile}] [expr {min($xh, $xl + ($tx + 1) * $tile)}] \
-        [expr {min($yh, $yl + ($ty + 1) * $tile)}]]
-      set inside [expr {[dict exists $vias "$tx $ty"] ? [dict get $vias "$tx $ty"] : {}}]
-      foreach rect [window_less_holes $tile_box $inside] {
-        lassign $rect rxl ryl rxh ryh
-        if {$rxh > $rxl && $ryh > $ryl} {
-          lappend obstructions [odb::dbObstruction_create $block $cut $rxl $ryl $rxh $ryh]
-          incr count
-        }
-      }
-    }
-  }
-  puts [format "held routing: %s has wires on %s; Via4 obstructed in %d rectangles over %.0f x %.0f um" $name \
-    [join $held_layers { or }] $count [dbu [expr {$xh - $xl}]] [dbu [expr {$yh - $yl}]]]
 }
+set die [$block getDieArea]
+set xl [expr {int(max($xl, [$die xMin]))}]
+set yl [expr {int(max($yl, [$die yMin]))}]
+set xh [expr {int(min($xh, [$die xMax]))}]
+set yh [expr {int(min($yh, [$die yMax]))}]
+# existing Via4 cuts in the window, widened by the spacing, in every tile that they reach
+set vias [dict create]
+proc add_via_hole {bxl byl bxh byh} {
+  upvar vias vias xl xl yl yl tile tile clear clear
+  set hole [list [expr {$bxl - $clear}] [expr {$byl - $clear}] [expr {$bxh + $clear}] [expr {$byh + $clear}]]
+  for {set tx [expr {([lindex $hole 0] - $xl) / $tile}]} {$tx <= ([lindex $hole 2] - $xl) / $tile} {incr tx} {
+    for {set ty [expr {([lindex $hole 1] - $yl) / $tile}]} {$ty <= ([lindex $hole 3] - $yl) / $tile} {incr ty} {
+      dict lappend vias "$tx $ty" $hole
+    }
+  }
+}
+foreach other [$block getNets] {
+  foreach swire [$other getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] && [$sbox xMax] > $xl - $tile && [$sbox xMin] < $xh + $tile && [$sbox yMax] > $yl - $tile && [$sbox yMin] < $yh + $tile} {
+        set via [$sbox getTechVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getBlockVia]
+        }
+        if {[[$via getTopLayer] getName] eq "Metal5" || [[$via getBottomLayer] getName] eq "Metal5"} {
+          foreach box [$sbox getViaBoxes] {
+            if {[[$box getTechLayer] getName] eq "Via4"} {
+              add_via_hole [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            }
+          }
+        }
+      }
+    }
+  }
+  set wire [$other getWire]
+  if {$wire ne "NULL" && [[$wire getBBox] xMax] > $xl - $tile && [[$wire getBBox] xMin] < $xh + $tile && [[$wire getBBox] yMax] > $yl - $tile && [[$wire getBBox] yMin] < $yh + $tile} {
+    $itr begin $wire
+    while {[$itr next $shape]} {
+      if {[$shape isVia] && [via_top_layer $shape] eq "Metal5"} {
+        lassign [$shape getViaXY] x y
+        add_via_hole [expr {$x - $half_cut}] [expr {$y - $half_cut}] [expr {$x + $half_cut}] [expr {$y + $half_cut}]
+      }
+    }
+  }
+}
+set count 0
+for {set tx 0} {$xl + $tx * $tile < $xh} {incr tx} {
+  for {set ty 0} {$yl + $ty * $tile < $yh} {incr ty} {
+    set tile_box [list [expr {$xl + $tx * $tile}] [expr {$yl + $ty * $tile}] [expr {min($xh, $xl + ($tx + 1) * $tile)}] \
+      [expr {min($yh, $yl + ($ty + 1) * $tile)}]]
+    set inside [expr {[dict exists $vias "$tx $ty"] ? [dict get $vias "$tx $ty"] : {}}]
+    foreach rect [window_less_holes $tile_box $inside] {
+      lassign $rect rxl ryl rxh ryh
+      if {$rxh > $rxl && $ryh > $ryl} {
+        lappend obstructions [odb::dbObstruction_create $block $cut $rxl $ryl $rxh $ryh]
+        incr count
+      }
+    }
+  }
+}
+puts [format "held routing: Via4 obstructed in %d rectangles over %.0f x %.0f um around the changed nets" \
+  $count [dbu [expr {$xh - $xl}]] [dbu [expr {$yh - $yl}]]]
+
 
 # ROUTE
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -271,7 +221,8 @@ detailed_route -output_drc $::env(REPORTS_DIR)/metal_held_drc.rpt -droute_end_it
 set drc_count [drt::detailed_route_num_drvs]
 
 # The held nets go back to plain nets without wires before the DEF is written: the splice takes
-# only the new wiring from here, and some held shapes are patches that special wiring cannot write.
+# only the changed nets' wiring from here, and some held shapes are patches that special wiring
+# cannot write.
 foreach obstruction $obstructions {
   odb::dbObstruction_destroy $obstruction
 }
@@ -291,23 +242,6 @@ foreach net [$block getNets] {
 write_def $::env(METAL_ROUTED_DEF)
 puts "held routing: [dict size $changed] nets routed, $drc_count router violations"
 
-# Markers between the stand-in wires and the pins that they reach, and on the stand-ins' own pieces,
-# come from this session's split of the kept nets and are not in the spliced layout; the finish
-# checks that layout in full. Any other marker stops the stage.
-set report [open $::env(REPORTS_DIR)/metal_held_drc.rpt]
-set text [read $report]
-close $report
-set own 0
-foreach sources [regexp -all -inline {srcs:[^\n]*} $text] {
-  set others [lsearch -all -inline -not -glob [lrange $sources 1 end] net:held_wires_*]
-  if {[llength $others] == [llength [lrange $sources 1 end]] || [lsearch -glob $others net:*] >= 0} {
-    if {$own < 10} {
-      puts "held routing: marker not from the stand-ins: $sources"
-    }
-    incr own
-  }
-}
-puts "held routing: $drc_count markers, $own of them not from the stand-in wires"
-if {$own > 0} {
-  error "held routing left $own router violations"
+if {$drc_count > 0} {
+  error "held routing left $drc_count router violations"
 }

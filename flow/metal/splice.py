@@ -45,14 +45,26 @@ def elements(statement):
     return [" ".join(part.split()) for part in re.split(r"\bNEW\b", match.group(1)) if part.strip()]
 
 
+# Whether a wiring path has a point inside one of the boxes, with * taken from the point before
+def touches(element, boxes):
+    x = y = None
+    for match in re.finditer(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", element):
+        x = x if match.group(1) == "*" else int(match.group(1))
+        y = y if match.group(2) == "*" else int(match.group(2))
+        for xl, yl, xh, yh in boxes:
+            if xl <= x <= xh and yl <= y <= yh:
+                return True
+    return False
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--start", required=True, help="DEF of the layout before the change")
     parser.add_argument("--patched", required=True, help="DEF after the edits, changed nets without wires")
     parser.add_argument("--routed", required=True, help="DEF of the held routing session")
     parser.add_argument("--changed", required=True, help="list of changed nets")
-    parser.add_argument("--free", required=True, help="list of neighbour nets that the router could move")
-    parser.add_argument("--kept", required=True, help="changed nets that kept their wires, with their anchor pins")
+    parser.add_argument("--kept", required=True, help="changed nets that kept their wires and gained pins")
+    parser.add_argument("--trimmed", required=True, help="changed nets that only lost pins, trimmed in the patched DEF")
     parser.add_argument("--layers", nargs="+", required=True, help="layers the new wiring may use")
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
@@ -69,10 +81,10 @@ def main():
         changed = [line.strip() for line in handle if line.strip()]
     if not changed:
         fail(f"no changed nets in {options.changed}")
-    with open(options.free) as handle:
-        free = [line.strip() for line in handle if line.strip()]
     with open(options.kept) as handle:
         kept = [line.strip() for line in handle if line.strip()]
+    with open(options.trimmed) as handle:
+        trimmed = [line.strip() for line in handle if line.strip()]
 
     start_nets, _ = statements(section(texts["start"], "NETS", options.start).group(2))
     patched_match = section(texts["patched"], "NETS", options.patched)
@@ -85,9 +97,12 @@ def main():
     if start_cells != patched_cells:
         fail("the components differ from the start")
 
-    # NEW WIRING
     allowed = set(options.layers)
-    for name in changed:
+
+    # NEW WIRING
+    for name in trimmed:
+        routed_nets[name] = patched_nets[name]
+    for name in [name for name in changed if name not in trimmed]:
         if name not in routed_nets or name not in patched_nets:
             fail(f"changed net {name} is missing from the routed or the patched DEF")
         statement = routed_nets[name]
@@ -122,19 +137,7 @@ def main():
         if routed_pins != patched_pins:
             fail(f"net {name} joins other pins in the routed DEF")
 
-    # NEIGHBOURS
-    # A free neighbour that the router moved is taken with its new wires, held to the same layers.
-    moved_free = []
-    for name in free:
-        if name not in routed_nets or name not in start_nets:
-            fail(f"free net {name} is missing from the routed or the start DEF")
-        if routed_nets[name] == start_nets[name]:
-            continue
-        layers = set(re.findall(r"(?:ROUTED|NEW) (\S+)", routed_nets[name]))
-        if layers - allowed:
-            fail(f"neighbour {name} was moved onto {', '.join(sorted(layers - allowed))}")
-        moved_free.append(name)
-    taken = set(changed) | set(moved_free)
+    taken = set(changed)
 
     # EVERY OTHER NET
     moved = [name for name in patched_nets if name not in taken and patched_nets[name] != start_nets.get(name)]
@@ -146,10 +149,8 @@ def main():
     text = texts["patched"][:patched_match.start(2)] + body + texts["patched"][patched_match.end(2):]
     with open(options.out, "w") as handle:
         handle.write(text)
-    print(f"SPLICE PASS: {len(changed)} changed nets and {len(moved_free)} moved neighbours routed on "
-          f"{', '.join(sorted(allowed))}, {len(patched_nets) - len(taken)} other nets and every component as in the start")
-    with open(options.out + ".moved", "w") as handle:
-        handle.write("".join(f"{name}\n" for name in moved_free))
+    print(f"SPLICE PASS: {len(changed)} changed nets routed on {', '.join(sorted(allowed))}, "
+          f"{len(patched_nets) - len(taken)} other nets and every component as in the start")
     return 0
 
 
