@@ -2,9 +2,9 @@
 H := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES   := func shift capture bist
-# The hand-off of release 1.1 is the ECO top (eco.mk) with the unchanged lane.
-handoff_dir_lane := $(L)
-handoff_dir_top  := $(E)
+# The hand-off of release 1.2 is the metal top (metal.mk) with the spare lane (spares.mk).
+handoff_dir_lane := $(SL)
+handoff_dir_top  := $(M)
 HANDOFF_RUN      ?=
 
 $(T)/views/pgt_top.lef: $(T)/views/pgt_top_slow.lib ;
@@ -12,11 +12,12 @@ $(T)/scan_chains.txt: $(T)/stitched.odb ;
 
 # COPIES
 # Entries are hand-off file, its source and the make target that builds the source.
-HANDOFF_COPIES := gds/pgt_top.gds:$(E)/final.gds:eco-gds gds/pgt_lane.gds:$(L)/final.gds:lane-gds \
-  lef/pgt_top.lef:$(E)/views/pgt_top.lef:eco-views lef/pgt_lane.lef:$(L)/views/pgt_lane.lef:lane-views \
-  netlist/pgt_top.v:$(E)/final.v:eco-final netlist/pgt_lane.v:$(L)/final.v:lane-final \
-  $(foreach corner,$(HANDOFF_CORNERS),lib/pgt_top_$(corner).lib:$(E)/views/pgt_top_$(corner).lib:eco-views \
-    lib/pgt_lane_$(corner).lib:$(L)/views/pgt_lane_$(corner).lib:lane-views)
+HANDOFF_COPIES := gds/pgt_top.gds:$(M)/final.gds:metal-gds gds/pgt_lane.gds:$(SL)/final.gds:spare-lane \
+  lef/pgt_top.lef:$(M)/views/pgt_top.lef:metal-views lef/pgt_lane.lef:$(SL)/views/pgt_lane.lef:spare-lane \
+  netlist/pgt_top.v:$(M)/final.v:metal-final netlist/pgt_lane.v:$(SL)/final.v:spare-lane \
+  $(foreach corner,$(HANDOFF_CORNERS),lib/pgt_top_$(corner).lib:$(M)/views/pgt_top_$(corner).lib:metal-views \
+    lib/pgt_lane_$(corner).lib:$(SL)/views/pgt_lane_$(corner).lib:spare-lane) \
+  masks/changed_masks.txt:$(M)/masks.txt:metal-masks
 
 define handoff_copy
 $(H)/$(1): $(2)
@@ -31,7 +32,7 @@ $(foreach entry,$(HANDOFF_COPIES),$(eval $(call handoff_copy,$(word 1,$(subst :,
 # One extraction of each level's routed DEF with the platform's rules, as for the flat timing check:
 # capacitance raised by RC_MAX_SCALE for slow, lowered by RC_MIN_SCALE for fast, and nominal for typ.
 handoff_lefs_lane := $(TECH_LEF) $(SC_LEF) $(LANE_LEFS)
-handoff_lefs_top  := $(TECH_LEF) $(SC_LEF) $(call sram_lef,$(MAP_SRAM)) $(L)/views/pgt_lane.lef
+handoff_lefs_top  := $(TECH_LEF) $(SC_LEF) $(call sram_lef,$(MAP_SRAM)) $(SL)/views/pgt_lane.lef
 
 # handoff_extract: level, raised scale, lowered scale, raised file, lowered file, log name
 handoff_extract = LEF_FILES="$(handoff_lefs_$(1))" DEF_FILE=$(handoff_dir_$(1))/final.def RCX_RULES=$(RCX_RULES) \
@@ -128,10 +129,10 @@ handoff_origin.reports/pins.rst := make handoff, scripts/lef_pins.py --rst
 HANDOFF_FILES += reports/pins.txt reports/pins.rst
 
 # CHAINS
-$(H)/scan/chains.txt: $(E)/scan_chains.txt $(L)/scan_chains.txt $(H)/netlist/pgt_top.v $(H)/netlist/pgt_lane.v \
+$(H)/scan/chains.txt: $(M)/scan_chains.txt $(SL)/scan_chains.txt $(H)/netlist/pgt_top.v $(H)/netlist/pgt_lane.v \
   scripts/chain_definitions.py
 	@mkdir -p $(@D)
-	@python3 scripts/chain_definitions.py --top-chains $(E)/scan_chains.txt --lane-chains $(L)/scan_chains.txt \
+	@python3 scripts/chain_definitions.py --top-chains $(M)/scan_chains.txt --lane-chains $(SL)/scan_chains.txt \
 	  --top-netlist $(H)/netlist/pgt_top.v --lane-netlist $(H)/netlist/pgt_lane.v --out $@ --cells $(H)/scan/cells.txt
 $(H)/scan/cells.txt: $(H)/scan/chains.txt ;
 handoff_origin.scan/chains.txt := make handoff, scripts/chain_definitions.py
@@ -139,9 +140,10 @@ handoff_origin.scan/cells.txt  := make handoff, scripts/chain_definitions.py --c
 HANDOFF_FILES += scan/chains.txt scan/cells.txt
 
 # POWER
-# The power checks of the ECO top run first, and their reports are taken as they wrote them.
-HANDOFF_POWER := $(ECO_POWER)
-handoff_power_check = $(MAKE) -s $(1) POWER_BUILD=$(HANDOFF_POWER) $(eco_check_top) POWER_SIM_FLAGS="$(ECO_POWER_FLAGS)"
+# The power checks of the metal top run first, and their reports are taken as they wrote them.
+HANDOFF_POWER := $(BUILD)/power_checks_metal
+handoff_power_check = $(MAKE) -s $(1) POWER_BUILD=$(HANDOFF_POWER) TOP_NETLIST=$(M)/final.v TOP_DEF=$(M)/final.def \
+  TOP_CHAINS=$(M)/scan_chains.txt $(spare_lane_overrides) POWER_SIM_FLAGS="$(ECO_POWER_FLAGS)"
 
 $(H)/power/idle_power.txt: FORCE
 	@$(call handoff_power_check,check-idle-power)
@@ -162,9 +164,24 @@ $(H)/power/ir_drop.txt: FORCE
 	  grep -E "^(IR DROP|  worst at|workload |shift )" $(HANDOFF_POWER)/ir/lane.log; } > $@
 	@test $$(grep -c "^IR DROP PASS" $@) -gt 0 || { echo "no IR drop verdicts in $@"; exit 1; }
 
-handoff_origin.power/idle_power.txt := make check-idle-power on the ECO top, $(HANDOFF_POWER)/idle_power.txt
-handoff_origin.power/ir_drop.txt := make check-ir-drop on the ECO top, $(HANDOFF_POWER)/ir
+handoff_origin.power/idle_power.txt := make check-idle-power on the metal top, $(HANDOFF_POWER)/idle_power.txt
+handoff_origin.power/ir_drop.txt := make check-ir-drop on the metal top, $(HANDOFF_POWER)/ir
 HANDOFF_FILES += power/idle_power.txt power/ir_drop.txt
+
+# SPARE CELLS
+# The spare-cell view of each level, written from its routed DEF, and the masks that the metal-only
+# change touches against the spare top.
+$(H)/spares/spare_view_top.txt: $(M)/final.def scripts/spare_view.py
+	@mkdir -p $(@D)
+	@$(PYTHON) scripts/spare_view.py --def $< --lef $(spare_lefs_top) --out $@ > /dev/null
+
+$(H)/spares/spare_view_lane.txt: $(SL)/final.def scripts/spare_view.py
+	@mkdir -p $(@D)
+	@$(PYTHON) scripts/spare_view.py --def $< --lef $(spare_lefs_lane) --out $@ > /dev/null
+
+handoff_origin.spares/spare_view_top.txt := make handoff, scripts/spare_view.py on the metal top's DEF
+handoff_origin.spares/spare_view_lane.txt := make handoff, scripts/spare_view.py on the spare lane's DEF
+HANDOFF_FILES += spares/spare_view_top.txt spares/spare_view_lane.txt
 
 # MANIFEST
 # Every file in the hand-off with its sum, the commit it was made from and how. A file that no rule
@@ -179,7 +196,7 @@ $(H)/MANIFEST.txt: $(addprefix $(H)/,$(HANDOFF_FILES)) FORCE
 	@cd $(H) && sha256sum $(HANDOFF_LISTED) > MANIFEST.txt.sums || { rm -f MANIFEST.txt.sums; exit 1; }
 	@commit=$$(git rev-parse HEAD) || exit 1; \
 	if [ -n "$$(git status --porcelain)" ]; then commit=$$commit-dirty; fi; \
-	{ echo "# Hand-off of pgt_top for chip integration, release 1.1 (the ECO top), written by make handoff (handoff.mk)"; \
+	{ echo "# Hand-off of pgt_top for chip integration, release 1.2 (the metal top with the spare lane), written by make handoff (handoff.mk)"; \
 	  echo "commit $$commit"; \
 	  echo "run $(if $(HANDOFF_RUN),$(HANDOFF_RUN),not named)"; \
 	  echo "# sha256, file, made by"; \

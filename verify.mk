@@ -38,31 +38,34 @@ netlist-checks: check-scan-shift test-check-scan-shift check-mbist-gate test-che
 power-checks: check-idle-power test-check-idle-power check-ir-drop test-check-ir-drop
 
 # WHOLE SIGN-OFF
-# The lane, the released top and the ECO top from the sources to GDS, then the three whole sign-off
-# runs, one at a time, then the project's own checks on the ECO top with the lane. Every part runs
-# even when an earlier one fails, so one run shows every miss; make then fails.
+# The released lane and tops as starts, the spare lane, the spare top and the metal top of release
+# 1.2 to GDS, then the three whole sign-off runs of release 1.2, one at a time, then the project's
+# own checks on the three levels. Every part runs even when an earlier one fails, so one run shows
+# every miss; make then fails. The configurations of releases 1.0 and 1.1 are signed off by name,
+# with their own checks: SIGNOFF_CONFIGS="pgt_lane pgt_top pgt_top_rxmer" SIGNOFF_CHECKS=eco-checks.
 # SIGNOFF_FLAGS=--release applies the release bars in the same runs. SIGNOFF_RUN names the run in
 # the hand-off's manifest.
 # Eight jobs leave the mutants check's proofs more of the machine: three of them finish inside
 # their fixed CPU limits only when the load is low (runs/mutants_repeat.rst).
-SIGNOFF_JOBS  ?= 8
-SIGNOFF_FLAGS ?=
-SIGNOFF_RUN   ?=
-SIGNOFF_CONFIGS := pgt_lane pgt_top pgt_top_rxmer
+SIGNOFF_JOBS    ?= 8
+SIGNOFF_FLAGS   ?=
+SIGNOFF_RUN     ?=
+SIGNOFF_CONFIGS ?= pgt_lane_spares pgt_top_spares pgt_top_metal
+SIGNOFF_CHECKS  ?= spare-lane-checks spare-top-checks metal-checks
 
-signoff: all eco
+signoff: all eco spares metal
 	@status=0; \
 	$(MAKE) handoff HANDOFF_RUN=$(SIGNOFF_RUN) || status=1; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  $(SIGNOFF) run signoff/$$config.toml --record $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
 	done; \
-	$(MAKE) -k eco-checks || status=1; \
+	$(MAKE) -k $(SIGNOFF_CHECKS) || status=1; \
 	exit $$status
 
 # RELEASE
 # The release bars compare every figure with runs/signoff.csv, so the record comes from make signoff
 # first. The hand-off is built beside the three runs.
-release: all eco
+release: all eco spares metal
 	@status=0; \
 	$(MAKE) handoff HANDOFF_RUN=$(SIGNOFF_RUN) > $(BUILD)/handoff.log 2>&1 & handoff=$$!; \
 	for config in $(SIGNOFF_CONFIGS); do \
@@ -73,19 +76,22 @@ release: all eco
 
 # LANDING CHECKS
 # The top's run holds the whole RTL, so its coverage and mutants cover the lanes too.
-# The ECO's configuration runs its lock, design and bench on the patched copy of the sources.
-ci-signoff: eco-src
+# The ECO's and the metal change's configurations run their lock, design and bench on the patched
+# copies of the sources.
+ci-signoff: eco-src metal-src
 	$(SIGNOFF) run signoff/pgt_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top
 	$(SIGNOFF) run signoff/pgt_lane.toml --only lock,design,bench --out $(BUILD)/signoff/ci_lane
 	$(SIGNOFF) run signoff/pgt_top_rxmer.toml --only lock,design,bench --out $(BUILD)/signoff/ci_eco
+	$(SIGNOFF) run signoff/pgt_top_metal.toml --only lock,design,bench --out $(BUILD)/signoff/ci_metal
 
 ci: model checks ci-signoff ci-flow early
 
 # EXTRA DRC RULES ON THE TOP
 # The kit's extra rules take hours on the top's die, so the whole runs leave them out and they run
 # once a release, on a routed top, from a copy of its configuration with them switched on:
-# DRC_EXTRA_CONFIG=pgt_top_rxmer checks the ECO top of release 1.1, pgt_top the released top.
-DRC_EXTRA_CONFIG ?= pgt_top_rxmer
+# DRC_EXTRA_CONFIG=pgt_top_metal checks the metal top of release 1.2, pgt_top_rxmer the ECO top of
+# release 1.1, pgt_top the released top.
+DRC_EXTRA_CONFIG ?= pgt_top_metal
 drc-extra-top:
 	@mkdir -p $(BUILD)/signoff
 	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(DRC_EXTRA_CONFIG).toml > $(BUILD)/signoff/$(DRC_EXTRA_CONFIG)_extra_rules.toml

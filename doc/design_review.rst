@@ -9,7 +9,9 @@ carries the fix. Findings 1 to 13 come from the first review and R1 to R5
 from a second one; R6 was found later by the bench. E1 to E8 come from the
 review of change 1.1 (the RxMER summary, an ECO on the released top), which
 worked cases through the change against the released interface and
-specification. The last column names
+specification. M1 to M8 come from the review of change 1.2 (spare cells in
+both levels and a metal-only ECO that adds ``STATUS.mer_ready``). The last
+column names
 the test or run that covers the case. Every bench run named here passes
 bit-exactly on the RTL (``make bench``), and the scan shift and MBIST
 simulations pass on the routed netlists (``make netlist-checks``).
@@ -247,3 +249,83 @@ simulations pass on the routed netlists (``make netlist-checks``).
        ``dm_sop``.
      - It applies to the symbol after it, as the interface states.
      - Bench run ``rxmer``, the sweep of E2.
+   * - M1
+     - serious
+     - A spare flop hung on the nearest clock leaf by distance alone can sit
+       behind a fine-grain gate (the register block's counter gate), on a
+       leaf that feeds clock gates (about 1 ns early), or on a leaf that
+       already drives 8 sinks.
+     - A spare flop joins a leaf of the level's own tree that drives flop
+       clock pins only, is reached from the root through buffers only and
+       has fewer than 8 sinks, or a leaf buffer of its cluster on the
+       nearest tree net with room. The same room rule holds for the
+       scan-enable and tie nets (7 inputs a tie cell). Each flop's leaf is in
+       the spare-cell view.
+     - Spare-cell view (clock net and driver of each spare flop); sign-off
+       electrical and slack on the spare lane, spare top and metal top; bench
+       run ``rxmer_mer_ready`` on the patched RTL, and equivalence of the
+       metal top with the patched synthesis.
+   * - M2
+     - serious
+     - Remapping the resynthesized cone of the bit 9 answer register takes
+       25 to 30 spare gates over four to six clusters.
+     - The patch is made at the registers: the answer register's D becomes
+       the released D when no ``STATUS`` access is answered and the flag
+       when one is, which equals the released D OR (read select AND flag)
+       because the released bit is 0 on a ``STATUS`` read. Four gates and
+       one flop of one cluster.
+     - ``runs/metal_plan.rst`` (every tap proved over its whole support);
+       sign-off equiv and frozen on the metal top.
+   * - M3
+     - serious
+     - The reach cannot be met as first written: channel sites lie far from
+       any spine cluster, grid points fall in the map SRAM's halo, and with
+       two columns in the spine one used cluster leaves edge sites out of
+       reach.
+     - Reach measured over the lane's rows and the spine's rows only; grid
+       points in a macro or halo move to the halo's edge; a cluster counts
+       for a kind while it holds a free spare of it; three columns in the
+       spine, 48 clusters.
+     - Spare-spread check on the spare lane (pass), the spare top and the
+       metal top (fail for flops only in the spine's north-east band, where
+       no free gap takes a spare flop within 200 um; open item).
+   * - M4
+     - serious
+     - The host's usual order (read ``STATUS``, read the pair, then clear)
+       loses a copy that lands between the ``MER_BINS`` read and the clear.
+     - The interface gives the host order: clear bit 9 first, then read the
+       pair.
+     - Bench run ``rxmer_mer_ready``, the step with a copy between the
+       ``STATUS`` read and the clear.
+   * - M5
+     - minor
+     - With the pitch equal to the reach, removing an interior cluster need
+       not fail the spread check.
+     - The bad input removes an edge cluster of the spine.
+     - ``make test-check-spare-spread`` (the south-west cluster removed:
+       5,608 sites beyond reach).
+   * - M6
+     - minor
+     - The register block's reset buffers carry 8 loads, and the metal
+       change may add no buffer.
+     - The flag's reset joins a reset net of the register block with room,
+       found and proved by the plan (``net7810``, 6 loads before).
+     - ``runs/metal_plan.rst`` (fanout of every tapped net); sign-off
+       electrical on the metal top.
+   * - M7
+     - minor
+     - A ``nets_rerouted`` goal taken from the plan's own count undercounts
+       the neighbours that the router moves.
+     - Goals allow a quarter more than the plan's nets. The metal change
+       holds every other net's wires, so no neighbour moves there.
+     - Sign-off goals of the spare lane, spare top and metal top, set from
+       the plans in ``runs/spares.rst`` and ``runs/metal_plan.rst``.
+   * - M8
+     - minor
+     - The requirements say that every cell serves the function; spares
+       hold none.
+     - Answered: the requirement is read as no padding and no logic added to
+       reach a size. Spares are the block's provision for metal-only ECOs, in
+       filler sites inside the frozen outlines, and every count and
+       utilization lists them apart.
+     - Specification, Size and Spare cells; README tables.

@@ -56,6 +56,7 @@ synthesized, all cells                 28,946  34,359  35,381  --
 synthesized, buffers and ties aside    27,996  33,397  34,392  --
 placed, after detailed placement       32,554  37,951  --      168,167
 routed, without fill                   34,993  41,005  42,673  182,645
+spares and their ties (release 1.2)    756     --      1,008   4,032
 =====================================  ======  ======  ======  =======
 
 "Top" is the released top and "ECO" the top of release 1.1, the released
@@ -82,6 +83,15 @@ others from the DEF files with macros and fill cells left out.
   900 gates synthesized), rebuilds the cones of the APB answer registers,
   and adds clock, repair and hold buffers: 1,668 cells more than the
   released top after routing.
+
+* Release 1.2 adds spare cells in place of filler (Spare cells below): a
+  lane's 36 clusters and the top's 48, each of 16 spares and 5 tie cells,
+  in the row "spares and their ties", which no other row counts. The spare
+  stage also adds the spare flops' leaf buffers (15 a lane, 45 at the top)
+  and hold cells on their scan paths (10 a lane, 115 at the top, run
+  spare-1 of ``runs/spares.rst``). These serve the spares only and are
+  listed there, apart from the design's cells, as are the utilizations
+  with and without spares.
 
 The limit files plan 34,000 synthesized cells a lane and 24,000 at the top,
 and the size check allows 1.5 times each (51,000 and 36,000), counting

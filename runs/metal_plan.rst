@@ -108,11 +108,16 @@ core reset, 87 of them below 8 sinks. The nearest to c30 are ``net7810``
 Cluster and spare cells
 -----------------------
 
-``answer_rdata[9]`` is placed at (1256.2, 1835.2) um. Five clusters have
-flops on a register leaf of the top's tree, and the nearest of them, c26,
-is 500 um away (c23 711 um, c19 744 um, c20 881 um, c17 1061 um). None is
-within 300 um, so we take the nearest cluster, c30, at (1218.1, 1908.9)
-um and 112 um away. Its flops are on ``spare_c30_clk`` from the spare leaf
+``answer_rdata[9]`` is placed at (1256.2, 1835.2) um. No cluster with
+flops on a register leaf of the top's tree lies within 300 um (the
+nearest, c26, is 500 um away). The script takes the nearest cluster within
+250 um that has the spares free and keeps every spine site within reach of
+a free spare of each kind that it gives up, measured as the spread check
+does. Within 250 um only c31 keeps the reach; its only AOI's output pin
+cannot be reached with every neighbour's wires held (``runs/metal.rst``), so
+the plan is made again without it and takes the nearest, c30, at
+(1218.1, 1908.9) um and 112 um away, with the reach loss reported.
+Its flops are on ``spare_c30_clk`` from the spare leaf
 buffer ``spare_c30_clkbuf``. That buffer and ``clkbuf_leaf_58__00707_``,
 the leaf of ``answer_rdata[9]``, are both ``buf_8`` cells fed by
 ``clknet_11_3__f__00707_``, so the flag is clocked at the same depth of
@@ -138,11 +143,11 @@ Their inputs are joined as follows.
 * The inverter takes ``mer_ready_next_n``.
 * The flop takes ``mer_ready_next`` on D and ``net7810`` on RESET_B.
 
-The plan first took ``spare_c30_inv0``. The first routing of the change
-with every other wire held found no way into that inverter's output pin,
-which held wires of neighbours shut in, so ``metal.mk`` has the plan avoid
-it (``METAL_PLAN_AVOID``) and the plan takes ``spare_c30_inv1`` of the same
-cluster. Nothing else in the plan moved.
+The routing of the change with every other wire held found no way into
+the output pin of ``spare_c30_inv0``, which held wires of neighbours shut
+in, so the plan was made again without it and takes ``spare_c30_inv1`` of
+the same cluster (``reports/avoided.txt`` lists ``spare_c31_aoi210``,
+``spare_c31_inv0`` and ``spare_c30_inv0``).
 
 The flop's SCD, SCE and CLK stay as they are. The flag stays on the
 flop's own Q net, ``spare_c30_flop0_Q``, which keeps its name, its wiring
