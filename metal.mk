@@ -209,3 +209,14 @@ metal-checks: metal metal-src
 	$(MAKE) -s check-spare-spread spare-view SPARE_LEVEL=top SPARE_DEF=$(M)/final.def \
 	  CHECKS_BUILD=$(METAL_CHECKS) SPARE_VIEW_OUT=$(METAL_CHECKS)/spare_view.txt || status=1; \
 	exit $$status
+
+# PICTURE
+# The metal top with the spares that the change uses marked
+$(M)/reports/used_spares.txt: $(M)/plan.txt
+	@sed -n 's/^# spare \([^ ]*\) .*/added \1/p' $< > $@
+
+runs/metal_top.png: $(M)/final.def $(M)/reports/used_spares.txt flow/eco/picture.py
+	@$(GDS_PYTHON) flow/eco/picture.py --def $(M)/final.def $(SPARE_PICTURE_LEFS_TOP) --report $(M)/reports/used_spares.txt --out $@
+
+.PHONY: metal-picture
+metal-picture: runs/metal_top.png

@@ -162,3 +162,17 @@ spare-top-checks: spare-top
 	exit $$status
 
 spare-checks: spare-lane-checks spare-top-checks
+
+# PICTURES
+# The routed spare levels with the spare stage's new cells (spares, ties, leaf and hold buffers) marked
+SPARE_PICTURE_LEFS_LANE := --lef $(SC_LEF) $(foreach lef,$(LANE_LEFS),--lef $(lef))
+SPARE_PICTURE_LEFS_TOP  := --lef $(SC_LEF) --lef $(call sram_lef,$(MAP_SRAM)) --lef $(SL)/views/pgt_lane.lef
+
+runs/spare_lane.png: $(SL)/final.def $(SL)/reports/spares.txt flow/eco/picture.py
+	@$(GDS_PYTHON) flow/eco/picture.py --def $(SL)/final.def $(SPARE_PICTURE_LEFS_LANE) --report $(SL)/reports/spares.txt --out $@
+
+runs/spare_top.png: $(ST)/final.def $(ST)/reports/spares.txt flow/eco/picture.py
+	@$(GDS_PYTHON) flow/eco/picture.py --def $(ST)/final.def $(SPARE_PICTURE_LEFS_TOP) --report $(ST)/reports/spares.txt --out $@
+
+.PHONY: spare-pictures
+spare-pictures: runs/spare_lane.png runs/spare_top.png
