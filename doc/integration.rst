@@ -43,6 +43,11 @@ file                                  contents
 ``power/ir_drop.txt``                 IR drop of both levels, both rails, workload and
                                       shift, with the tap positions
 ``power/idle_power.txt``              idle against full-load power
+``spares/spare_view_{level}.txt``     every spare cell of the level: name, kind, master,
+                                      place, cluster, clock net and leaf driver of the
+                                      flops, free or used
+``masks/changed_masks.txt``           the GDS layers in which the metal top differs from
+                                      the spare top
 ``logs/``                             logs of the extraction and timing sessions
 ``MANIFEST.txt``                      sha256 of every file, the commit and the make target
                                       that made it
@@ -66,6 +71,28 @@ arrival (``-reference_pin``). The top's files are written for the flat
 netlist, the top with the lane netlist in each lane instance, and name pins
 inside the lanes. The rule fails if a written file holds an environment
 variable, a Tcl procedure or a path of the build machine.
+
+From release 1.2 the hand-off is the metal top (the spare top of release 1.2
+with ``STATUS.mer_ready`` made by rewiring spares) with the spare lane. Its
+base layers and Metal5 to TopMetal2 with their vias are those of the spare
+top; only Metal1 to Metal4 and Via1 to Via3 differ, as
+``masks/changed_masks.txt`` lists.
+
+Spare cells and metal-only changes
+----------------------------------
+
+Both levels carry clusters of spare cells in place of filler
+(specification, Spare cells): 36 in a lane and 48 in the top's spine, each
+of 16 spares (two-input NAND and NOR, inverters, AOI and OAI, a
+multiplexer, an XOR, a strong buffer, delay cells and two scan flops) held
+by their own tie cells. A later fix can take them by rewiring Metal1 to
+Metal4 only. The spare-cell views list what is free. A spare flop keeps
+its place in the chains and its clock leaf, so it can be taken without a
+scan or clock change; the view names its leaf, and a flop on a spare leaf
+buffer is clocked earlier than the registers, which a change must allow
+for in hold. The stage that made the change of release 1.2
+(``flow/metal``, ``runs/metal.rst``) holds every other net's wires and
+can serve the next one.
 
 Outline and pins
 ----------------
@@ -208,14 +235,14 @@ latency from the clock pin to the register clock pins, with the
 constraints' 5% derates. The mean is the reference from which the port
 budgets count.
 
-==========  ==========  ==================  ==================  ==================
-clock       registers   slow (ns)           typ (ns)            fast (ns)
-==========  ==========  ==================  ==================  ==================
-``clk``     top         2.351, 2.591, 2.850 1.455, 1.634, 1.807 0.967, 1.080, 1.204
-``clk``     lanes       2.260, 2.513, 2.755 1.430, 1.585, 1.750 0.940, 1.043, 1.170
-``pclk``    top         1.163, 1.259, 1.369 0.715, 0.779, 0.848 0.464, 0.507, 0.553
-``tck``     top         0.761, 0.814, 0.869 0.472, 0.506, 0.542 0.304, 0.328, 0.352
-==========  ==========  ==================  ==================  ==================
+==========  ==========  ===================  ===================  ===================
+clock       registers   slow (ns)            typ (ns)             fast (ns)
+==========  ==========  ===================  ===================  ===================
+``clk``     top         2.351, 2.591, 2.850  1.455, 1.634, 1.807  0.967, 1.080, 1.204
+``clk``     lanes       2.260, 2.513, 2.755  1.430, 1.585, 1.750  0.940, 1.043, 1.170
+``pclk``    top         1.163, 1.259, 1.369  0.715, 0.779, 0.848  0.464, 0.507, 0.553
+``tck``     top         0.761, 0.814, 0.869  0.472, 0.506, 0.542  0.304, 0.328, 0.352
+==========  ==========  ===================  ===================  ===================
 
 The lane row spans all four lanes (5,151 registers each), and its mean is
 the mean of the four lanes' means. Figures from run signoff-5's layouts
