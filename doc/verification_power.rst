@@ -10,20 +10,20 @@ top and the lane with the PDK's cell models and the SRAM models with
 The simulator's command line comes from ``tools/sim.mk``. Results go to
 ``build/power_checks/``.
 
-================================  ================================================  ===========================
-command                           runs                                              passes when
-================================  ================================================  ===========================
-``make check-idle-power``         full-load and idle windows, power of both         ``IDLE POWER PASS``: idle
-                                  levels                                            at most 15% of full load
-``make test-check-idle-power``    the same figures against a limit of 1%            the check fails on the
-                                                                                    limit
-``make check-ir-drop``            static IR drop of the top grid and of each lane   ``IR DROP PASS`` on both
-                                  grid, both rails, full load and shift, at 1.25    levels
-                                  times the power
-``make test-check-ir-drop``       the top fed at the first of its six taps on each  the check fails on the tap
-                                  rail alone                                        count and on the drop
-``make test-check-watched-gates`` the idle run with the top's root gate watched     the run fails on that gate
-================================  ================================================  ===========================
+===================================  ================================================  ===========================
+command                              runs                                              passes when
+===================================  ================================================  ===========================
+``make check-idle-power``            full-load and idle windows, power of both         ``IDLE POWER PASS``: idle
+                                     levels                                            at most 15% of full load
+``make test-check-idle-power``       the same figures against a limit of 1%            the check fails on the
+                                                                                       limit
+``make check-ir-drop``               static IR drop of the top grid and of each lane   ``IR DROP PASS`` on both
+                                     grid, both rails, full load and shift, at 1.25    levels
+                                     times the power
+``make test-check-ir-drop``          the top fed at the first of its six taps on each  the check fails on the tap
+                                     rail alone                                        count and on the drop
+``make test-check-watched-gates``    the idle run with the top's root gate watched     the run fails on that gate
+===================================  ================================================  ===========================
 
 The targets come from ``tests/power/power.mk`` and also run alone as
 ``make -f tests/power/power.mk check-idle-power`` and so on. The three

@@ -211,20 +211,20 @@ check and both goals (die area and clear cycles) judged::
   N/A   record       17 figures were written to runs/signoff.csv, not compared
   SIGNOFF PASS pgt_top: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-=====================  ==================  ==================
-figure                 pgt_lane            pgt_top
-=====================  ==================  ==================
-setup slack            +0.464 ns           +0.541 ns
-hold slack             +0.095 ns           +0.078 ns
-power (typ, window)    29.69 mW            137.38 mW [1]
-IR drop (sign-off)     0.094%              0.745%
-synthesized cells      28,946              34,359
-cell area              616,727 um2         627,334 um2
-die area               1,634,472 um2       7,873,529 um2
-mutants (all, control) 26 of 30, 18 of 20  28 of 30, 15 of 20
-lines, branches        98.1%, 96.7%        98.9%, 98.4%
-DRC, LVS               clean               clean
-=====================  ==================  ==================
+======================  ==================  ==================
+figure                  pgt_lane            pgt_top
+======================  ==================  ==================
+setup slack             +0.464 ns           +0.541 ns
+hold slack              +0.095 ns           +0.078 ns
+power (typ, window)     29.69 mW            137.38 mW [1]
+IR drop (sign-off)      0.094%              0.745%
+synthesized cells       28,946              34,359
+cell area               616,727 um2         627,334 um2
+die area                1,634,472 um2       7,873,529 um2
+mutants (all, control)  26 of 30, 18 of 20  28 of 30, 15 of 20
+lines, branches         98.1%, 96.7%        98.9%, 98.4%
+DRC, LVS                clean               clean
+======================  ==================  ==================
 
 [1] the top's cells and the four lanes, each at its own run's power.
 
@@ -437,7 +437,8 @@ flat timing           every mode at slow and fast: worst setup +0.118 ns
 stagger timing        8 chains of 3,138 to 3,139 flops, 32 crossings behind
                       a lockup latch, launches at least 7.308 ns apart
 hold buffers          lane 0.66%, top 1.52% of cell area (limit 10%)
-idle power            6.80% of full load (7.395 of 108.676 mW, typ, estimate)
+idle power            6.80% of full load (7.395 of 108.676 mW, typ,
+                      estimate)
 IR drop, 1.25 times   workload: top 0.808% (VSS), total 0.896%; shift: top
                       0.567%, total 0.605% (typ, estimate)
 floorplan             utilization 55.85%; channels hold 316 cells: 307 link

@@ -103,7 +103,7 @@ nets rerouted by the spare stage                379         517
 chains after stitching                          652 to 653  3,186 to
                                                             3,187
 router and antenna violations                   0, 0        0, 0
-worst setup and hold in the flow               +0.287,     +0.231,
+worst setup and hold in the flow                +0.287,     +0.231,
                                                 +0.103 ns   +0.150 ns
 utilization with spares (without)               54.2%       57.3%
                                                 (53.3%)     (56.0%)
