@@ -239,25 +239,25 @@ the top's grid drops 0.745% against its 0.8% share.
 The own checks of the same run all passed, each after failing on its bad
 input:
 
-====================  =====================================================
-check                 result
-====================  =====================================================
-four-state reset      no unknown control output after reset
-stagger (RTL)         five slots in order, guards kept, three mutants failed
-scan shift            8 chains of 3,118 to 3,119 flops, every bit through
-MBIST (netlists)      all 17 SRAMs done, none failed
-flat timing           every mode at slow and fast: worst setup +0.365 ns
-                      (func and capture, slow), worst hold +0.019 ns
-                      (capture, fast)
-stagger timing        launches at least 7.751 ns apart (limit 6 ns), 32
-                      crossings behind a lockup latch, chains within 0.03%
-hold buffers          lane 0.66%, top 0.58% of cell area (limit 10%)
-idle power            6.59% of full load (7.095 of 107.604 mW, typ, estimate)
-IR drop, 1.25 times   workload: top grid 0.811% (VSS), lane grid 0.091%,
-                      total 0.898%; shift: top 0.554%, total 0.592%
-                      (limits 1% a level, 2% in total; typ, estimate)
-floorplan             passes, and fails on all 11 seeded faults
-====================  =====================================================
+=====================  =====================================================
+check                  result
+=====================  =====================================================
+four-state reset       no unknown control output after reset
+stagger (RTL)          five slots in order, guards kept, three mutants failed
+scan shift             8 chains of 3,118 to 3,119 flops, every bit through
+MBIST (netlists)       all 17 SRAMs done, none failed
+flat timing            every mode at slow and fast: worst setup +0.365 ns
+                       (func and capture, slow), worst hold +0.019 ns
+                       (capture, fast)
+stagger timing         launches at least 7.751 ns apart (limit 6 ns), 32
+                       crossings behind a lockup latch, chains within 0.03%
+hold buffers           lane 0.66%, top 0.58% of cell area (limit 10%)
+idle power             6.59% of full load (7.095 of 107.604 mW, typ, estimate)
+IR drop, 1.25 times    workload: top grid 0.811% (VSS), lane grid 0.091%,
+                       total 0.898%; shift: top 0.554%, total 0.592%
+                       (limits 1% a level, 2% in total; typ, estimate)
+floorplan              passes, and fails on all 11 seeded faults
+=====================  =====================================================
 
 
 Release 1.0
