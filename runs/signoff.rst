@@ -424,26 +424,26 @@ listed in ``tb/README.rst``.
 
 Own checks on the ECO top, same run, each also failing on its bad input:
 
-====================  =====================================================
-check                 result
-====================  =====================================================
-four-state reset      545 clk samples, 6 APB answers, no unknown
-stagger (RTL)         39 fine-grain gates on the scan enable, 50 guards
-scan shift            8 chains, every bit through
-MBIST (final netlist) done 1ffff, fail 00000, a start while armed refused
-flat timing           every mode at slow and fast: worst setup +0.118 ns
-                      (func and capture, slow), worst hold +0.027 ns
-                      (func, fast)
-stagger timing        8 chains of 3,138 to 3,139 flops, 32 crossings behind
-                      a lockup latch, launches at least 7.308 ns apart
-hold buffers          lane 0.66%, top 1.52% of cell area (limit 10%)
-idle power            6.80% of full load (7.395 of 108.676 mW, typ,
-                      estimate)
-IR drop, 1.25 times   workload: top 0.808% (VSS), total 0.896%; shift: top
-                      0.567%, total 0.605% (typ, estimate)
-floorplan             utilization 55.85%; channels hold 316 cells: 307 link
-                      repeaters and 9 diodes on link nets, nothing else
-====================  =====================================================
+=====================  =====================================================
+check                  result
+=====================  =====================================================
+four-state reset       545 clk samples, 6 APB answers, no unknown
+stagger (RTL)          39 fine-grain gates on the scan enable, 50 guards
+scan shift             8 chains, every bit through
+MBIST (final netlist)  done 1ffff, fail 00000, a start while armed refused
+flat timing            every mode at slow and fast: worst setup +0.118 ns
+                       (func and capture, slow), worst hold +0.027 ns
+                       (func, fast)
+stagger timing         8 chains of 3,138 to 3,139 flops, 32 crossings behind
+                       a lockup latch, launches at least 7.308 ns apart
+hold buffers           lane 0.66%, top 1.52% of cell area (limit 10%)
+idle power             6.80% of full load (7.395 of 108.676 mW, typ,
+                       estimate)
+IR drop, 1.25 times    workload: top 0.808% (VSS), total 0.896%; shift: top
+                       0.567%, total 0.605% (typ, estimate)
+floorplan              utilization 55.85%; channels hold 316 cells: 307 link
+                       repeaters and 9 diodes on link nets, nothing else
+=====================  =====================================================
 
 Release 1.1: run release-2
 --------------------------
