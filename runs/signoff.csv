@@ -14,6 +14,21 @@ pgt_lane,setup_slack_ns,0.463832
 pgt_lane,synth_cells,28946
 pgt_lane,timed_endpoints,69492
 pgt_lane,wire_length_um,1.88426e+06
+pgt_lane_spares,bench_clear_cycles,2047
+pgt_lane_spares,bench_sustained_from_ns,1.13877e+06
+pgt_lane_spares,bench_sustained_to_ns,1.30214e+06
+pgt_lane_spares,cell_area_um2,628223
+pgt_lane_spares,core_area_um2,1.13424e+06
+pgt_lane_spares,die_area_um2,1.63447e+06
+pgt_lane_spares,excepted_endpoints,0
+pgt_lane_spares,exceptions,5
+pgt_lane_spares,hold_slack_ns,0.091942
+pgt_lane_spares,period_ns,8.333
+pgt_lane_spares,power_mw,30.3407
+pgt_lane_spares,setup_slack_ns,0.283579
+pgt_lane_spares,synth_cells,28946
+pgt_lane_spares,timed_endpoints,69852
+pgt_lane_spares,wire_length_um,1.91217e+06
 pgt_top,bench_clear_cycles,2047
 pgt_top,bench_sustained_from_ns,1.13877e+06
 pgt_top,bench_sustained_to_ns,1.30214e+06
@@ -31,6 +46,23 @@ pgt_top,setup_slack_ns,0.64446
 pgt_top,synth_cells,34359
 pgt_top,timed_endpoints,62139
 pgt_top,wire_length_um,2.91718e+06
+pgt_top_metal,bench_clear_cycles,2047
+pgt_top_metal,bench_sustained_from_ns,1.13877e+06
+pgt_top_metal,bench_sustained_to_ns,1.30214e+06
+pgt_top_metal,cell_area_um2,673783
+pgt_top_metal,core_area_um2,7.80759e+06
+pgt_top_metal,die_area_um2,7.87353e+06
+pgt_top_metal,excepted_endpoints,20948
+pgt_top_metal,exceptions,16
+pgt_top_metal,hold_slack_ns,0.106422
+pgt_top_metal,max_delays_ns,8.333
+pgt_top_metal,multicycles,9
+pgt_top_metal,period_ns,8.333
+pgt_top_metal,power_mw,142.478
+pgt_top_metal,setup_slack_ns,0.13175
+pgt_top_metal,synth_cells,35416
+pgt_top_metal,timed_endpoints,64848
+pgt_top_metal,wire_length_um,3.09779e+06
 pgt_top_rxmer,bench_clear_cycles,2047
 pgt_top_rxmer,bench_sustained_from_ns,1.13877e+06
 pgt_top_rxmer,bench_sustained_to_ns,1.30214e+06
@@ -48,3 +80,20 @@ pgt_top_rxmer,setup_slack_ns,0.15378
 pgt_top_rxmer,synth_cells,35381
 pgt_top_rxmer,timed_endpoints,64265
 pgt_top_rxmer,wire_length_um,3.05047e+06
+pgt_top_spares,bench_clear_cycles,2047
+pgt_top_spares,bench_sustained_from_ns,1.13877e+06
+pgt_top_spares,bench_sustained_to_ns,1.30214e+06
+pgt_top_spares,cell_area_um2,673783
+pgt_top_spares,core_area_um2,7.80759e+06
+pgt_top_spares,die_area_um2,7.87353e+06
+pgt_top_spares,excepted_endpoints,20944
+pgt_top_spares,exceptions,16
+pgt_top_spares,hold_slack_ns,0.106424
+pgt_top_spares,max_delays_ns,8.333
+pgt_top_spares,multicycles,9
+pgt_top_spares,period_ns,8.333
+pgt_top_spares,power_mw,142.476
+pgt_top_spares,setup_slack_ns,0.131829
+pgt_top_spares,synth_cells,35381
+pgt_top_spares,timed_endpoints,64841
+pgt_top_spares,wire_length_um,3.09645e+06
