@@ -49,6 +49,12 @@ signoff-7   eco    whole run    +0.154   0        +0.126  0         0 [2]  657,0
 release-2   lane   release      +0.464   0        +0.095  0         0 [2]  616,727      signoff.rst
 release-2   top    release      +0.644   0        +0.142  1 [3]     0 [2]  632,260      signoff.rst
 release-2   eco    release      +0.154   0        +0.126  0         0 [2]  657,054      signoff.rst
+spare-1     slane  routed       +0.287   0        +0.103  0         0      628,223      spares.rst
+spare-1     stop   routed       +0.231   0        +0.150  1 [3]     0      673,783      spares.rst
+metal-2     metal  routed       +0.231   0        +0.150  --        0      673,783      metal.rst
+signoff-8   slane  whole run    +0.284   0        +0.092  0         0 [2]  628,223      signoff.rst
+signoff-8   stop   whole run    +0.132   0        +0.106  1 [3]     0 [2]  673,783      signoff.rst
+signoff-8   metal  whole run    +0.132   0        +0.106  --        0 [2]  673,783      signoff.rst
 ==========  =====  ===========  =======  =======  ======  ========  =====  ===========  =================================
 
 [1] includes the map SRAM; the lanes are black boxes at this level.
@@ -57,7 +63,8 @@ release-2   eco    release      +0.154   0        +0.126  0         0 [2]  657,0
 
 [3] at the first global route; none was left when detailed routing started.
 
-The worst setup and hold paths of signoff-7 at each level are named in
-``worst_paths.rst``.
+The worst setup and hold paths of signoff-7 and signoff-8 at each level are
+named in ``worst_paths.rst``. In release 1.2, slane is the spare lane, stop
+the spare top and metal the metal top (``spares.rst``, ``metal.rst``).
 
-Layout pictures: ``lane_placed.png`` and ``top_placed.png`` (run place-2), ``lane_routed.png`` and ``top_routed.png`` (run signoff-5, commit 07228fe), ``top_congestion_before.png`` (route-4) and ``top_congestion_after.png`` (gr-16).
+Layout pictures: ``lane_placed.png`` and ``top_placed.png`` (run place-2), ``lane_routed.png`` and ``top_routed.png`` (run signoff-5, commit 07228fe), ``top_congestion_before.png`` (route-4) and ``top_congestion_after.png`` (gr-16), ``spare_lane.png``, ``spare_top.png`` (spare-1) and ``metal_top.png`` (metal-2).
