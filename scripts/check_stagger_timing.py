@@ -268,6 +268,9 @@ class Design:
         return self.find(port)
 
 
+SPARE_SCAN_MUX = re.compile(r"(?:[^/]+/)?spare_c\d+_scan\d+")
+
+
 def group_of(name):
     return name.split("/")[0] if "/" in name else TOP_GROUP
 
@@ -296,6 +299,12 @@ def trace_chains(design, scan_in_ports, scan_out_ports):
                         pending.append(design.outputs[(instance, output)])
                 elif cell["ff"] and pin == cell["scan_in"]:
                     found.append(("flop", instance))
+                elif pin == "A1" and SPARE_SCAN_MUX.fullmatch(instance):
+                    # a spare flop built from a plain flop and its scan multiplexer: the multiplexer's
+                    # output must feed that flop's D alone
+                    loads = design.loads.get(design.outputs.get((instance, "X")), [])
+                    flops = [load for load in loads if cells[design.masters[load[0]]]["ff"] and load[1] == "D"]
+                    found.append(("flop", flops[0][0]) if len(loads) == 1 and flops else ("scan multiplexer", instance))
                 elif cell["lockup"] and pin == "D":
                     found.append(("latch", instance))
         return found

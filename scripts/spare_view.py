@@ -21,9 +21,16 @@ SPARE_KINDS = {
 KIND_ORDER = list(SPARE_KINDS.values())
 TIE_KINDS = {"sg13g2_tielo": "tielo", "sg13g2_tiehi": "tiehi"}
 SCAN_PINS = ("SCD", "SCE", "CLK")
+# Where no gap takes a scan flop near its grid point, the spare stage builds the flop from a plain
+# flop with reset (spare_cNN_flopI) and a 2:1 multiplexer in front of its D (spare_cNN_scanI): A0 the
+# flop's data, tied while free, A1 the scan data, S the scan enable. The multiplexer is part of the
+# flop and no spare of its own.
+NARROW_FLOPS = {"sg13g2_dfrbpq_1": "flop"}
+SCAN_MUX = ("scan", "sg13g2_mux2_1")
+SCAN_MUX_PINS = ("A1", "S")
 
 # The index may follow the kind directly (nand20) or after an underscore (nand2_0).
-NAME_KINDS = sorted(KIND_ORDER + list(TIE_KINDS.values()), key=len, reverse=True)
+NAME_KINDS = sorted(KIND_ORDER + list(TIE_KINDS.values()) + [SCAN_MUX[0]], key=len, reverse=True)
 SPARE_NAME = re.compile(r"spare_c(\d{2,3})_(" + "|".join(NAME_KINDS) + r")_?(\d+)")
 
 ROTATED = ("W", "E", "FW", "FE")
@@ -177,6 +184,7 @@ def natural_key(name):
 # Spares and tie cells by name, and every break of the naming convention
 def find_spares(design, lef, not_spare):
     spares, ties, others, errors = {}, {}, [], []
+    design["scan_muxes"] = {}
     for name, (master, location) in design["components"].items():
         if not name.startswith("spare_"):
             continue
@@ -187,8 +195,14 @@ def find_spares(design, lef, not_spare):
             else:
                 errors.append(f"{name} ({master}): name does not follow spare_c<NN>_<kind><i>")
             continue
-        cluster, word, _ = match.groups()
-        kind = SPARE_KINDS.get(master) or TIE_KINDS.get(master)
+        cluster, word, index = match.groups()
+        if word == SCAN_MUX[0]:
+            if master != SCAN_MUX[1]:
+                errors.append(f"{name}: master {master}, a scan multiplexer is {SCAN_MUX[1]}")
+            else:
+                design["scan_muxes"][name] = f"spare_c{cluster}_flop{index}"
+            continue
+        kind = SPARE_KINDS.get(master) or NARROW_FLOPS.get(master) or TIE_KINDS.get(master)
         if kind != word:
             errors.append(f"{name}: master {master} is {kind or 'no spare or tie master'}, the name says {word}")
             continue
@@ -200,6 +214,12 @@ def find_spares(design, lef, not_spare):
             continue
         entry = {"name": name, "kind": kind, "master": master, "cluster": cluster}
         (ties if master in TIE_KINDS else spares)[name] = entry
+    for mux, flop in design["scan_muxes"].items():
+        if flop not in spares or spares[flop]["master"] not in NARROW_FLOPS:
+            errors.append(f"{mux}: scan multiplexer without the plain spare flop {flop}")
+    for name, spare in spares.items():
+        if spare["master"] in NARROW_FLOPS and name not in design["scan_muxes"].values():
+            errors.append(f"{name}: plain flop {spare['master']} without its scan multiplexer")
     return spares, ties, sorted(others), errors
 
 
@@ -232,7 +252,7 @@ def reaches_scan_input(design, lef, net, driver, depth=0):
     if len(loads) != 1 or loads[0][0] == "PIN" or depth > 8:
         return False
     instance, pin = loads[0]
-    if pin == "SCD":
+    if pin == "SCD" or (pin == "A1" and instance in design.get("scan_muxes", {})):
         return True
     master = design["components"].get(instance, (None, None))[0]
     if not master or not re.match(r"sg13g2_(buf_\d+|dlygate\w+)$", master):
@@ -249,22 +269,39 @@ def classify(design, lef, spares, ties):
     for (instance, pin), net in pin_nets(design, set(ties)).items():
         if lef["pins"][ties[instance]["master"]].get(pin) == "OUTPUT":
             tie_nets.add(net)
-    nets = pin_nets(design, set(spares))
+    muxes = {flop: mux for mux, flop in design.get("scan_muxes", {}).items()}
+    nets = pin_nets(design, set(spares) | set(muxes.values()))
     for name, spare in spares.items():
         reasons = []
         x0, y0, x1, y1 = cell_box(design, lef, name)
         spare["x"], spare["y"] = (x0 + x1) / 2, (y0 + y1) / 2
         spare["clock"] = spare["driver"] = "-"
         flop = spare["kind"] == "flop"
-        for pin, direction in sorted(lef["pins"][spare["master"]].items()):
-            net = nets.get((name, pin))
+        pins = [(name, pin, direction) for pin, direction in sorted(lef["pins"][spare["master"]].items())]
+        # A plain flop's D comes from its scan multiplexer alone, whose data input A0 is then judged.
+        mux = muxes.get(name)
+        if mux:
+            link = nets.get((name, "D"))
+            if link is None or sorted(design["nets"].get(link, [])) != sorted([(name, "D"), (mux, "X")]):
+                reasons.append(f"D is not on {mux}/X alone")
+            pins = [entry for entry in pins if entry[1] != "D"]
+            pins += [(mux, pin, direction) for pin, direction in sorted(lef["pins"][SCAN_MUX[1]].items())
+                     if pin != "X"]
+        for owner, pin, direction in pins:
+            net = nets.get((owner, pin))
+            if owner == mux and pin in SCAN_MUX_PINS:
+                if net is None:
+                    reasons.append(f"{mux}/{pin} on no net")
+                continue
+            if owner == mux:
+                pin = f"{mux}/{pin}"
             if flop and pin in SCAN_PINS:
                 if pin == "CLK" and net:
                     spare["clock"] = net
                     spare["driver"] = net_driver(design, lef, net)
                 continue
             if direction == "OUTPUT":
-                loads = [entry for entry in design["nets"].get(net, []) if entry != (name, pin)]
+                loads = [entry for entry in design["nets"].get(net, []) if entry != (owner, pin)]
                 scan_link = flop and pin == "Q" and reaches_scan_input(design, lef, net, (name, pin))
                 if loads and not scan_link:
                     reasons.append(f"{pin} drives {' '.join('/'.join(entry) for entry in loads[:3])}")

@@ -288,10 +288,11 @@ proc cut_intervals {free cuts} {
   return $free
 }
 
-# Puts a cell into the free gap whose sites lie nearest to a point, on the site grid and with the
-# row's orientation, and takes that span from the gap.
-proc place_in_gap {inst x y} {
-  set width [[$inst getMaster] getWidth]
+# The free gap whose sites lie nearest to a point for a master's width, on the site grid: the row,
+# the origin's x, the row's bottom and orientation, and the distance from the cell's centre, or an
+# empty list.
+proc find_gap {master x y} {
+  set width [$master getWidth]
   set best ""
   set best_distance 1e30
   dict for {name row} $::gap_rows {
@@ -321,6 +322,17 @@ proc place_in_gap {inst x y} {
     }
   }
   if {$best eq ""} {
+    return {}
+  }
+  return [list {*}$best $best_distance]
+}
+
+# Puts a cell into the free gap whose sites lie nearest to a point, with the row's orientation, and
+# takes that span from the gap.
+proc place_in_gap {inst x y} {
+  set width [[$inst getMaster] getWidth]
+  set best [find_gap [$inst getMaster] $x $y]
+  if {$best eq ""} {
     error "no free gap takes [$inst getName]"
   }
   lassign $best name cx yl orient
@@ -328,6 +340,41 @@ proc place_in_gap {inst x y} {
   $inst setLocation $cx $yl
   lassign [dict get $::gap_rows $name] ryl ryh free rorient site origin
   dict set ::gap_rows $name [list $ryl $ryh [cut_intervals $free [list [list $cx [expr {$cx + $width}]]]] $rorient $site $origin]
+}
+
+# SCAN PINS OF A SPARE FLOP
+# A spare scan flop has its own scan data and enable pins. A flop built from a plain flop and a
+# multiplexer (spare_cNN_flopI with spare_cNN_scanI) takes scan data on the multiplexer's A1 and the
+# enable on its select.
+proc scan_mux_of {inst} {
+  if {![regexp {^(spare_c\d+)_flop(\d+)$} [$inst getName] -> prefix index]} {
+    return NULL
+  }
+  return [[ord::get_db_block] findInst ${prefix}_scan$index]
+}
+
+proc scan_data_iterm {inst} {
+  set iterm [$inst findITerm SCD]
+  if {$iterm ne "NULL"} {
+    return $iterm
+  }
+  set mux [scan_mux_of $inst]
+  if {$mux eq "NULL"} {
+    error "[$inst getName] has no scan data pin and no scan multiplexer"
+  }
+  return [$mux findITerm A1]
+}
+
+proc scan_enable_iterm {inst} {
+  set iterm [$inst findITerm SCE]
+  if {$iterm ne "NULL"} {
+    return $iterm
+  }
+  set mux [scan_mux_of $inst]
+  if {$mux eq "NULL"} {
+    error "[$inst getName] has no scan enable pin and no scan multiplexer"
+  }
+  return [$mux findITerm S]
 }
 
 # Released cells are locked around each legalization, so that only new cells move.
@@ -449,10 +496,10 @@ proc stitch_flops {segments lane_segments lane_count flops} {
     }
 
     # What fed the entry flop feeds the run, and the run feeds the entry flop.
-    set entry_scan [$entry findITerm SCD]
+    set entry_scan [scan_data_iterm $entry]
     set previous [$entry_scan getNet]
     foreach flop $run {
-      [$flop findITerm SCD] connect $previous
+      [scan_data_iterm $flop] connect $previous
       set q [$flop findITerm Q]
       if {[$q getNet] eq "NULL"} {
         $q connect [odb::dbNet_create $block "[$flop getName]_Q"]
@@ -484,7 +531,7 @@ proc check_segments {segments} {
     set previous [net_root [[$block findBTerm [lindex $header 3]] getNet]]
     foreach name [dict get $segment cells] {
       set inst [$block findInst $name]
-      set scan_net [net_root [[$inst findITerm SCD] getNet]]
+      set scan_net [net_root [[scan_data_iterm $inst] getNet]]
       if {$scan_net ne $previous} {
         error "segment [lindex $header 1] is broken before $name: its scan input comes from [$scan_net getName], not [$previous getName]"
       }

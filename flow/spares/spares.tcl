@@ -101,6 +101,10 @@ for {set row 0} {$row < $grid_rows} {incr row} {
   }
 }
 
+# FREE GAPS
+# Rows cut by every placed cell, the keep-outs and the channels, for the flops, which go in first.
+set gaps [free_gaps [concat $keepouts [lmap b $hard_blockages {set box [$b getBBox]; list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]]]
+
 # CLUSTERS
 # Each cluster has the same mix, enough for a small next-state cone with its hold repair, and tie
 # cells that hold every input of a spare at its inactive value.
@@ -119,6 +123,17 @@ set mix {
 set tied_high {RESET_B}
 set chained {SCD SCE CLK}
 
+# The flops are the widest spares, and the crowded parts of the spine have few gaps that take one,
+# so each goes into the free gap nearest to its grid point as it is made. Where that gap lies more
+# than split_distance from the point and a narrower one is nearer, the flop is built from a plain
+# flop with reset and a 2:1 multiplexer in front of its D, the multiplexer's A1 the scan data and
+# its select the scan enable, so that it still shifts, resets and takes D as the scan flop does.
+set split_distance [um [flow_env SPARE_SPLIT_DISTANCE 150]]
+set narrow_flop [$db findMaster [flow_env SPARE_NARROW_FLOP sg13g2_dfrbpq_1]]
+set scan_mux_master [$db findMaster sg13g2_mux2_1]
+set scan_muxes {}
+set skip_pins [dict create]
+
 set spares {}
 set ties {}
 set spare_flops {}
@@ -131,7 +146,15 @@ foreach point $points {
   set members {}
   foreach {kind master count} $mix {
     for {set i 0} {$i < $count} {incr i} {
-      set inst [odb::dbInst_create $block [$db findMaster $master] spare_${cluster}_$kind$i]
+      set split 0
+      if {$kind eq "flop"} {
+        set full [find_gap [$db findMaster $master] $x $y]
+        if {$full eq "" || [lindex $full end] > $split_distance} {
+          set narrow [find_gap $narrow_flop $x $y]
+          set split [expr {$narrow ne "" && ($full eq "" || [lindex $narrow end] < [lindex $full end])}]
+        }
+      }
+      set inst [odb::dbInst_create $block [expr {$split ? $narrow_flop : [$db findMaster $master]}] spare_${cluster}_$kind$i]
       if {$inst eq "NULL"} {
         error "cannot create spare_${cluster}_$kind$i"
       }
@@ -139,6 +162,22 @@ foreach point $points {
       dict set kind_count [$inst getName] $count
       if {$kind eq "flop"} {
         lappend spare_flops $inst
+        place_in_gap $inst $x $y
+        $inst setPlacementStatus PLACED
+        if {$split} {
+          set mux [odb::dbInst_create $block $scan_mux_master spare_${cluster}_scan$i]
+          set link [odb::dbNet_create $block spare_${cluster}_scan${i}_X]
+          [$mux findITerm X] connect $link
+          [$inst findITerm D] connect $link
+          dict set skip_pins [$mux getName] {A1 S}
+          dict set skip_pins [$inst getName] {D}
+          lappend members $mux
+          lappend scan_muxes $mux
+          dict set kind_count [$mux getName] -1
+          puts [format "spares placed: %s is a plain flop with scan multiplexer %s, %.1f um from its grid point (a scan flop %s)" \
+            [$inst getName] [$mux getName] [dbu [lindex $narrow end]] \
+            [expr {$full eq "" ? "fits no gap" : [format "%.1f um" [dbu [lindex $full end]]]}]]
+        }
       }
     }
   }
@@ -150,6 +189,9 @@ foreach point $points {
     foreach iterm [$inst getITerms] {
       set pin [[$iterm getMTerm] getName]
       if {![$iterm isInputSignal] || $pin in $chained} {
+        continue
+      }
+      if {[dict exists $skip_pins [$inst getName]] && $pin in [dict get $skip_pins [$inst getName]]} {
         continue
       }
       if {$pin in $tied_high} {
@@ -188,7 +230,10 @@ foreach point $points {
       set count [dict get $kind_count [$inst getName]]
       set single [expr {$count == 1}]
       set tie [expr {$count == 0}]
-      set flop [expr {[$inst getMaster] eq [$db findMaster sg13g2_sdfrbpq_1]}]
+      set flop [expr {$inst in $spare_flops}]
+      if {$count < 0} {
+        continue
+      }
       if {($rank == 1 && $single) || ($rank == 2 && !$single && !$tie && !$flop) || ($rank == 3 && $flop) || ($rank == 0 && $tie)} {
         lappend ordered $inst
       }
@@ -199,29 +244,38 @@ foreach point $points {
       break
     }
     lassign $offset - dx dy
+    dict set cluster_of [$inst getName] $cluster
+    if {$inst in $spare_flops} {
+      continue
+    }
     $inst setLocation [expr {$x + $dx * [um 7.2]}] [expr {$y + $dy * [um 3.78]}]
     $inst setPlacementStatus PLACED
-    dict set cluster_of [$inst getName] $cluster
   }
-  lappend spares {*}[lmap inst $members {expr {[string match *_tie* [$inst getName]] ? [continue] : $inst}}]
+  # A scan multiplexer starts beside its flop and goes to the nearest free sites.
+  foreach mux $members {
+    if {[dict get $kind_count [$mux getName]] >= 0} {
+      continue
+    }
+    set flop [$block findInst [string map {_scan _flop} [$mux getName]]]
+    set box [$flop getBBox]
+    $mux setLocation [$box xMax] [$box yMin]
+    $mux setPlacementStatus PLACED
+    dict set cluster_of [$mux getName] $cluster
+  }
+  lappend spares {*}[lmap inst $members {expr {[string match *_tie* [$inst getName]] || $inst in $scan_muxes ? [continue] : $inst}}]
   incr index
 }
-set added [concat $spares $ties]
+set added [concat $spares $ties $scan_muxes]
 set new_names [dict create]
 foreach inst $added {
   dict set new_names [$inst getName] 1
 }
-puts "spares: [llength $points] clusters, [llength $spares] spare cells ([llength $spare_flops] flops), [llength $ties] tie cells"
+puts "spares: [llength $points] clusters, [llength $spares] spare cells ([llength $spare_flops] flops, [llength $scan_muxes] of them with a scan multiplexer), [llength $ties] tie cells"
 
 # PLACEMENT
-# The flops are the widest spares, and the crowded parts of the spine have few gaps that take one,
-# so each goes first into the free gap nearest to its grid point. The other spares and the ties
-# then go to the nearest free sites, with every released cell and the placed flops locked.
-set gaps [free_gaps [concat $keepouts [lmap b $hard_blockages {set box [$b getBBox]; list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]]]
+# The flops stand in their gaps. The other spares and the ties go to the nearest free sites, with
+# every released cell and the flops locked.
 foreach flop $spare_flops {
-  set cluster [dict get $cluster_of [$flop getName]]
-  lassign [lindex $points [scan [string range $cluster 1 end] %d]] x y
-  place_in_gap $flop $x $y
   $flop setPlacementStatus FIRM
 }
 set locked [lock_cells $cells_before]
@@ -320,7 +374,7 @@ foreach flop $spare_flops {
   if {$best eq ""} {
     error "no net of the scan enable tree [$scan_enable getName] has room for [$flop getName]"
   }
-  [$flop findITerm SCE] connect $best
+  [scan_enable_iterm $flop] connect $best
 }
 puts "spare scan enable: root [$scan_enable getName], [llength $enable_tree] nets"
 
@@ -395,7 +449,8 @@ puts $out "spare_cells [llength $spares]"
 puts $out "spare_flops [llength $spare_flops]"
 puts $out "spare_ties [llength $ties]"
 puts $out "spare_leaf_buffers [llength $leaf_buffers]"
-puts $out "spare_area_um2 [format %.1f [cells_area $spares]]"
+puts $out "spare_scan_muxes [llength $scan_muxes]"
+puts $out "spare_area_um2 [format %.1f [cells_area [concat $spares $scan_muxes]]]"
 puts $out "tie_area_um2 [format %.1f [cells_area $ties]]"
 puts $out "nets_rerouted [llength $rerouted]"
 puts $out "global_route_overflow_tracks $first_overflow"
