@@ -115,7 +115,7 @@ $(M)/plan.txt $(M)/patched.def $(M)/trimmed.def $(M)/changed_nets.txt $(M)/gaine
 .PHONY: metal-plan
 metal-plan: $(M)/held.def
 
-$(M)/splice.hash: $(M)/held.def $(ST)/final.def flow/metal/splice.py FORCE
+$(M)/splice.hash: $(M)/held.def $(M)/trimmed.def $(M)/changed_nets.txt $(M)/trimmed_nets.txt $(ST)/final.def flow/metal/splice.py FORCE
 	$(call stamp,$(METAL_SPLICE_LAYERS))
 
 $(M)/spliced.def: $(M)/splice.hash

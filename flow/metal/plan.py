@@ -759,7 +759,9 @@ def clusters_of(rows):
         free = defaultdict(list)
         for row in sorted(members, key=lambda row: spare_view.natural_key(row["instance"])):
             row["real_leaf"] = re.match(r"clkbuf_leaf_", row["clock_driver"]) is not None
-            if row["state"] == "free":
+            # A flop built with a scan multiplexer takes its data on the multiplexer, which this plan
+            # does not wire, so it is left for a later change.
+            if row["state"] == "free" and row["master"] not in spare_view.NARROW_FLOPS:
                 free[row["kind"]].append(row)
         # flops on a register leaf first
         free["flop"].sort(key=lambda row: not row["real_leaf"])
@@ -1003,16 +1005,36 @@ def plan(options):
     writes = [net for net, positive in matches["status_write"] if positive]
     write_net = choose_net(design, lef, netlist, writes, answer_place, 1, limit)
 
+    # Forms of three to five gates for when no circuit of one or two gates exists, each with the
+    # names of its nets; the first takes the cluster's one AOI, the others only two-input gates, an
+    # inverter pair and the OAI, so that a cluster whose AOI is used or cannot be reached still serves.
+    def flag_templates():
+        if write_net is None:
+            return []
+        clear = ("nand2", {"A": write_net, "B": clear_net})
+        return [
+            ([clear, ("aoi21", {"A1": "flag", "A2": "g1", "B1": "copy"}), ("inv", {"A": "g2"})],
+             ["mer_ready_clear_n", "mer_ready_next_n", "mer_ready_next"]),
+            ([clear, ("nand2", {"A": "flag", "B": "g1"}), ("inv", {"A": "copy"}),
+              ("oai21", {"A1": "g3", "A2": "tielo", "B1": "g2"})],
+             ["mer_ready_clear_n", "mer_ready_hold_n", "mer_ready_copy_n", "mer_ready_next"]),
+            ([clear, ("nand2", {"A": "flag", "B": "g1"}), ("inv", {"A": "g2"}), ("nor2", {"A": "copy", "B": "g3"}),
+              ("inv", {"A": "g4"})],
+             ["mer_ready_clear_n", "mer_ready_hold_n", "mer_ready_hold", "mer_ready_next_n", "mer_ready_next"]),
+        ]
+
+    def fits_stock(circuit, stock):
+        count = defaultdict(int)
+        for kind, _ in circuit:
+            count[kind] += 1
+        return all(stock.get(kind, 0) >= number for kind, number in count.items())
+
     def flag_side(stock):
         circuit, _ = search_circuit(kinds, stock, flag_literals, flag_next(flag_values, flag_mask), flag_mask,
                                     flag_mask)
         if circuit is not None:
-            return circuit, False
-        # !(write & bit) into an AND-OR-invert with the flag and the copy, then an inverter
-        if write_net is None or any(stock.get(kind, 0) < 1 for kind in ("nand2", "aoi21", "inv")):
-            return None, False
-        return [("nand2", {"A": write_net, "B": clear_net}), ("aoi21", {"A1": "flag", "A2": "g1", "B1": "copy"}),
-                ("inv", {"A": "g2"})], True
+            return [(circuit, [f"mer_ready_next_{index}" for index in range(1, len(circuit))] + ["mer_ready_next"])]
+        return [(template, labels) for template, labels in flag_templates() if fits_stock(template, stock)]
 
     def remaining(circuit):
         left = dict(inventory)
@@ -1020,45 +1042,45 @@ def plan(options):
             left[kind] -= 1
         return left
 
-    # Either side may take the cluster's one mux; both orders are tried and the fewer gates kept.
+    # Either side may take the cluster's one mux; both orders are tried. Every arrangement is kept,
+    # fewest gates first, since a cluster may lack a spare that the smallest one needs.
     arrangements = []
     answer_circuit, provider = answer_side(inventory)
     if answer_circuit:
-        flag_circuit, flag_template = flag_side(remaining(answer_circuit))
-        if flag_circuit:
+        for flag_circuit, flag_names in flag_side(remaining(answer_circuit)):
             arrangements.append((len(answer_circuit) + len(flag_circuit), 0, answer_circuit, provider, flag_circuit,
-                                 flag_template))
-    flag_circuit, flag_template = flag_side(inventory)
-    if flag_circuit:
+                                 flag_names))
+    for flag_circuit, flag_names in flag_side(inventory):
         answer_circuit, provider = answer_side(remaining(flag_circuit))
         if answer_circuit:
             arrangements.append((len(answer_circuit) + len(flag_circuit), 1, answer_circuit, provider, flag_circuit,
-                                 flag_template))
+                                 flag_names))
     if not arrangements:
         raise PlanError("no net or pair of nets gives the status read within two spare gates and the fanout limit, "
                         "or the flag has no circuit")
-    for total, order, answer_circuit, _, flag_circuit, flag_template in arrangements:
+    arrangements.sort(key=lambda item: item[:2])
+    for total, order, answer_circuit, _, flag_circuit, _ in arrangements:
         say(f"{'answer' if order == 0 else 'flag'} side first: {total} gates")
         say(f"  answer: {describe(answer_circuit)}")
-        say(f"  flag: {describe(flag_circuit)}" +
-            (" (no circuit of one or two gates, so the three-gate form)" if flag_template else ""))
-    if len(arrangements) == 1:
-        say(f"{'flag' if arrangements[0][1] == 0 else 'answer'} side first: no circuit of one or two gates "
-            f"for the other side")
-    _, _, answer_circuit, provider, flag_circuit, flag_template = min(arrangements, key=lambda item: item[:2])
+        say(f"  flag: {describe(flag_circuit)}")
+
+    def needs(arrangement):
+        needed = defaultdict(int)
+        for kind, _ in arrangement[2] + arrangement[4]:
+            needed[kind] += 1
+        needed["flop"] += 1
+        return needed
+
+    def fits(cluster, needed):
+        return all(len(cluster["free"].get(kind, [])) >= count for kind, count in needed.items())
 
     # CLUSTER
-    needed = defaultdict(int)
-    for kind, _ in answer_circuit + flag_circuit:
-        needed[kind] += 1
-    needed["flop"] += 1
-    fitting = [cluster for cluster in clusters.values()
-               if all(len(cluster["free"].get(kind, [])) >= count for kind, count in needed.items())]
+    fitting = [cluster for cluster in clusters.values() if any(fits(cluster, needs(item)) for item in arrangements)]
     if not fitting:
-        raise PlanError(f"no cluster has {dict(needed)} free")
+        raise PlanError("no cluster has the spares of any arrangement free")
     by_distance = sorted(fitting, key=lambda cluster: (distance(cluster["centre"], answer_place), cluster["name"]))
     leaf_clusters = [cluster for cluster in by_distance if cluster["real_leaf"]]
-    say(f"clusters with {', '.join(f'{count} {kind}' for kind, count in sorted(needed.items()))} free: {len(fitting)}")
+    say(f"clusters with the spares of an arrangement free: {len(fitting)}")
     for cluster in by_distance[:4]:
         say(f"  {cluster['name']} at ({cluster['centre'][0]:.1f}, {cluster['centre'][1]:.1f}) um, "
             f"{distance(cluster['centre'], answer_place):.0f} um, clock {cluster['clock']} from {cluster['driver']}")
@@ -1069,17 +1091,19 @@ def plan(options):
 
     # REACH
     # The spares taken must leave every spine site within reach of a free spare of each kind, as before
-    # the change: a cluster whose loss puts more sites beyond reach, for any kind it gives up, is passed.
+    # the change: a cluster and arrangement whose loss puts more sites beyond reach, for any kind
+    # given up, are passed.
     spread_design, spread_lef, spread_spares, _, _, spread_errors = check_spare_spread.load_spares(
         options.def_file, options.lef, ["spare_c*_clkbuf"])
     if spread_errors:
         raise PlanError(f"spare cells of the DEF: {spread_errors[0]}")
     bounds, _ = check_spare_spread.spine_bounds(spread_design, spread_lef, "pgt_lane")
     lines = check_spare_spread.row_sites(spread_design, spread_lef, bounds)
+    all_kinds = sorted({kind for item in arrangements for kind in needs(item)})
 
     def beyond(removed):
         counts = {}
-        for kind in sorted(needed):
+        for kind in all_kinds:
             members = sorted((spare for spare in spread_spares if spare["kind"] == kind and spare["state"] == "free"
                               and spare["name"] not in removed), key=lambda spare: spare["x"])
             spare_x = np.array([spare["x"] for spare in members])
@@ -1088,33 +1112,44 @@ def plan(options):
                                for _, _, xs, y in lines)
         return counts
 
-    def taken_from(cluster):
+    def taken_from(cluster, needed):
         return {row["instance"] for kind, count in needed.items() for row in cluster["free"][kind][:count]}
 
     before = beyond(set())
     say("sites beyond reach before the change: " + ", ".join(f"{kind} {count}" for kind, count in sorted(before.items())))
     # Only clusters within max_distance of the answer register are taken: the taps' branches on weak
     # drivers run to the cluster and back, and at 470 um they broke the slew limit and setup.
-    chosen = None
+    chosen = arrangement = None
     near = [cluster for cluster in within + [cluster for cluster in by_distance if cluster not in within]
             if distance(cluster["centre"], answer_place) <= options.max_distance]
     if not near:
         raise PlanError(f"no cluster with the spares needed lies within {options.max_distance:.0f} um")
     for cluster in near:
-        after = beyond(taken_from(cluster))
-        worse = {kind: after[kind] - before[kind] for kind in after if after[kind] > before[kind]}
-        if worse:
-            say(f"  {cluster['name']} passed: it would put more sites beyond reach ("
-                + ", ".join(f"{kind} +{count}" for kind, count in sorted(worse.items())) + ")")
-            continue
-        chosen = cluster
-        break
+        for item in arrangements:
+            needed = needs(item)
+            if not fits(cluster, needed):
+                continue
+            after = beyond(taken_from(cluster, needed))
+            worse = {kind: after[kind] - before[kind] for kind in after if after[kind] > before[kind]}
+            if worse:
+                say(f"  {cluster['name']} with {item[0]} gates passed: it would put more sites beyond reach ("
+                    + ", ".join(f"{kind} +{count}" for kind, count in sorted(worse.items())) + ")")
+                continue
+            chosen, arrangement = cluster, item
+            break
+        if chosen is None:
+            say(f"  {cluster['name']}: no arrangement whose spares are free keeps the reach")
+        else:
+            break
     if chosen is None:
         chosen = near[0]
-        after = beyond(taken_from(chosen))
+        arrangement = next(item for item in arrangements if fits(chosen, needs(item)))
+        after = beyond(taken_from(chosen, needs(arrangement)))
         say(f"REACH LOSS: every cluster within {options.max_distance:.0f} um puts sites beyond reach; the nearest, "
             f"{chosen['name']}, is taken, with sites beyond reach after the change: "
             + ", ".join(f"{kind} {after[kind]} (before {before[kind]})" for kind in sorted(after)))
+    _, _, answer_circuit, provider, flag_circuit, flag_names = arrangement
+    say(f"arrangement: answer {describe(answer_circuit)}; flag {describe(flag_circuit)}")
     if chosen in within:
         say(f"cluster {chosen['name']}: the nearest on a register leaf that keeps the reach")
     else:
@@ -1184,10 +1219,6 @@ def plan(options):
             answer_names[0] = "mer_ready_read_n"
         elif first == status_read:
             answer_names[0] = "mer_ready_read"
-    if flag_template:
-        flag_names = ["mer_ready_clear_n", "mer_ready_next_n", "mer_ready_next"]
-    else:
-        flag_names = [f"mer_ready_next_{index}" for index in range(1, len(flag_circuit))] + ["mer_ready_next"]
     for circuit, labels in ((answer_circuit, answer_names), (flag_circuit, flag_names)):
         local = {}
         for position, (kind, pins) in enumerate(circuit):
