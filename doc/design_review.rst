@@ -285,10 +285,13 @@ simulations pass on the routed netlists (``make netlist-checks``).
      - Reach measured over the lane's rows and the spine's rows only; grid
        points in a macro or halo move to the halo's edge; a cluster counts
        for a kind while it holds a free spare of it; three columns in the
-       spine, 48 clusters.
-     - Spare-spread check on the spare lane (pass), the spare top and the
-       metal top (fail for flops only in the spine's north-east band, where
-       no free gap takes a spare flop within 200 um; open item).
+       spine, 48 clusters. Where no free run takes a scan flop near its
+       grid point, the spare flop is a plain flop with a scan multiplexer
+       (specification, Spare cells); the metal plan keeps the reach of
+       every kind it takes.
+     - Spare-spread check on the spare lane, the spare top and the metal
+       top (``make spare-lane-checks``, ``spare-top-checks``,
+       ``metal-checks``; ``runs/spares.rst``, ``runs/metal.rst``).
    * - M4
      - serious
      - The host's usual order (read ``STATUS``, read the pair, then clear)

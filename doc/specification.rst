@@ -56,7 +56,7 @@ synthesized, all cells                 28,946  34,359  35,381  --
 synthesized, buffers and ties aside    27,996  33,397  34,392  --
 placed, after detailed placement       32,554  37,951  --      168,167
 routed, without fill                   34,993  41,005  42,673  182,645
-spares and their ties (release 1.2)    756     --      1,008   4,032
+spares and their ties (release 1.2)    756     --      1,011   4,035
 =====================================  ======  ======  ======  =======
 
 "Top" is the released top and "ECO" the top of release 1.1, the released
@@ -86,10 +86,11 @@ others from the DEF files with macros and fill cells left out.
 
 * Release 1.2 adds spare cells in place of filler (Spare cells below): a
   lane's 36 clusters and the top's 48, each of 16 spares and 5 tie cells,
-  in the row "spares and their ties", which no other row counts. The spare
-  stage also adds the spare flops' leaf buffers (15 a lane, 45 at the top)
-  and hold cells on their scan paths (10 a lane, 115 at the top, run
-  spare-1 of ``runs/spares.rst``). These serve the spares only and are
+  and at the top the scan multiplexers of 3 spare flops, in the row "spares
+  and their ties", which no other row counts. The spare stage also adds
+  the spare flops' leaf buffers (15 a lane, 45 at the top) and hold cells
+  on their scan paths (10 a lane, 117 at the top, build spare-2 of
+  ``runs/spares.rst``). These serve the spares only and are
   listed there, apart from the design's cells, as are the utilizations
   with and without spares.
 
@@ -760,6 +761,18 @@ cell                         count  use
 The mix builds a next-state cone of a few two-input terms for one or two
 registers, with its hold repair, from one cluster. A cluster takes about
 300 um2.
+
+A spare flop goes into the free run of sites nearest to its grid point.
+Where the nearest run that takes a scan flop (16.8 um) lies more than
+150 um from the point and a narrower run is nearer, the spare flop is
+built from ``sg13g2_dfrbpq_1`` (12.96 um, the same flop with asynchronous
+reset, no scan input) and a ``sg13g2_mux2_1`` in front of its D: A0 is the
+flop's data, A1 the scan data and S the scan enable. The pair is one spare
+flop: it shifts, resets and takes its data as the scan flop does, and a
+metal-only change joins its data on A0. The multiplexer is named after the
+flop (``spare_cNN_scanI`` beside ``spare_cNN_flopI``) and is counted with
+the spares. At the top three spare flops are built so, where release 1.1
+left no 16.8 um run within reach (``runs/spares.rst``).
 
 Clusters stand on a regular grid of points at the centres of equal cells
 over the level's rows: six columns by six rows over the lane's rows (36

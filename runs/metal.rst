@@ -2,7 +2,7 @@ Metal-only change of release 1.2
 ================================
 
 Release 1.2 adds ``STATUS.mer_ready`` (interface, ``STATUS``) to the spare
-top by rewiring spare cells of cluster c30 only. The plan
+top by rewiring spare cells of cluster c31 only. The plan
 (``runs/metal_plan.rst``) names the taps, the spares and the edits; this
 note covers the layout stage (``flow/metal``, run by ``metal.mk``) and what
 it gave.
@@ -14,15 +14,19 @@ The stage starts from the spare top's final database, fill included. One
 make step (``$(M)/held.def`` in ``metal.mk``) makes the plan, applies it and
 routes it, and goes round again when a spare's pin cannot be reached:
 
-#. ``plan.py`` chooses the cluster: the nearest one within 250 um of the
-   answer register that has the spares needed free and keeps every spine
-   site within reach of a free spare of each kind it gives up. Where no
+#. ``plan.py`` chooses the cluster and the arrangement of gates: the
+   nearest cluster within 250 um of the answer register, and in it the
+   arrangement with the fewest gates, whose spares are free and which keeps
+   every spine site within reach of a free spare of each kind it gives up
+   (``runs/metal_plan.rst``, Arrangements). Where no
    cluster within 250 um keeps the reach, it takes the nearest and reports
    the loss (``REACH LOSS`` in ``build/metal/logs/plan.log``).
 #. ``metal.tcl`` applies the plan's edits (cuts from tie nets and joins).
    A net that only gained pins keeps its wires. A net that only lost pins
-   and has wires above Metal4 keeps them but for the paths onto the cut
-   pins (``trim.py``). Every other changed net loses its wires.
+   and has wires above Metal4 keeps them but for the branch that served a
+   cut pin, taken off element by element from the pin to the first point
+   where other wiring of the net meets it (``trim.py``). Every other
+   changed net loses its wires.
 #. ``route_held.tcl`` reads the patched DEF in a scratch session. Every
    other routed net becomes a special net with its own shapes as special
    wiring, so that the router can neither move nor reroute it. The changed
@@ -69,15 +73,25 @@ How it got there
   ``eco_n25910`` over the slew limit (2.567 ns against 2.507) and setup
   short by 0.325 ns in capture at slow, because a ``nor2b_1`` drove the
   branch to c36 and back. Hence the 250 um limit. Within it only c31 keeps
-  the reach, and its only AOI's pin cannot be reached with the neighbours
-  held, so the stage takes c30 and reports the reach loss (open item).
+  the reach, and in build metal-2 its AOI's pin could not be reached with
+  the neighbours held, so the stage took c30 and reported the reach loss.
+* The pin was shut in by the change itself. ``trim.py`` then took off only
+  the paths that touched a cut pin, so each tie net that lost pins kept the
+  rest of the branch to it: a via and a few short wires ending in the air
+  beside the cluster's pins. Taking c31 with the OAI form instead left
+  four such Metal2 stubs under the minimum area (the held routing's
+  markers), and with the AOI form a dead end on Metal3 (the finish's
+  wiring check). ``trim.py`` now takes off the whole branch, up to the
+  first junction; with that, c31's AOI is reached in the first attempt and
+  the wiring check finds nothing (build metal-3). ``splice.py`` also reran
+  only when the held routing changed, not the trimmed DEF; it now depends
+  on both.
 
 Results
 -------
 
-Figures from build metal-2 (``make metal THREADS=4`` in the working build
-folder on the spare top of build spare-1, at the commit that records this
-note):
+Figures from build metal-3 (``make metal THREADS=4`` in the working build
+folder on the spare top of build spare-2, at commit d9c8a8e):
 
 =========================================  ==========================
 figure                                     metal top
@@ -88,12 +102,15 @@ changed nets' layers                       Metal1 to Metal4
 masks that differ from the spare top       Metal1 to Metal4, Via1 to
                                            Via3 (7)
 router, antenna and wiring faults          0, 0, 0
-worst setup and hold in the flow           +0.231 ns, +0.150 ns
+worst setup and hold in the flow           +0.212 ns, +0.150 ns
 =========================================  ==========================
 
-The flow's worst slacks equal the spare top's: the change's paths are not
-the worst ones. After the change the spare-spread check fails for 170
-sites (AOI) and 673 sites (multiplexer) at the spine's west edge near
-c30, besides the 2,649 flop sites of the north-east band that fail
-before it. The sign-off runs and the own checks on the metal top are
-in ``runs/signoff.rst`` and the README.
+The flow's worst setup fell from the spare top's +0.226 ns to +0.212 ns.
+After the change every spine site keeps a free spare of each kind within
+200 um (``make metal-checks``: worst flop 196.4 um). Every own check of
+the metal top passed in that target (reset X, stagger, scan shift, MBIST
+per SRAM, flat timing +0.075 / +0.012 ns, stagger timing 6.646 ns, hold
+buffers 1.87%, idle 7.52%, IR at 1.25 times 0.918% / 0.612% (estimates),
+floorplan, spread). Sign-off's frozen and goals on it (``--only``): frozen
+11 of 11, 0 cells added, removed, moved or resized, 16 nets rerouted. The
+whole sign-off runs are in ``runs/signoff.rst`` and the README.

@@ -19,9 +19,12 @@ mer_ready)``.
 
 ``flow/metal/plan.py`` finds the released nets that the patch taps,
 proves their functions, picks the spare cells and writes the plan that the
-layout stage reads. The run below (plan-1) is from 2026-12-21, on the
-spare top's netlist and DEF (``build/spare_top/final.v`` and
-``final.def``).
+layout stage reads. The run below (plan-2) is from 2026-12-21, on the
+spare top's netlist and DEF of build spare-2 (``build/spare_top/final.v``
+and ``final.def``), made by ``make metal THREADS=4`` at commit d9c8a8e in
+the working build folder. The term search and the bad inputs below are
+those of plan-1 on build spare-1, whose netlist around the registers is the
+same.
 
 Commands
 --------
@@ -80,18 +83,18 @@ Tapped nets
 -----------
 
 The kit's fanout limit is 8 (``default_max_fanout`` of the Liberty
-files). Distances are from the centre of cluster c30 to the nearest pin of
+files). Distances are from the centre of cluster c31 to the nearest pin of
 the net.
 
 ==================  ============================  ==================  ======  ====  =====  ===
 function            net                           driver              fanout  room  after  um
 ==================  ============================  ==================  ======  ====  =====  ===
-status_read         ``eco_n25910``                eco_g56588 nor2b_1  4       4     5      180
-status_write        ``_30360_``                   _60182_ inv_1       3       5     4      164
-request_wdata[9]    ``u_apb.request_wdata\[9\]``  its flop, Q         4       4     5      133
-copy strobe         ``u_rxmer.stage2_last``       its flop, Q         2       6     3      389
-core reset          ``net7810``                   fanout8139 buf_1    6       2     7      7
-released D          ``eco_n26047``                eco_g56725 inv_1    1       7     1      93
+status_read         ``eco_n25910``                eco_g56588 nor2b_1  4       4     5      144
+status_write        ``_30360_``                   _60182_ inv_1       3       5     4      159
+request_wdata[9]    ``u_apb.request_wdata\[9\]``  its flop, Q         4       4     5      87
+copy strobe         ``u_rxmer.stage2_last``       its flop, Q         2       6     3      269
+core reset          ``net9087``                   fanout9437 buf_1    4       4     5      26
+released D          ``eco_n26047``                eco_g56725 inv_1    1       7     1      176
 ==================  ============================  ==================  ======  ====  =====  ===
 
 The released D net loses the D pin of ``answer_rdata[9]`` and gains the
@@ -101,85 +104,107 @@ For the flag's reset, the script takes the RESET_B nets of every ``u_regs``
 register and keeps those equal to the RESET_B net of ``answer_rdata[9]``
 and of ``core_reset`` as functions of ``rst_n``, ``test_mode`` and
 ``u_core_reset_sync.second_stage``. These are 93 nets of the buffered
-core reset, 87 of them below 8 sinks. The nearest to c30 are ``net7810``
-(6 sinks, 7 um), ``net3873`` (4, 14 um), ``net3992`` (4, 16 um),
-``net9133`` (5, 26 um) and ``net9122`` (4, 27 um).
+core reset, 87 of them below 8 sinks. The nearest to c31 are ``net9087``
+(4 sinks, 26 um), ``net7811`` (4, 30 um), ``net9127`` (5, 30 um),
+``net3900`` (4, 33 um) and ``net7767`` (6, 35 um).
+
+Arrangements
+------------
+
+The script searches every circuit of one or two spare gates (with the tie
+levels as inputs) for each side, in both orders, because a cluster has one
+mux.
+
+* With the mux on the answer side, the answer needs one gate, and no
+  circuit of one or two of the remaining gates gives the flag's next state
+  from the copy strobe, the flag, ``_30359_``, ``_30360_`` and
+  ``request_wdata[9]``.
+* With the mux on the flag side, two gates give the flag, and no circuit of
+  one or two of the remaining gates then gives the answer.
+
+The flag then takes one of three written forms, each proved with the rest
+of the patch:
+
+* the AOI form, three gates: ``g1 = nand2(status_write, request_wdata[9])``,
+  ``g2 = a21oi(flag, g1, copy)``, ``g3 = inv(g2)``;
+* the OAI form, four gates without the AOI: ``g1`` as above,
+  ``g2 = nand2(flag, g1)``, ``g3 = inv(copy)``, ``g4 = o21ai(g3, 0, g2)``
+  (A2 stays on its tie);
+* the NOR form, five gates with neither: ``g1`` and ``g2`` as above,
+  ``g3 = inv(g2)``, ``g4 = nor2(copy, g3)``, ``g5 = inv(g4)``.
+
+With the mux on the answer side these make arrangements of 4, 5 and 6
+gates and a flop. Circuits of three or more gates other than these were not
+searched.
 
 Cluster and spare cells
 -----------------------
 
 ``answer_rdata[9]`` is placed at (1256.2, 1835.2) um. No cluster with
 flops on a register leaf of the top's tree lies within 300 um (the
-nearest, c26, is 500 um away). The script takes the nearest cluster within
-250 um that has the spares free and keeps every spine site within reach of
-a free spare of each kind that it gives up, measured as the spread check
-does. Within 250 um only c31 keeps the reach; its only AOI's output pin
-cannot be reached with every neighbour's wires held (``runs/metal.rst``), so
-the plan is made again without it and takes the nearest, c30, at
-(1218.1, 1908.9) um and 112 um away, with the reach loss reported.
-Its flops are on ``spare_c30_clk`` from the spare leaf
-buffer ``spare_c30_clkbuf``. That buffer and ``clkbuf_leaf_58__00707_``,
-the leaf of ``answer_rdata[9]``, are both ``buf_8`` cells fed by
-``clknet_11_3__f__00707_``, so the flag is clocked at the same depth of
-the tree as the answer register.
+nearest, c26, is 504 um away). The script goes through the clusters within
+250 um, nearest first, and in each through the arrangements, fewest gates
+first, and takes the first whose spares are free and which keeps every
+spine site within reach of a free spare of each kind that it gives up,
+measured as the spread check does. Before the change no site is beyond
+reach for any kind.
+
+* c30 (112 um): every arrangement takes its one mux (673 more sites
+  beyond reach), and the AOI form its one AOI (170); the OAI form also
+  loses OAI (42) and NAND (8) reach.
+* c27 (143 um): the same, with 1,023 mux sites.
+* c31 (176 um): the AOI form keeps the reach of every kind. Taken.
+
+Its flops are on ``spare_c31_clk`` from the spare leaf buffer
+``spare_c31_clkbuf`` (``buf_8``), fed by ``clknet_11_4__f__00707_``;
+``clkbuf_leaf_58__00707_``, the leaf of ``answer_rdata[9]``, is a ``buf_8``
+fed by ``clknet_11_3__f__00707_``, a net of the same level of the tree.
 
 ================  =========  ================  ======================
 spare             master     at (um)           output net
 ================  =========  ================  ======================
-spare_c30_mux20   mux2_1     1234.6, 1910.8    ``mer_ready_rdata``
-spare_c30_nand20  nand2_1    1199.0, 1907.0    ``mer_ready_clear_n``
-spare_c30_aoi210  a21oi_1    1232.9, 1907.0    ``mer_ready_next_n``
-spare_c30_inv1    inv_1      1230.0, 1922.1    ``mer_ready_next``
-spare_c30_flop0   sdfrbpq_1  1202.2, 1899.5    ``spare_c30_flop0_Q``
+spare_c31_mux20   mux2_1     1363.2, 1891.9    ``mer_ready_rdata``
+spare_c31_nand20  nand2_1    1335.8, 1918.3    ``mer_ready_clear_n``
+spare_c31_aoi210  a21oi_1    1345.2, 1907.0    ``mer_ready_next_n``
+spare_c31_inv0    inv_1      1337.5, 1918.3    ``mer_ready_next``
+spare_c31_flop0   sdfrbpq_1  1337.0, 1994.0    ``spare_c31_flop0_Q``
 ================  =========  ================  ======================
 
 Their inputs are joined as follows.
 
-* The mux takes ``eco_n26047`` on A0, ``spare_c30_flop0_Q`` on A1 and
+* The mux takes ``eco_n26047`` on A0, ``spare_c31_flop0_Q`` on A1 and
   ``eco_n25910`` on S.
 * The NAND takes ``_30360_`` on A and ``u_apb.request_wdata\[9\]`` on B.
-* The AOI takes ``spare_c30_flop0_Q`` on A1, ``mer_ready_clear_n`` on A2
+* The AOI takes ``spare_c31_flop0_Q`` on A1, ``mer_ready_clear_n`` on A2
   and ``u_rxmer.stage2_last`` on B1.
 * The inverter takes ``mer_ready_next_n``.
-* The flop takes ``mer_ready_next`` on D and ``net7810`` on RESET_B.
+* The flop takes ``mer_ready_next`` on D and ``net9087`` on RESET_B.
 
-The routing of the change with every other wire held found no way into
-the output pin of ``spare_c30_inv0``, which held wires of neighbours shut
-in, so the plan was made again without it and takes ``spare_c30_inv1`` of
-the same cluster (``reports/avoided.txt`` lists ``spare_c31_aoi210``,
-``spare_c31_inv0`` and ``spare_c30_inv0``).
+The held routing reached every pin in the first attempt
+(``reports/avoided.txt`` is empty). The plans of build signoff-8 took c30
+with a reach loss, after the held routing had found no way into
+``spare_c31_aoi210``'s pin: the tie nets' wires that lost pins then kept
+their branches to the cut pins up to the last via, and those stubs shut the
+pin in (``runs/metal.rst``).
 
 The flop's SCD, SCE and CLK stay as they are. The flag stays on the
-flop's own Q net, ``spare_c30_flop0_Q``, which keeps its name, its wiring
-and its scan link to ``spare_c30_flop1/SCD`` and goes from 1 to 3 sinks.
+flop's own Q net, ``spare_c31_flop0_Q``, which keeps its name, its wiring
+and its scan link to ``spare_c31_flop1/SCD`` and goes from 1 to 3 sinks.
 The four new nets are ``mer_ready_rdata``, ``mer_ready_clear_n``,
 ``mer_ready_next_n`` and ``mer_ready_next``. The D pin of
 ``u_regs.answer_rdata[9]$_DFFE_PP0P_`` moves from ``eco_n26047`` to
 ``mer_ready_rdata``. Every spare input above is cut from its tie net.
 
-We use four gates and the flop. The script searches every circuit of one
-or two spare gates (with the tie levels as inputs) for each side, in both
-orders, because a cluster has one mux.
-
-* With the mux on the answer side, the answer needs one gate, and no
-  circuit of one or two of the remaining gates gives the flag's next state
-  from the copy strobe, the flag, ``_30359_``, ``_30360_`` and
-  ``request_wdata[9]``. The flag takes three gates, for four in all.
-* With the mux on the flag side, two gates give the flag. An AOI of
-  ``status_write & request_wdata[9]`` and the copy strobe drives the mux's
-  select, which picks the flag or the copy strobe. No circuit of one or two
-  of the remaining gates then gives the answer, so this takes at least
-  five in all.
-
-The three-gate form of the flag was written by hand and proved, and
-circuits of three gates were not searched.
+Flops that the spare stage built from a plain flop and a scan multiplexer
+(``runs/spares.rst``) are not taken: the script does not wire the
+multiplexer.
 
 Proofs
 ------
 
 The script applies the plan to a copy of the netlist and proves on it:
 
-* ``spare_c30_flop0/D`` equals the RTL's next state of ``mer_ready`` over
+* ``spare_c31_flop0/D`` equals the RTL's next state of ``mer_ready`` over
   the 21 registers of its cone (2,097,152 assignments).
 * The new D of ``answer_rdata[9]`` equals ``status_read ? mer_ready : D``
   with the released D net as a free variable, over 21 variables
@@ -221,8 +246,8 @@ This leaves 584 cells of room in ``synth_cells`` below 36,000, above the
 500 that a change to the top must keep.
 
 The plan reroutes 4 new nets, the flag's net, 6 tapped nets and the
-5 tie nets that lose pins (``spare_c30_tielo0_net`` to ``tielo3_net`` and
-``spare_c30_tiehi0_net``), 16 in all. With a quarter more for neighbours
+5 tie nets that lose pins (``spare_c31_tielo0_net`` to ``tielo3_net`` and
+``spare_c31_tiehi0_net``), 16 in all. With a quarter more for neighbours
 that the router moves, we plan for 20.
 
 Plan file
@@ -265,7 +290,7 @@ Open points
 * The timing of the change is given in ``runs/metal.rst``: the layout's
   own extraction after routing, and the sign-off runs. Nothing here was
   timed.
-* The three-gate form of the flag was not compared with other three-gate
-  circuits.
+* The written forms of the flag were not compared with other circuits of
+  three or more gates.
 * Nets whose cones reach more than 24 registers (191 of 734) were not
   compared with the targets.

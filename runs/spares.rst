@@ -122,7 +122,9 @@ Spare spread
 ------------
 
 ``make spare-lane-checks`` and ``make spare-top-checks`` run the spread
-check (``scripts/check_spare_spread.py``) on the routed DEFs:
+check (``scripts/check_spare_spread.py``) on the routed DEFs.
+
+Build spare-1 (above):
 
 * Lane: pass, 601,612 sites, every kind within 200 um (worst ``buf``,
   193.3 um).
@@ -132,12 +134,51 @@ check (``scripts/check_spare_spread.py``) on the routed DEFs:
   spine's north-east band, x above about 1,460 um and y 1,700 to 1,780 um.
 
 The cause is the free space that release 1.1 left there. Its ECO packed the
-spine north of the channel line, and the widest run of free sites within
-200 um of that corner is under 16 um, less than a spare flop's 16.8 um. No
-placement of spares into free sites can meet the reach there, so the item
-stays open (README, Open items). Meeting it needs released cells moved,
-which the spare stage's ``[frozen]`` placement forbids, or a spare flop of
-the kit that is narrower, which the mix does not have.
+spine north of the channel line: within 260 um of the worst site the DEF
+of the ECO top holds no free run of 16.8 um, the width of
+``sg13g2_sdfrbpq_1``, the narrowest scan flop of the kit, but several of
+12 to 15 um (read from ``build/eco/final.def`` with fill and decap taken as
+free). Cluster c29's two flops therefore went 264 um from their grid point,
+and c26's second 191 um.
+
+Build spare-2 (the fix)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare stage now builds a spare flop whose nearest 16.8 um gap lies more
+than 150 um from its grid point (``SPARE_SPLIT_DISTANCE``), where a
+narrower gap is nearer, from ``sg13g2_dfrbpq_1`` (12.96 um, D flop with
+asynchronous reset) and a ``sg13g2_mux2_1`` in front of its D, named
+``spare_cNN_flopI`` and ``spare_cNN_scanI``. The multiplexer's A0 is the
+flop's data (tied low while free), A1 the scan data and S the scan enable,
+so the pair shifts, resets and takes D as the scan flop does, and a later
+change wires it the same way. The multiplexer is part of the flop: the spare
+view counts the pair as one flop, and the spread check counts it as a flop.
+Below 150 um the rule changes nothing, so the lane's stage wrote the same
+database byte for byte.
+
+``make spare-top`` and ``make spare-top-checks THREADS=4`` at commit
+50ab93d in the working build folder (build spare-2):
+
+* Three flops were built so: ``spare_c29_flop0`` and ``spare_c29_flop1``
+  at 27.2 and 38.3 um from their grid point (a scan flop would have stood
+  263.7 um away), and ``spare_c26_flop1`` at 88.2 um (190.7 um).
+* Top: pass, 548,861 sites, every kind within 200 um (worst flop 196.3 um
+  at ROW_482_2 site 463).
+* 1,079 cells added by the spare stage and 94 hold cells by the ECO stage;
+  sign-off's count (``--only frozen,goals``) 1,173 added, 0 moved, resized
+  or removed, 1,531 nets rerouted (goals 1,250 and 1,600).
+* Every other own check of the spare top passed in the same target: reset
+  X, stagger, scan shift of the 8 chains (3,186 to 3,187 flops), MBIST with
+  a stuck bit in each SRAM, flat timing (+0.094 / +0.012 ns), stagger
+  timing (6.646 ns), hold buffers 1.87%, idle 7.52%, IR at 1.25 times
+  the workload and the shift power 0.918% / 0.612% (estimates), floorplan.
+
+The chain tracing of the stagger timing check follows a spare flop's scan
+data through its multiplexer, and fails where the multiplexer's output
+feeds anything but that flop's D. That failing branch has not been seen on
+a bad input; the check's bad inputs (a bridged lockup latch, a separation
+above the period) still fail it.
 
 The bad input of the check, the spare top without its south-west edge
-cluster, fails as it must (5,608 sites beyond reach, worst 293.5 um).
+cluster, fails as it must (3,203 sites beyond reach, worst 293.5 um, on
+build spare-2; 5,608 on build spare-1).
