@@ -55,6 +55,11 @@ metal-2     metal  routed       +0.231   0        +0.150  --        0      673,7
 signoff-8   slane  whole run    +0.284   0        +0.092  0         0 [2]  628,223      signoff.rst
 signoff-8   stop   whole run    +0.132   0        +0.106  1 [3]     0 [2]  673,783      signoff.rst
 signoff-8   metal  whole run    +0.132   0        +0.106  --        0 [2]  673,783      signoff.rst
+spare-2     stop   routed       +0.226   0        +0.150  1 [3]     0      673,874      spares.rst
+metal-3     metal  routed       +0.212   0        +0.150  --        0      673,874      metal.rst
+signoff-9   slane  whole run    +0.284   0        +0.092  0         0 [2]  628,223      signoff.rst
+signoff-9   stop   whole run    +0.125   0        +0.105  1 [3]     0 [2]  673,874      signoff.rst
+signoff-9   metal  whole run    +0.124   0        +0.105  --        0 [2]  673,874      signoff.rst
 ==========  =====  ===========  =======  =======  ======  ========  =====  ===========  =================================
 
 [1] includes the map SRAM; the lanes are black boxes at this level.
@@ -63,8 +68,8 @@ signoff-8   metal  whole run    +0.132   0        +0.106  --        0 [2]  673,7
 
 [3] at the first global route; none was left when detailed routing started.
 
-The worst setup and hold paths of signoff-7 and signoff-8 at each level are
+The worst setup and hold paths of signoff-7 and signoff-9 at each level are
 named in ``worst_paths.rst``. In release 1.2, slane is the spare lane, stop
 the spare top and metal the metal top (``spares.rst``, ``metal.rst``).
 
-Layout pictures: ``lane_placed.png`` and ``top_placed.png`` (run place-2), ``lane_routed.png`` and ``top_routed.png`` (run signoff-5, commit 07228fe), ``top_congestion_before.png`` (route-4) and ``top_congestion_after.png`` (gr-16), ``spare_lane.png``, ``spare_top.png`` (spare-1) and ``metal_top.png`` (metal-2).
+Layout pictures: ``lane_placed.png`` and ``top_placed.png`` (run place-2), ``lane_routed.png`` and ``top_routed.png`` (run signoff-5, commit 07228fe), ``top_congestion_before.png`` (route-4) and ``top_congestion_after.png`` (gr-16), ``spare_lane.png`` (spare-1, unchanged since), ``spare_top.png`` (spare-2) and ``metal_top.png`` (metal-3).

@@ -49,20 +49,20 @@ pgt_top,wire_length_um,2.91718e+06
 pgt_top_metal,bench_clear_cycles,2047
 pgt_top_metal,bench_sustained_from_ns,1.13877e+06
 pgt_top_metal,bench_sustained_to_ns,1.30214e+06
-pgt_top_metal,cell_area_um2,673783
+pgt_top_metal,cell_area_um2,673874
 pgt_top_metal,core_area_um2,7.80759e+06
 pgt_top_metal,die_area_um2,7.87353e+06
-pgt_top_metal,excepted_endpoints,20948
+pgt_top_metal,excepted_endpoints,20936
 pgt_top_metal,exceptions,16
-pgt_top_metal,hold_slack_ns,0.106422
+pgt_top_metal,hold_slack_ns,0.104585
 pgt_top_metal,max_delays_ns,8.333
 pgt_top_metal,multicycles,9
 pgt_top_metal,period_ns,8.333
-pgt_top_metal,power_mw,142.478
-pgt_top_metal,setup_slack_ns,0.13175
+pgt_top_metal,power_mw,142.472
+pgt_top_metal,setup_slack_ns,0.124492
 pgt_top_metal,synth_cells,35416
-pgt_top_metal,timed_endpoints,64848
-pgt_top_metal,wire_length_um,3.09779e+06
+pgt_top_metal,timed_endpoints,64836
+pgt_top_metal,wire_length_um,3.09719e+06
 pgt_top_rxmer,bench_clear_cycles,2047
 pgt_top_rxmer,bench_sustained_from_ns,1.13877e+06
 pgt_top_rxmer,bench_sustained_to_ns,1.30214e+06
@@ -83,17 +83,17 @@ pgt_top_rxmer,wire_length_um,3.05047e+06
 pgt_top_spares,bench_clear_cycles,2047
 pgt_top_spares,bench_sustained_from_ns,1.13877e+06
 pgt_top_spares,bench_sustained_to_ns,1.30214e+06
-pgt_top_spares,cell_area_um2,673783
+pgt_top_spares,cell_area_um2,673874
 pgt_top_spares,core_area_um2,7.80759e+06
 pgt_top_spares,die_area_um2,7.87353e+06
-pgt_top_spares,excepted_endpoints,20944
+pgt_top_spares,excepted_endpoints,20932
 pgt_top_spares,exceptions,16
-pgt_top_spares,hold_slack_ns,0.106424
+pgt_top_spares,hold_slack_ns,0.104585
 pgt_top_spares,max_delays_ns,8.333
 pgt_top_spares,multicycles,9
 pgt_top_spares,period_ns,8.333
-pgt_top_spares,power_mw,142.476
-pgt_top_spares,setup_slack_ns,0.131829
+pgt_top_spares,power_mw,142.471
+pgt_top_spares,setup_slack_ns,0.124949
 pgt_top_spares,synth_cells,35381
-pgt_top_spares,timed_endpoints,64841
-pgt_top_spares,wire_length_um,3.09645e+06
+pgt_top_spares,timed_endpoints,64829
+pgt_top_spares,wire_length_um,3.09552e+06

@@ -555,3 +555,76 @@ spare spread           spare lane pass (worst 193.3 um); spare top fail, 2,649
 masks                  metal top against spare top: Metal1 to Metal4 and Via1
                        to Via3 only
 =====================  =========================================================
+
+Release 1.2: run signoff-9
+--------------------------
+
+``make signoff THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_RUN=signoff-9`` in a clean
+clone of e0cbd12, with the build folder a fresh empty link and HOME empty,
+on 2026-12-21 from 16:30 to 19:28 (178 minutes). It built the lane, the
+released top and the ECO top of release 1.1 as starts, then the spare lane,
+the spare top (with the spare flops of the north-east band built from a
+plain flop and a scan multiplexer, ``runs/spares.rst``) and the metal top
+(cluster c31, ``runs/metal_plan.rst``) to GDS and views, the hand-off (54
+files and a manifest naming e0cbd12 and signoff-9), the three whole runs
+with ``--record``, and the own checks of the three levels. make exited 0.
+Lines from the three runs::
+
+  PASS  frozen       5 of 5 items passed, 154 s
+  PASS  goals        6 of 6 items passed, 0 s
+  SIGNOFF PASS pgt_lane_spares: 30 passed; not applicable: rebuilt, levels, faults, record
+  PASS  frozen       5 of 5 items passed, 313 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        7 of 7 items passed, 0 s
+  SIGNOFF PASS pgt_top_spares: 31 passed; not applicable: rebuilt, faults, record
+  PASS  frozen       11 of 11 items passed, 284 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        7 of 7 items passed, 0 s
+  SIGNOFF PASS pgt_top_metal: 31 passed; not applicable: rebuilt, faults, record
+
+=========================  ==================  ==================  ==================
+figure                     spare lane          spare top           metal top
+=========================  ==================  ==================  ==================
+setup slack                +0.284 ns           +0.125 ns           +0.124 ns
+hold slack                 +0.092 ns           +0.105 ns           +0.105 ns
+power (typ, window)        30.34 mW            142.47 mW           142.47 mW
+IR drop (sign-off)         0.098%              0.764%              0.764%
+synthesized cells          28,946              35,381              35,416
+cells added (goal)         781 (950)           1,173 (1,250)       0 (0)
+cells moved, removed,      0, 0, 0             0, 0, 0             0, 0, 0
+resized
+nets rerouted (goal)       596 (1,000)         1,531 (1,600)       16 (20)
+mutants (all, control)     26 of 30, 18 of 20  27 of 30, 15 of 20  27 of 30, 15 of 20
+lines, branches            98.05%, 96.75%      98.95%, 98.43%      98.96%, 98.43%
+DRC, LVS                   clean               clean               clean
+=========================  ==================  ==================  ==================
+
+``runs/signoff.csv`` is this run's record. The spare lane is the same
+database as in signoff-8, and its figures repeat.
+
+Own checks, same run:
+
+=====================  =========================================================
+check                  result
+=====================  =========================================================
+four-state reset       pass on release 1.1's RTL and on the patched RTL
+stagger (RTL)          pass, 39 fine-grain gates on the scan enable
+scan shift             8 chains, every bit through, spare and metal top
+MBIST (final netlist)  clean run and a stuck bit in each of the 17 SRAMs, each
+                       raising its own fail flag alone, spare and metal top
+flat timing            with the four spare lanes, every mode at slow and fast:
+                       spare top setup +0.094 ns, hold +0.012 ns; metal top
+                       setup +0.075 ns, hold +0.012 ns
+stagger timing         8 chains of 3,186 to 3,187 flops, launches at least
+                       6.646 ns apart
+hold buffers           lane 0.85%, top 1.87% of cell area (limit 10%)
+idle power             7.52% of full load (8.417 of 111.968 mW, typ, estimate)
+IR drop, 1.25 times    workload: top 0.828% (VSS), total 0.918%; shift: top
+                       0.574%, total 0.612% (typ, estimate)
+floorplan              spare lane pass; spare top and metal top: channels hold
+                       307 link repeaters and 9 diodes on link nets only
+spare spread           spare lane pass (worst 193.3 um), spare top pass (worst
+                       flop 196.3 um), metal top pass (worst flop 196.4 um)
+masks                  metal top against spare top: Metal1 to Metal4 and Via1
+                       to Via3 only
+=====================  =========================================================

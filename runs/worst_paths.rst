@@ -482,21 +482,26 @@ Not done
 Release 1.2
 -----------
 
-The three levels of release 1.2 were signed off in run signoff-8
+The three levels of release 1.2 were signed off in run signoff-9
 (``runs/signoff.rst``). The tables below are written by
 ``scripts/worst_paths.py`` from their sign-off folders and were not
 edited. The spare lane's worst setup is the scan enable port into a
 spare flop in capture, against the port's budget of half the period; the
 spare top and the metal top keep the ECO top's ``dm_ready`` path to
-``u_last_gate``, 22 ps lower than in signoff-7, and their worst hold is a
-scan path. The metal top's worst setup and hold equal the spare top's, so
-the change's own paths are not the worst. The spare lane's setup path would
-recover by joining that spare flop's scan enable to a net of the enable's
-tree nearer its root: the spare stage takes the nearest net with room, and
-this one is late in capture. The ``dm_ready`` path recovers as above.
+``u_last_gate``, 29 and 30 ps lower than in signoff-7, and their worst hold
+is a scan path into the register block, whose capture clock is late by
+0.161 ns. The metal top's worst setup is 0.5 ps below the spare top's and
+its worst hold equals it, so the change's own paths are not the worst. The
+spare lane's setup path would recover by joining that spare flop's scan
+enable to a net of the enable's tree nearer its root: the spare stage takes
+the nearest net with room, and this one is late in capture. The
+``dm_ready`` path recovers as above. (In signoff-8, before the spare flops
+of the north-east band and the change in c31, the two tops gave +0.1318 ns
+setup on the same path and +0.1064 ns hold on a scan path into
+``u_dp.u_in_dist.gap_timer[7]``.)
 
 pgt_lane_spares
-~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~
 
 =====  ==================================  ======================================  =======================  ==========  =============================================================  ====================================================================
 check  start                               end                                     mode, corner             slack (ns)  dominant stage                                                 same path within 1 ps
@@ -506,22 +511,21 @@ hold   u_mbist.bist_addr[0]$_DFFE_PN0P_/Q  u_store.u_bank0.u_macro/A_BIST_ADDR[0
 =====  ==================================  ======================================  =======================  ==========  =============================================================  ====================================================================
 
 pgt_top_spares
-~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~
 
-=====  ====================================================  ===========================================  =======================  ==========  =================================================  =================================================================
-check  start                                                 end                                          mode, corner             slack (ns)  dominant stage                                     same path within 1 ps
-=====  ====================================================  ===========================================  =======================  ==========  =================================================  =================================================================
-setup  dm_ready                                              u_rxmer.u_last_gate.u_cell/GATE              capture slow_1p08V_125C  +0.1318     boundary: port budget (3.300 ns)                   func slow_1p08V_125C, bist slow_1p08V_125C
-hold   u_dp.u_out_merge.g_lane[0].entries[68]$_DFFE_PP0P_/Q  u_dp.u_in_dist.gap_timer[7]$_DFFE_PP0P_/SCD  capture fast_1p32V_m40C  +0.1064     clock: capture clock later than launch (0.178 ns)  func fast_1p32V_m40C, shift fast_1p32V_m40C, bist fast_1p32V_m40C
-=====  ====================================================  ===========================================  =======================  ==========  =================================================  =================================================================
+=====  ==============================  ====================================  =======================  ==========  =================================================  ===================================================================
+check  start                           end                                   mode, corner             slack (ns)  dominant stage                                     same path within 1 ps
+=====  ==============================  ====================================  =======================  ==========  =================================================  ===================================================================
+setup  dm_ready                        u_rxmer.u_last_gate.u_cell/GATE       capture slow_1p08V_125C  +0.1249     boundary: port budget (3.300 ns)                   func slow_1p08V_125C, bist slow_1p08V_125C
+hold   u_dp.u_fit.mu_2[3]$_DFF_PP0_/Q  u_regs.mer_select[3]$_DFFE_PP0P_/SCD  shift fast_1p32V_m40C    +0.1046     clock: capture clock later than launch (0.161 ns)  func fast_1p32V_m40C, capture fast_1p32V_m40C, bist fast_1p32V_m40C
+=====  ==============================  ====================================  =======================  ==========  =================================================  ===================================================================
 
 pgt_top_metal
-~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~
 
-=====  ====================================================  ===========================================  =======================  ==========  =================================================  =================================================================
-check  start                                                 end                                          mode, corner             slack (ns)  dominant stage                                     same path within 1 ps
-=====  ====================================================  ===========================================  =======================  ==========  =================================================  =================================================================
-setup  dm_ready                                              u_rxmer.u_last_gate.u_cell/GATE              capture slow_1p08V_125C  +0.1318     boundary: port budget (3.300 ns)                   func slow_1p08V_125C, bist slow_1p08V_125C
-hold   u_dp.u_out_merge.g_lane[0].entries[68]$_DFFE_PP0P_/Q  u_dp.u_in_dist.gap_timer[7]$_DFFE_PP0P_/SCD  capture fast_1p32V_m40C  +0.1064     clock: capture clock later than launch (0.178 ns)  func fast_1p32V_m40C, shift fast_1p32V_m40C, bist fast_1p32V_m40C
-=====  ====================================================  ===========================================  =======================  ==========  =================================================  =================================================================
-
+=====  ==============================  ====================================  =======================  ==========  =================================================  ===================================================================
+check  start                           end                                   mode, corner             slack (ns)  dominant stage                                     same path within 1 ps
+=====  ==============================  ====================================  =======================  ==========  =================================================  ===================================================================
+setup  dm_ready                        u_rxmer.u_last_gate.u_cell/GATE       capture slow_1p08V_125C  +0.1245     boundary: port budget (3.300 ns)                   func slow_1p08V_125C, bist slow_1p08V_125C
+hold   u_dp.u_fit.mu_2[3]$_DFF_PP0_/Q  u_regs.mer_select[3]$_DFFE_PP0P_/SCD  shift fast_1p32V_m40C    +0.1046     clock: capture clock later than launch (0.161 ns)  func fast_1p32V_m40C, capture fast_1p32V_m40C, bist fast_1p32V_m40C
+=====  ==============================  ====================================  =======================  ==========  =================================================  ===================================================================
