@@ -21,27 +21,35 @@ new result is there.
 
 ## Release 1.2
 
-Release 1.2 is not yet released: its three levels are signed off, and one
-own check, the spread of the spare cells, fails (Open items). It puts spare cells into the lane and the top, and makes the first
+Release 1.2 is the commit that records run release-3 (`runs/releases.rst`).
+It puts spare cells into the lane and the top, and makes the first
 metal-only change with them: `STATUS.mer_ready` (bit 9), a sticky flag that
 tells the host that the RxMER summary holds a new result (interface,
 `STATUS`). Its design, flow, constraints and checks are those of commit
-68b5cbf; the commits after it add layout pictures, document fixes and run
-records.
+e0cbd12; the commits after it add run records, document fixes and layout
+pictures.
 
-- Run signoff-8, `make signoff THREADS=4 SIGNOFF_JOBS=8` in a clean clone of
-  68b5cbf with an empty build folder and an empty HOME (156 minutes), built the
-  lane, the released top and the ECO top of release 1.1 as starts, then the
-  spare lane, the spare top and the metal top to GDS, the hand-off (53 files
-  and a manifest), and gave `SIGNOFF PASS` for `pgt_lane_spares` (30 checks),
-  `pgt_top_spares` (31) and `pgt_top_metal` (31, frozen 11 of 11 with the
-  base layers and Metal5 to TopMetal2 held, goals 0 cells added, removed,
-  moved or resized and 16 nets rerouted). Every own check on the three
-  levels passed in the same run but the spare-spread check, which fails
-  on the spare top (2,649 sites without a free spare flop within 200 um) and
-  on the metal top (3,322 sites; also AOI and multiplexer near c30), so make
-  ended with status 2 (Open items). `runs/signoff.csv` is its record
-  (`runs/signoff.rst`, Release 1.2: run signoff-8).
+- Run signoff-9, `make signoff THREADS=4 SIGNOFF_JOBS=8` in a clean clone of
+  e0cbd12 with an empty build folder and an empty HOME (178 minutes), built
+  the lane, the released top and the ECO top of release 1.1 as starts, then
+  the spare lane, the spare top and the metal top to GDS, the hand-off (54
+  files and a manifest), and gave `SIGNOFF PASS` for `pgt_lane_spares` (30
+  checks), `pgt_top_spares` (31) and `pgt_top_metal` (31, frozen 11 of 11
+  with the base layers and Metal5 to TopMetal2 held, goals 0 cells added,
+  removed, moved or resized and 16 nets rerouted). Every own check on the
+  three levels passed in the same run, the spare spread included, and make
+  exited 0. `runs/signoff.csv` is its record (`runs/signoff.rst`, Release
+  1.2: run signoff-9).
+- Run release-3, `make release THREADS=4 SIGNOFF_JOBS=8` in the same clone
+  after signoff-9: RELEASE_LINE
+- Run signoff-8 (commit 68b5cbf) came before and did not sign it off: the
+  spare-spread check failed on the spare top (2,649 sites without a free
+  spare flop within 200 um in the spine's north-east band) and on the metal
+  top (also AOI and multiplexer near cluster c30). The fixes are a spare
+  flop built from a plain flop and a scan multiplexer where no gap takes a
+  scan flop near its grid point (`runs/spares.rst`), and a metal plan that
+  weighs every arrangement in each cluster, with whole branches of the tie
+  nets taken off at the cut pins (`runs/metal_plan.rst`, `runs/metal.rst`).
 
 What changed, against release 1.1:
 
@@ -49,14 +57,17 @@ What changed, against release 1.1:
   16 spares and 5 tie cells on a 6 by 6 grid over the lane's rows and a 3 by
   16 grid over the spine, in place of filler with every released cell
   locked. Lane: 576 spares, 180 ties, 15 leaf buffers and 10 hold cells
-  (781 cells added, 0 moved, resized or removed). Top: 768 spares, 240
-  ties, 45 leaf buffers and hold cells on the scan paths (1,162 cells added
-  by sign-off's count, 0 moved, resized or removed). Spare flops sit on
+  (781 cells added, 0 moved, resized or removed). Top: 768 spares (three of
+  their flops each a plain flop with a scan multiplexer), 240 ties, 45 leaf
+  buffers and 117 hold cells on the scan paths (1,173 cells added by
+  sign-off's count, 0 moved, resized or removed). Spare flops sit on
   register leaves of their level's own tree or on a leaf buffer of their
   cluster, and are stitched into the chains (lane segments 652 to 653,
-  chains 3,186 to 3,187). The spare-cell views are part of the hand-off.
+  chains 3,186 to 3,187). Every row site of the lane and the spine has a
+  free spare of each kind within 200 um, before and after the metal
+  change. The spare-cell views are part of the hand-off.
 - The metal-only change (`runs/metal_plan.rst`, `runs/metal.rst`): four
-  spare gates and a spare flop of cluster c30, found and proved by
+  spare gates and a spare flop of cluster c31, found and proved by
   `flow/metal/plan.py`, joined by rewiring only: 0 cells added, removed,
   moved or resized, 16 nets rerouted, and only Metal1 to Metal4 and Via1 to
   Via3 differ from the spare top (`masks/changed_masks.txt` in the
@@ -68,25 +79,25 @@ What changed, against release 1.1:
   `runs/worst_paths.rst`; findings M1 to M8 of the review of the change are
   in `doc/design_review.rst`.
 
-Top figures, release 1.1 (signoff-7, ECO top) against release 1.2 (signoff-8,
+Top figures, release 1.1 (signoff-7, ECO top) against release 1.2 (signoff-9,
 metal top):
 
 | figure | release 1.1 | release 1.2 |
 |---|---|---|
-| sign-off setup / hold slack | +0.154 / +0.126 ns | +0.132 / +0.106 ns |
-| flat timing with the lanes, setup / hold | +0.118 / +0.027 ns | +0.099 / +0.024 ns |
+| sign-off setup / hold slack | +0.154 / +0.126 ns | +0.124 / +0.105 ns |
+| flat timing with the lanes, setup / hold | +0.118 / +0.027 ns | +0.075 / +0.012 ns |
 | synthesized cells (all / without buffers and ties) | 35,381 / 34,392 | 35,416 / 34,461 |
-| cells after routing, without fill | 42,676 | 43,838, of which 1,008 spares and ties |
-| cells added, moved, removed, resized by the stage (sign-off) | 2,120, 137, 449, 0 (ECO) | spare top 1,162, 0, 0, 0; metal top 0, 0, 0, 0 |
-| nets rerouted by the stage (sign-off) | 5,376 (ECO) | spare top 1,520; metal top 16 |
-| cell area (spares and ties) | 657,054 um2 | 673,783 um2 (14,718 um2) |
-| power, sustained workload (sign-off) | 138.69 mW | 142.48 mW |
+| cells after routing, without fill | 42,676 | 43,849, of which 1,011 spares, scan multiplexers and ties |
+| cells added, moved, removed, resized by the stage (sign-off) | 2,120, 137, 449, 0 (ECO) | spare top 1,173, 0, 0, 0; metal top 0, 0, 0, 0 |
+| nets rerouted by the stage (sign-off) | 5,376 (ECO) | spare top 1,531; metal top 16 |
+| cell area (spares, scan multiplexers and ties) | 657,054 um2 | 673,874 um2 (14,729 um2) |
+| power, sustained workload (sign-off) | 138.69 mW | 142.47 mW |
 | IR drop (sign-off) | 0.746% | 0.764% |
 | IR drop at 1.25 times, total workload / shift (estimate) | 0.896% / 0.605% | 0.918% / 0.612% |
-| idle power against full load (estimate) | 6.80% | 7.51% |
+| idle power against full load (estimate) | 6.80% | 7.52% |
 | chains | 8 of 3,138 to 3,139 flops | 8 of 3,186 to 3,187 flops |
-| stagger launch separation | 7.308 ns | 6.964 ns |
-| hold buffers, top | 1.52% | 1.86% |
+| stagger launch separation | 7.308 ns | 6.646 ns |
+| hold buffers, top | 1.52% | 1.87% |
 | masks that differ from the start | all (new base layers) | Metal1 to Metal4, Via1 to Via3 (from the spare top) |
 | mutants (all, control) | 27 of 30, 15 of 20 | 27 of 30, 15 of 20 |
 | coverage (lines, branches) | 98.95%, 98.43% | 98.96%, 98.43% |
@@ -253,9 +264,12 @@ make ci              # the landing checks: model, own checks, bench, coverage an
 make all             # both levels to routed GDS and views
 make eco             # the ECO top of release 1.1 on the released top, with its GDS and views
 make eco-checks      # every own check on the ECO top with the lane
-make handoff         # hand-off of the ECO top and the lane: views, constraints, chains, IR reports, manifest
-make signoff         # all three from the sources, three whole sign-off runs with --record, own checks on the ECO top
-make release         # all three from the sources, three whole runs under the release bars, the hand-off
+make spares          # release 1.2: spare cells into the lane and the ECO top (spare lane, spare top), GDS and views
+make metal           # release 1.2: STATUS.mer_ready by rewiring spares of the spare top (metal top), GDS, views, masks
+make spare-checks metal-checks  # every own check on the spare lane, the spare top and the metal top
+make handoff         # hand-off of release 1.2 (metal top, spare lane): views, constraints, chains, spare views, masks, manifest
+make signoff         # every level from the sources, the three 1.2 whole sign-off runs with --record, their own checks
+make release         # every level from the sources, the three 1.2 whole runs under the release bars, the hand-off
 make drc-extra-top   # the kit's extra DRC rules on the routed ECO top (DRC_EXTRA_CONFIG=pgt_top for the released top)
 make check-antenna-strict  # antenna rules read stage by stage on the merged GDS of the ECO top (30 minutes)
 make netlist-checks  # scan shift, MBIST, flat timing, stagger and hold on the routed netlists
@@ -271,20 +285,18 @@ a core reset (design review R6, after the bench run apb failed).
 
 ## Open items
 
-- Release 1.2 is not yet released. The spare-spread check fails on the
-  spare top: 2,649 of 548,861 spine sites in the north-east band have no
-  free spare flop within 200 um (worst 247.4 um), because release 1.1's ECO
-  left no free run of 16.8 um there and released cells may not move
-  (`runs/spares.rst`). On the metal top it fails for those sites and, near
-  cluster c30, for 170 sites without a free AOI and 673 without a free
-  multiplexer within 200 um: within 250 um of the answer register only c31
-  keeps the reach, and its AOI's pin cannot be reached with every other
-  wire held; farther clusters broke the slew limit and setup
-  (`runs/metal.rst`). Both are in `signoff/pending`. The release run
-  (`make release`) and the 1.2 naming wait on them.
 - The flat DRC of release 1.2's merged GDS with the kit's extra rules, run
-  alone on the machine, was not run: it needs the machine to itself for
-  hours, and the sign-off run of the release took it this session.
+  alone on the machine with each part's peak memory and time recorded, was
+  not run: it needs the machine to itself for hours, and the release's
+  sign-off and release runs (signoff-9, release-3) took this session's
+  machine time. No flat verdict with the extra rules exists for any
+  release; the whole runs check the tops with the kit's main rules, with
+  the lanes as black boxes on their own passing runs, which include the
+  extra rules.
+- The stagger timing check follows a spare flop's scan data through its
+  scan multiplexer and fails where the multiplexer's output feeds anything
+  but that flop's D; that failing branch has not been seen on a bad input
+  (`runs/spares.rst`).
 - The kit's extra DRC rules were run on the ECO top with the lanes as black
   boxes (drc-extra-3, pass). Both flat checks of the merged GDS with them
   lost parts to the kernel for memory (8 to 18 GB a part) while other runs
