@@ -60,6 +60,9 @@ metal-3     metal  routed       +0.212   0        +0.150  --        0      673,8
 signoff-9   slane  whole run    +0.284   0        +0.092  0         0 [2]  628,223      signoff.rst
 signoff-9   stop   whole run    +0.125   0        +0.105  1 [3]     0 [2]  673,874      signoff.rst
 signoff-9   metal  whole run    +0.124   0        +0.105  --        0 [2]  673,874      signoff.rst
+release-3   slane  release      +0.284   0        +0.092  0         0 [2]  628,223      signoff.rst
+release-3   stop   release      +0.125   0        +0.105  1 [3]     0 [2]  673,874      signoff.rst
+release-3   metal  release      +0.124   0        +0.105  --        0 [2]  673,874      signoff.rst
 ==========  =====  ===========  =======  =======  ======  ========  =====  ===========  =================================
 
 [1] includes the map SRAM; the lanes are black boxes at this level.

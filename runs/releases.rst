@@ -10,6 +10,7 @@ release  commit    design as of  runs                   contents
 =======  ========  ============  =====================  ===========================================
 1.0      2691aa8   acbe9ef       signoff-5, release-1   lane and top; hand-off of 50 files
 1.1      c010690   0fec276       signoff-7, release-2   lane, released top, ECO top; hand-off of 50 files
+1.2      below     e0cbd12       signoff-9, release-3   spare lane, spare top, metal top; hand-off of 54 files
 =======  ========  ============  =====================  ===========================================
 
 Release 1.0 is commit 2691aa8. Its design, flow, constraints and checks are
@@ -39,3 +40,20 @@ signoff-6e came before and did not sign it off (frozen placement of one
 released cell, fixed in 59ba974). To rebuild it, check out c010690 and run
 ``make all eco`` or ``make release``. Release 1.0 still builds from its own
 commit, 2691aa8.
+
+Release 1.2 is the commit that adds this paragraph and the release-3
+record. Its design, flow, constraints and checks are those of commit
+e0cbd12; the commits after it add run records, the README's release
+section, document fixes and layout pictures. Run signoff-9 was ``make
+signoff`` in a clean clone of e0cbd12 with an empty build folder and an
+empty HOME, and gave SIGNOFF PASS for the spare lane, the spare top and the
+metal top, with every own check on the three passing and make exiting 0.
+Run release-3 was ``make release`` in the same clone and build folder right
+after it, and passed the release bars at all three (lane mutants 27 of 30
+and 18 of 20 there, 26 of 30 in signoff-9: mutant 10 was proved equivalent
+within the time limit this time), with the hand-off built from the metal
+top and the spare lane (``runs/signoff.rst``). Runs signoff-8 (68b5cbf)
+came before and did not sign it off (the spare spread failed on both tops).
+To rebuild it, check out the release commit and run ``make all eco spares
+metal`` or ``make release``. Releases 1.0 and 1.1 still build from their
+own commits, 2691aa8 and c010690.

@@ -628,3 +628,21 @@ spare spread           spare lane pass (worst 193.3 um), spare top pass (worst
 masks                  metal top against spare top: Metal1 to Metal4 and Via1
                        to Via3 only
 =====================  =========================================================
+
+Run release-3 was ``make release THREADS=4 SIGNOFF_JOBS=8
+SIGNOFF_RUN=release-3`` in the same clone and build folder right after
+signoff-9, from 19:28 to 20:31, and exited 0. Lines from the three runs::
+
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS pgt_lane_spares: 31 passed; not applicable: rebuilt, levels, faults
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS pgt_top_spares: 32 passed; not applicable: rebuilt, faults
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS pgt_top_metal: 32 passed; not applicable: rebuilt, faults
+
+Mutants: lane 27 of 30 and 18 of 20 (survivors 1, 4 and 21, 90 and 104;
+mutant 10 was proved equivalent this time), spare top and metal top 27 of
+30 and 15 of 20 with the survivors of signoff-9. The hand-off has 54 files
+and a manifest naming e0cbd12, marked dirty because signoff-9 had rewritten
+``runs/signoff.csv`` in that clone (committed as written), and run
+release-3.

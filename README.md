@@ -41,7 +41,12 @@ pictures.
   exited 0. `runs/signoff.csv` is its record (`runs/signoff.rst`, Release
   1.2: run signoff-9).
 - Run release-3, `make release THREADS=4 SIGNOFF_JOBS=8` in the same clone
-  after signoff-9: RELEASE_LINE
+  after signoff-9, on 2026-12-21 from 19:28 to 20:31, exited 0: SIGNOFF
+  PASS under `--release` for `pgt_lane_spares` (31 checks), `pgt_top_spares`
+  (32) and `pgt_top_metal` (32), the record within 2% of signoff-9's, and
+  the 1.2 hand-off (54 files and a manifest naming e0cbd12 and release-3;
+  the manifest marks the tree dirty, since signoff-9 had rewritten
+  `runs/signoff.csv` there, which is committed as it was written).
 - Run signoff-8 (commit 68b5cbf) came before and did not sign it off: the
   spare-spread check failed on the spare top (2,649 sites without a free
   spare flop within 200 um in the spine's north-east band) and on the metal
