@@ -10,7 +10,7 @@ release  commit    design as of  runs                   contents
 =======  ========  ============  =====================  ===========================================
 1.0      2691aa8   acbe9ef       signoff-5, release-1   lane and top; hand-off of 50 files
 1.1      c010690   0fec276       signoff-7, release-2   lane, released top, ECO top; hand-off of 50 files
-1.2      below     e0cbd12       signoff-9, release-3   spare lane, spare top, metal top; hand-off of 54 files
+1.2      8b11072   e0cbd12       signoff-9, release-3   spare lane, spare top, metal top; hand-off of 54 files
 =======  ========  ============  =====================  ===========================================
 
 Release 1.0 is commit 2691aa8. Its design, flow, constraints and checks are
@@ -41,7 +41,7 @@ released cell, fixed in 59ba974). To rebuild it, check out c010690 and run
 ``make all eco`` or ``make release``. Release 1.0 still builds from its own
 commit, 2691aa8.
 
-Release 1.2 is the commit that adds this paragraph and the release-3
+Release 1.2 is commit 8b11072, which adds this paragraph and the release-3
 record. Its design, flow, constraints and checks are those of commit
 e0cbd12; the commits after it add run records, the README's release
 section, document fixes and layout pictures. Run signoff-9 was ``make

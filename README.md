@@ -21,7 +21,7 @@ new result is there.
 
 ## Release 1.2
 
-Release 1.2 is the commit that records run release-3 (`runs/releases.rst`).
+Release 1.2 is commit 8b11072, which records run release-3 (`runs/releases.rst`).
 It puts spare cells into the lane and the top, and makes the first
 metal-only change with them: `STATUS.mer_ready` (bit 9), a sticky flag that
 tells the host that the RxMER summary holds a new result (interface,
