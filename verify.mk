@@ -91,9 +91,14 @@ ci: model checks ci-signoff ci-flow early
 # once a release, on a routed top, from a copy of its configuration with them switched on:
 # DRC_EXTRA_CONFIG=pgt_top_metal checks the metal top of release 1.2, pgt_top_rxmer the ECO top of
 # release 1.1, pgt_top the released top.
+# The merged GDS checked flat runs each part of the rules for up to 3 hours alone (the sign-off
+# command's limit for a large die); DRC_EXTRA_PATIENCE multiplies that limit in the copy, since one
+# part of an earlier flat run took 159 minutes beside other work.
 DRC_EXTRA_CONFIG ?= pgt_top_metal
+DRC_EXTRA_PATIENCE ?= 2
 drc-extra-top:
 	@mkdir -p $(BUILD)/signoff
-	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(DRC_EXTRA_CONFIG).toml > $(BUILD)/signoff/$(DRC_EXTRA_CONFIG)_extra_rules.toml
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e '1a patience = $(DRC_EXTRA_PATIENCE)' signoff/$(DRC_EXTRA_CONFIG).toml > $(BUILD)/signoff/$(DRC_EXTRA_CONFIG)_extra_rules.toml
 	grep -q '^extra_rules = true$$' $(BUILD)/signoff/$(DRC_EXTRA_CONFIG)_extra_rules.toml
+	grep -q '^patience = $(DRC_EXTRA_PATIENCE)$$' $(BUILD)/signoff/$(DRC_EXTRA_CONFIG)_extra_rules.toml
 	$(SIGNOFF) run $(BUILD)/signoff/$(DRC_EXTRA_CONFIG)_extra_rules.toml --only drc -j $(THREADS) --out $(BUILD)/signoff/drc_extra_$(DRC_EXTRA_CONFIG)
