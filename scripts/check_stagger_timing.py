@@ -324,6 +324,8 @@ def trace_chains(design, scan_in_ports, scan_out_ports):
             if kind == "port":
                 end = name
                 break
+            if kind == "scan multiplexer":
+                fail(f"chain from {port}: the scan multiplexer {name} does not feed its spare flop's D alone")
             if name in visited:
                 fail(f"chain from {port} loops at {name}")
             visited.add(name)
@@ -432,6 +434,29 @@ def bridge_lockup(netlist, lockup, out):
     print(f"wrote {out}: {lockup} bridged, {output.strip()} driven from {data.strip()}")
 
 
+def unhook_scan_mux(netlist, out):
+    """A copy of the netlist in which the first spare scan multiplexer's flop takes its D from the
+    multiplexer's tied A0 net, so that the multiplexer's output feeds nothing. Writes no file and
+    says so when the netlist holds no spare scan multiplexer."""
+    text = read_text(netlist)
+    match = re.search(r"\n\s*\w+\s+(spare_c\d+_scan\d+)\s*\((.*?)\);", text, re.S)
+    if not match:
+        if re.search(r"spare_c\d+_scan", text):
+            fail(f"{netlist} names a spare scan multiplexer that the instance pattern does not read")
+        print(f"no spare scan multiplexer in {netlist}")
+        return
+    name, pins = match.group(1), match.group(2)
+    tied = re.search(r"\.A0\(([^)]*)\)", pins).group(1).strip()
+    output = re.search(r"\.X\(([^)]*)\)", pins).group(1).strip()
+    loads = list(re.finditer(r"\.D\(\s*" + re.escape(output) + r"\s*\)", text))
+    if len(loads) != 1:
+        fail(f"{name}'s output {output} feeds {len(loads)} D pins in {netlist}, not one")
+    load = loads[0]
+    with open(out, "w") as handle:
+        handle.write(text[:load.start()] + f".D({tied})" + text[load.end():])
+    print(f"wrote {out}: the flop after {name} takes its D from {tied}, so {output} feeds nothing")
+
+
 # CHECK
 
 def main():
@@ -447,11 +472,16 @@ def main():
     parser.add_argument("--spread-pct", type=float, default=5.0)
     parser.add_argument("--min-ns", type=float, default=6.0)
     parser.add_argument("--bridge-lockup", help="write a copy of the lane netlist with this latch bridged")
-    parser.add_argument("--write", help="where --bridge-lockup writes")
+    parser.add_argument("--unhook-scan-mux", action="store_true",
+                        help="write a copy of the top netlist whose first spare scan multiplexer feeds nothing")
+    parser.add_argument("--write", help="where --bridge-lockup and --unhook-scan-mux write")
     options = parser.parse_args()
 
     if options.bridge_lockup:
         bridge_lockup(options.lane_netlist, options.bridge_lockup, options.write)
+        return
+    if options.unhook_scan_mux:
+        unhook_scan_mux(options.top_netlist, options.write)
         return
     for name in ("top_netlist", "top_chains", "lane_chains", "liberty"):
         if getattr(options, name) is None:

@@ -4,8 +4,8 @@
 Used beside long DRC runs to record each KLayout part's peak memory and time:
     scripts/peak_rss.py --match klayout --every 5 --out peaks.tsv
 It runs until stopped (SIGTERM or SIGINT) and rewrites the TSV at every sample:
-pid, first seen, last seen (UTC), seconds, peak RSS in GB, and the part's name (the
-"-r DECK" file's stem) or the command line. It also logs the machine's free memory
+pid, first seen, last seen (UTC), seconds, peak RSS in GB, and the part's name (the stem of
+its "-rd report=" file, else of its "-r DECK" file) or the command line. It also logs the machine's free memory
 at its lowest. It reads /proc only and fails if /proc cannot be read.
 """
 import argparse
@@ -31,6 +31,10 @@ def available_kb():
 
 
 def part_name(argv):
+    # a KLayout part is named after its report (-rd report=NAME.lyrdb), else after its deck (-r DECK)
+    for word in argv:
+        if word.startswith("report="):
+            return Path(word.partition("=")[2]).stem
     if "-r" in argv and argv.index("-r") + 1 < len(argv):
         return Path(argv[argv.index("-r") + 1]).stem
     return " ".join(argv)[:120]

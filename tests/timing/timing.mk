@@ -146,7 +146,8 @@ STAGGER_SHIFT_LOGS := $(foreach corner,$(FLAT_CORNERS),$(FLAT_OUT)/shift_$(corne
 check-stagger-timing: $(STAGGER_SHIFT_LOGS) scripts/check_stagger_timing.py
 	@$(STAGGER) --min-ns $(STAGGER_MIN_NS)
 
-# A lane netlist whose lockup latch 3 is bridged, and a separation limit above the clk period, must each fail.
+# A lane netlist whose lockup latch 3 is bridged, a top netlist whose first spare scan multiplexer feeds
+# nothing (on a top that has one), and a separation limit above the clk period, must each fail.
 test-check-stagger-timing: $(STAGGER_SHIFT_LOGS) scripts/check_stagger_timing.py
 	@mkdir -p $(TIMING_BUILD)/tests
 	@$(PYTHON) scripts/check_stagger_timing.py --bridge-lockup scan_lockup_3 --lane-netlist $(TIMING_INPUTS)/lane/final.v \
@@ -157,6 +158,17 @@ test-check-stagger-timing: $(STAGGER_SHIFT_LOGS) scripts/check_stagger_timing.py
 	@grep -q "^STAGGER TIMING FAIL.*lockup" $(TIMING_BUILD)/tests/stagger_bridged.log \
 	  || { echo "the stagger check failed, but not on the lockup latch"; tail -3 $(TIMING_BUILD)/tests/stagger_bridged.log; exit 1; }
 	@echo "failed as expected: $$(grep -m1 '^STAGGER TIMING FAIL' $(TIMING_BUILD)/tests/stagger_bridged.log)"
+	@rm -f $(TIMING_BUILD)/tests/top_unhooked.v
+	@$(PYTHON) scripts/check_stagger_timing.py --unhook-scan-mux --top-netlist $(TIMING_INPUTS)/top/final.v \
+	  --lane-netlist $(TIMING_INPUTS)/lane/final.v --write $(TIMING_BUILD)/tests/top_unhooked.v
+	@if [ -f $(TIMING_BUILD)/tests/top_unhooked.v ]; then \
+	  if $(subst $(TIMING_INPUTS)/top/final.v,$(TIMING_BUILD)/tests/top_unhooked.v,$(STAGGER)) --min-ns $(STAGGER_MIN_NS) \
+	      > $(TIMING_BUILD)/tests/stagger_unhooked.log 2>&1; then \
+	    echo "the stagger check passed a spare scan multiplexer that feeds nothing"; exit 1; fi; \
+	  grep -q "^STAGGER TIMING FAIL.*scan multiplexer" $(TIMING_BUILD)/tests/stagger_unhooked.log \
+	    || { echo "the stagger check failed, but not on the scan multiplexer"; tail -3 $(TIMING_BUILD)/tests/stagger_unhooked.log; exit 1; }; \
+	  echo "failed as expected: $$(grep -m1 '^STAGGER TIMING FAIL' $(TIMING_BUILD)/tests/stagger_unhooked.log)"; \
+	else echo "the scan multiplexer case does not apply: the top has no spare flop built with one"; fi
 	@if $(STAGGER) --min-ns 9.0 > $(TIMING_BUILD)/tests/stagger_tight.log 2>&1; then \
 	  echo "the stagger check passed a separation limit of 9 ns"; exit 1; fi
 	@grep -q "^STAGGER TIMING FAIL.*separation" $(TIMING_BUILD)/tests/stagger_tight.log \
