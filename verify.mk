@@ -102,3 +102,25 @@ drc-extra-top:
 	grep -q '^extra_rules = true$$' $(BUILD)/signoff/$(DRC_EXTRA_CONFIG)_extra_rules.toml
 	grep -q '^patience = $(DRC_EXTRA_PATIENCE)$$' $(BUILD)/signoff/$(DRC_EXTRA_CONFIG)_extra_rules.toml
 	$(SIGNOFF) run $(BUILD)/signoff/$(DRC_EXTRA_CONFIG)_extra_rules.toml --only drc -j $(THREADS) --out $(BUILD)/signoff/drc_extra_$(DRC_EXTRA_CONFIG)
+
+# A flat run (no passing lane run under build/signoff) also checks the kit's SRAMs inside the lanes,
+# which the sign-off command takes as black boxes where they stand in the top. check-drc-extra-markers
+# passes only if every marker of the run is an off-grid vertex of the kit's own SRAM layout at one of
+# its places, and every such vertex outside a black box has its marker; its test moves one marker.
+DRC_EXTRA_OUT      ?= $(BUILD)/signoff/drc_extra_$(DRC_EXTRA_CONFIG)
+DRC_EXTRA_TOP_DEF  ?= $(BUILD)/metal/final.def
+DRC_EXTRA_LANE_DEF ?= $(BUILD)/spare_lane/final.def
+DRC_MARKERS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+DRC_KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+drc_markers = $(DRC_MARKERS_PYTHON) scripts/check_flat_drc_markers.py --top-def $(DRC_EXTRA_TOP_DEF) \
+  --partition pgt_lane=$(DRC_EXTRA_LANE_DEF) --kit-gds $(DRC_KIT_SRAM)/gds --kit-lef $(DRC_KIT_SRAM)/lef --rule metal1_pin_Offgrid
+.PHONY: check-drc-extra-markers test-check-drc-extra-markers
+check-drc-extra-markers:
+	@$(drc_markers) --run $(DRC_EXTRA_OUT)
+test-check-drc-extra-markers:
+	@$(DRC_MARKERS_PYTHON) scripts/check_flat_drc_markers.py --run $(DRC_EXTRA_OUT) --move-one $(BUILD)/tests/drc_markers_moved
+	@if $(drc_markers) --run $(BUILD)/tests/drc_markers_moved > $(BUILD)/tests/drc_markers_moved.log 2>&1; then \
+	  echo "the marker check passed a marker away from the kit's SRAM layout"; exit 1; fi
+	@grep -q "^FLAT DRC MARKERS FAIL: 1 of .* not at an off-grid vertex" $(BUILD)/tests/drc_markers_moved.log \
+	  || { echo "the marker check failed, but not on the moved marker"; tail -3 $(BUILD)/tests/drc_markers_moved.log; exit 1; }
+	@echo "failed as expected: $$(grep '^FLAT DRC MARKERS FAIL' $(BUILD)/tests/drc_markers_moved.log | cut -c1-160)"

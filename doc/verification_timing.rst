@@ -25,8 +25,10 @@ command                             runs                                        
                                     and one that asks for 2 ns of hold slack
 ``make check-stagger-timing``       the chain trace and the group clock         ``STAGGER TIMING PASS``
                                     arrivals of the shift sessions
-``make test-check-stagger-timing``  a lane netlist with lockup latch 3          both runs fail
-                                    bridged, and a separation limit of 9 ns
+``make test-check-stagger-timing``  a lane netlist with lockup latch 3          every run fails
+                                    bridged, a top netlist whose first spare
+                                    scan multiplexer feeds nothing (a top
+                                    with one), and a separation limit of 9 ns
 ``make check-hold-buffers``         the hold buffer share of each level         ``HOLD BUFFERS PASS``
                                                                                 for lane and top
 ``make test-check-hold-buffers``    the lane against a limit of 0.1%            the run fails

@@ -63,6 +63,7 @@ signoff-9   metal  whole run    +0.124   0        +0.105  --        0 [2]  673,8
 release-3   slane  release      +0.284   0        +0.092  0         0 [2]  628,223      signoff.rst
 release-3   stop   release      +0.125   0        +0.105  1 [3]     0 [2]  673,874      signoff.rst
 release-3   metal  release      +0.124   0        +0.105  --        0 [2]  673,874      signoff.rst
+drc-extra-4 metal  flat DRC     --       --       --      --        [4]    --           drc_extra_top.rst
 ==========  =====  ===========  =======  =======  ======  ========  =====  ===========  =================================
 
 [1] includes the map SRAM; the lanes are black boxes at this level.
@@ -70,6 +71,10 @@ release-3   metal  release      +0.124   0        +0.105  --        0 [2]  673,8
 [2] the kit's DRC deck; the router's checker found none either.
 
 [3] at the first global route; none was left when detailed routing started.
+
+[4] the merged GDS read flat with the kit's extra rules, alone on the machine:
+no marker of the extra rules; 4,096 ``metal1_pin_Offgrid`` markers, all in
+the kit's own SRAM layout inside the lanes (open as a ``tool:`` row).
 
 The worst setup and hold paths of signoff-7 and signoff-9 at each level are
 named in ``worst_paths.rst``. In release 1.2, slane is the spare lane, stop

@@ -4,17 +4,98 @@ The top's DRC with the kit's extra rules
 The top's whole sign-off runs set ``extra_rules = false`` in ``[decks]``,
 and the release bars leave the kit's extra rules out at both levels,
 because each level has over 10,000 cells. The lane's whole runs include
-them (run signoff-7: ``PASS drc 3 of 3``). ``make drc-extra-top`` runs the
-top's DRC once with them, from a copy of the top's configuration with
-``extra_rules = true`` and ``--only drc``, in its own output folder. It
-checks the ECO top of release 1.1 (``DRC_EXTRA_CONFIG=pgt_top_rxmer``, the
-default) or the released top (``DRC_EXTRA_CONFIG=pgt_top``).
+them (run signoff-9: ``PASS drc`` on the spare lane). ``make drc-extra-top``
+runs the top's DRC once with them, from a copy of the top's configuration
+with ``extra_rules = true``, ``patience = 2`` (each part may take up to 6
+hours in place of 3) and ``--only drc``, in its own output folder. It
+checks the metal top of release 1.2 (``DRC_EXTRA_CONFIG=pgt_top_metal``,
+the default), the ECO top of release 1.1 (``pgt_top_rxmer``) or the
+released top (``pgt_top``).
 
 The sign-off command takes a lane as a black box when it finds the lane's
-passing run in ``build/signoff/pgt_lane``; it then checks the top's own
-shapes and the lane's edge, and the lane's inside rests on the lane's own
-run, extra rules included. Without that run it checks the merged GDS
-flat, lanes and their SRAMs included, which needs far more memory and time.
+passing run under ``build/signoff``; it then checks the top's own shapes
+and the lane's edge, and the lane's inside rests on the lane's own run,
+extra rules included. Without that run it checks the merged GDS flat,
+lanes and their SRAMs included, which needs far more memory and time. With
+more than two jobs it cuts the extra rules into six parts (``extra0`` to
+``extra5``) and the main rules into three (``wells``, ``front``,
+``back``), and runs as many parts at once as it has jobs, at most four. It
+offers no way to run one part alone: three jobs is the fewest that still
+cuts the extra rules, so three parts ran at a time below.
+
+Run drc-extra-4 (flat, alone; release 1.2)
+------------------------------------------
+
+Release 1.2's hand-off GDS checked flat, with the extra rules, alone on the
+machine (15 cores, 47 GB, nothing else running but the memory sampler).
+``make drc-extra-top THREADS=3`` in a clean clone of commit af422ec, on
+2026-12-21 from 20:55:53 to 00:24:21 UTC (3 h 28 min), with a build folder
+that held only the routed metal top and spare lane of run signoff-9 (the
+clone of e0cbd12, files linked, not rebuilt) and no sign-off run, so no
+lane was a black box. The run's inputs, by SHA-256 in its report, are the
+hand-off's two GDS files (``build/metal/final.gds`` 553b4038...,
+``build/spare_lane/final.gds`` fba79e9c..., as in the release-3 manifest).
+``scripts/peak_rss.py`` sampled each KLayout part every 5 s::
+
+  part    rules                                   started  seconds  peak GB
+  extra0  extra, front end (NW to pSD, 181 outputs)  21:02    8,779   18.4
+  extra1  extra, LU.a                              21:02    3,203    6.4
+  extra4  extra, LU.c and LU.c1                    21:02    6,030   10.4
+  extra2  extra, LU.d                              21:56    4,243   10.4
+  extra3  extra, LU.d1                             22:43    4,333   12.3
+  extra5  extra, metals, vias and fill (c, d)      23:07    1,749    9.4
+  wells   main, wells                              23:29      506    2.2
+  front   main, front end                          23:36    1,851   14.1
+  back    main, back end, grid, angle, pins        23:55    1,721   10.5
+
+The parts front and back ran on two threads each, the others on one. The
+machine's free memory fell to 8.3 GB at its lowest (extra0, extra3 and
+extra5 side by side), and every part finished; ``/usr/bin/time`` on make
+gave 20.6 GB as the largest process's peak (the sampler, at 5 s, saw
+18.4 GB) and 267% CPU. Every part of the extra rules found no marker. The
+verdict::
+
+  FAIL  drc          3 of 4 items passed, 12506 s
+          fail rule/metal1_pin_Offgrid: 4096 of '3.1 metal1_pin_Offgrid: metal1_pin layer is Offgrid
+               (All features are on a drawing grid of 5 nm)' at (1937.49, 2737.74) in pgt_top, ...
+          note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+          note: density was not checked
+  SIGNOFF FAIL pgt_top_metal_extra_rules (not signed off): 0 passed; failed: drc; not run: ...
+
+The GDS held to the database (``gds/wires``, ``gds/cells`` pass) and the
+deck ran 862 rules. The one failing rule is in the main rules' grid table
+(part ``back``), not in the extra rules; run drc-extra-2 below found the
+same 4,096 markers. Its 4,096 markers are all in the kit's
+SRAM ``RM_IHPSG13_1P_512x32_c2_bm_bist``: the kit's GDS of that SRAM
+draws 128 Metal1 pin shapes (layer 8/2) off the 5 nm grid in its cell
+``RM_IHPSG13_1P_BLDRV`` (for example x = 235.351 um), 512 vertices, and
+each lane places the SRAM twice, so 8 places x 512 = 4,096.
+``make check-drc-extra-markers`` (``scripts/check_flat_drc_markers.py``)
+reads the run's report and marker files, the top's and the lane's DEF and
+the kit's SRAM GDS and LEF, and passes only if every marker is a single
+point at one of those vertices, placed through the lane's and the SRAM's
+orientations, and every such vertex outside a black box has its marker::
+
+  FLAT DRC MARKERS PASS: 4096 markers of metal1_pin_Offgrid, every one an off-grid vertex of the kit's own layout on layer 8/2
+    RM_IHPSG13_1P_512x32_c2_bm_bist: 512 off-grid vertices in the kit's GDS, in RM_IHPSG13_1P_BLDRV (128 shapes); 8 places, 4096 markers
+    RM_IHPSG13_1P_256x64_c2_bm_bist: 1024 off-grid vertices in the kit's GDS; 1 places, no marker (a black box in the run)
+    RM_IHPSG13_2P_512x32_c2_bm_bist: 0 off-grid vertices in the kit's GDS; 8 places, no marker (no marker expected)
+
+Its test (``make test-check-drc-extra-markers``) moves one marker by 1 um
+and is seen to fail: ``FLAT DRC MARKERS FAIL: 1 of 4096 markers are not at
+an off-grid vertex of the kit's own SRAM layout``.
+
+So no marker lies in the project's own shapes, and none can be fixed at
+its cause in the project: the shapes are the kit's SRAM layout, which the
+project neither changes nor copies. The top's own SRAM of the same family
+(``RM_IHPSG13_1P_256x64_c2_bm_bist``, 1,024 such vertices) is not checked
+inside in the same run, because the command takes the kit's macros as
+black boxes where they stand in the top; it does not do so for the kit's
+SRAMs inside a partition read flat. That is listed as an open item of the
+command in ``signoff/pending`` (row
+``pgt_top_metal_extra_rules:drc:rule/metal1_pin_Offgrid``, reason starting
+``tool:``), and the marker check above stands in for it. The row was
+written after run drc-extra-4; the flat check was not run again with it.
 
 Run drc-extra-3 (the verdict)
 -----------------------------

@@ -175,9 +175,15 @@ database byte for byte.
 
 The chain tracing of the stagger timing check follows a spare flop's scan
 data through its multiplexer, and fails where the multiplexer's output
-feeds anything but that flop's D. That failing branch has not been seen on
-a bad input; the check's bad inputs (a bridged lockup latch, a separation
-above the period) still fail it.
+feeds anything but that flop's D, with its own message. Its test gives
+it a third bad input on a top that has such a flop: a copy of the top's
+netlist whose first spare scan multiplexer's flop takes its D from the
+tied A0 net. On the metal top of release 1.2 (the netlists of signoff-9)
+that case fails as it must: ``STAGGER TIMING FAIL: chain from scan_in[2]:
+the scan multiplexer spare_c26_scan1 does not feed its spare flop's D
+alone``; the bridged lockup latch and the separation above the period still
+fail it, and the check itself passes (6.646 ns). On a top without such a
+flop the test says that the case does not apply.
 
 The bad input of the check, the spare top without its south-west edge
 cluster, fails as it must (3,203 sites beyond reach, worst 293.5 um, on

@@ -84,6 +84,25 @@ What changed, against release 1.1:
   `runs/worst_paths.rst`; findings M1 to M8 of the review of the change are
   in `doc/design_review.rst`.
 
+After the release (the release's design and GDS unchanged):
+
+- Run drc-extra-4 checked release 1.2's hand-off GDS flat with the kit's
+  extra rules, alone on the machine: `make drc-extra-top THREADS=3` in a
+  clean clone of af422ec, 3 h 28 min, every one of the nine parts finished
+  (peak 18.4 GB for the largest part, 8.3 GB of the 47 GB left free at the
+  lowest). The extra rules found no marker. One main rule failed:
+  `metal1_pin_Offgrid`, 4,096 markers, every one a vertex of the 128 Metal1
+  pin shapes that the kit's own SRAM `RM_IHPSG13_1P_512x32_c2_bm_bist`
+  draws off the 5 nm grid, at the SRAM's 8 places inside the lanes
+  (`make check-drc-extra-markers` shows this and fails when a marker is
+  moved). The project can't change the kit's layout; the sign-off command
+  takes the kit's SRAMs as black boxes in the top but not inside a lane
+  read flat, so the item stays open as a `tool:` row in `signoff/pending`
+  (`runs/drc_extra_top.rst`).
+- The stagger timing check now fails with its own message where a spare
+  scan multiplexer does not feed its flop's D alone, and its test unhooks
+  one on the metal top and is seen to fail (`spare_c26_scan1`).
+
 Top figures, release 1.1 (signoff-7, ECO top) against release 1.2 (signoff-9,
 metal top):
 
@@ -235,7 +254,7 @@ command.
 | four-state reset | no unknown control output | pass (patched RTL) | `make eco-checks`, signoff-7 |
 | mutants (all, control) | 26 of 30, 14 of 20 | ECO top 27 and 15; released top 28 and 15; lane 26 and 18. Over every recorded run: lane 26 to 27 and 17 to 18, released top 27 to 28 and 15, ECO top 27 and 15 (Open items) | sign-off mutants, signoff-7; range from `runs/mutants_repeat.rst` |
 | coverage (lines, branches) | 90%, 90% | ECO top 98.95%, 98.43%; released top 98.9%, 98.4%; lane 98.1%, 96.7% | sign-off coverage, signoff-7 |
-| DRC, LVS, antenna, routing | clean | clean at all three levels with the kit's deck (signoff-7). The lane's whole runs include the kit's extra rules; the tops' whole runs and the release bars leave them out (over 10,000 cells). The ECO top's DRC with the extra rules, lanes as black boxes on their own passing run: PASS (drc-extra-3, `runs/drc_extra_top.rst`). Antenna rules read stage by stage on the merged GDS: no marker (antenna-strict-1, `runs/antenna_strict.rst`) | sign-off; `make drc-extra-top`, `make check-antenna-strict` |
+| DRC, LVS, antenna, routing | clean | clean at all three levels with the kit's deck (signoff-7). The lane's whole runs include the kit's extra rules; the tops' whole runs and the release bars leave them out (over 10,000 cells). The ECO top's DRC with the extra rules, lanes as black boxes on their own passing run: PASS (drc-extra-3). The metal top's merged GDS read flat with the extra rules: no marker of the extra rules; 4,096 `metal1_pin_Offgrid` markers, all in the kit's own SRAM layout inside the lanes (drc-extra-4; open as a `tool:` row, `runs/drc_extra_top.rst`). Antenna rules read stage by stage on the merged GDS: no marker (antenna-strict-1, `runs/antenna_strict.rst`) | sign-off; `make drc-extra-top`, `make check-drc-extra-markers`, `make check-antenna-strict` |
 | static IR drop (sign-off, sustained workload) | 0.8% a level | lane 0.094%, released top 0.730%, ECO top 0.746% | sign-off ir, signoff-7 |
 | static IR drop, 1.25 times power | 1% a level, 2% in total | ECO top, workload: top 0.808%, lane 0.091%, total 0.896%; shift: top 0.567%, total 0.605% | `make eco-checks`, signoff-7 (estimate, typ) |
 | idle power | 15% of full load | ECO top: 6.80% (7.395 of 108.676 mW) | `make eco-checks`, signoff-7 (estimate, typ) |
@@ -275,7 +294,8 @@ make spare-checks metal-checks  # every own check on the spare lane, the spare t
 make handoff         # hand-off of release 1.2 (metal top, spare lane): views, constraints, chains, spare views, masks, manifest
 make signoff         # every level from the sources, the three 1.2 whole sign-off runs with --record, their own checks
 make release         # every level from the sources, the three 1.2 whole runs under the release bars, the hand-off
-make drc-extra-top   # the kit's extra DRC rules on the routed ECO top (DRC_EXTRA_CONFIG=pgt_top for the released top)
+make drc-extra-top   # the kit's extra DRC rules on the routed metal top (DRC_EXTRA_CONFIG=pgt_top_rxmer or pgt_top for the older tops)
+make check-drc-extra-markers  # every marker of a flat drc-extra-top run is in the kit's own SRAM layout (and its test)
 make check-antenna-strict  # antenna rules read stage by stage on the merged GDS of the ECO top (30 minutes)
 make netlist-checks  # scan shift, MBIST, flat timing, stagger and hold on the routed netlists
 make model           # reference model self-checks
@@ -290,24 +310,18 @@ a core reset (design review R6, after the bench run apb failed).
 
 ## Open items
 
-- The flat DRC of release 1.2's merged GDS with the kit's extra rules, run
-  alone on the machine with each part's peak memory and time recorded, was
-  not run: it needs the machine to itself for hours, and the release's
-  sign-off and release runs (signoff-9, release-3) took this session's
-  machine time. No flat verdict with the extra rules exists for any
-  release; the whole runs check the tops with the kit's main rules, with
-  the lanes as black boxes on their own passing runs, which include the
-  extra rules.
-- The stagger timing check follows a spare flop's scan data through its
-  scan multiplexer and fails where the multiplexer's output feeds anything
-  but that flop's D; that failing branch has not been seen on a bad input
-  (`runs/spares.rst`).
-- The kit's extra DRC rules were run on the ECO top with the lanes as black
-  boxes (drc-extra-3, pass). Both flat checks of the merged GDS with them
-  lost parts to the kernel for memory (8 to 18 GB a part) while other runs
-  shared the 47 GB machine, so no flat verdict exists; a flat run alone was
-  not tried (`runs/drc_extra_top.rst`). The kit's
-  density rules were not run: the block carries no metal fill, which is left
+- `tool:` row in `signoff/pending`: read flat (no passing lane run found),
+  the merged top GDS has the kit's SRAMs inside the lanes checked as drawn,
+  while the sign-off command takes the kit's macros as black boxes where
+  they stand in the top. Run drc-extra-4 (release 1.2's hand-off GDS, flat,
+  extra rules, alone on the machine, every part finished) failed only on
+  `metal1_pin_Offgrid`, whose 4,096 markers are the off-grid Metal1 pin
+  vertices of the kit's `RM_IHPSG13_1P_512x32_c2_bm_bist` at its 8 places.
+  `make check-drc-extra-markers` stands in for the verdict; the flat run was
+  not repeated with the row (`runs/drc_extra_top.rst`). The whole runs
+  check the tops with the kit's main rules, with the lanes as black boxes on
+  their own passing runs, which include the extra rules. The kit's density
+  rules were not run: the block carries no metal fill, which is left
   to chip assembly (`doc/integration.rst`, Metal fill and density).
 - Three mutant proofs (lane 10 and 109, top 13) finish inside the sign-off
   command's fixed CPU limits only on a lightly loaded machine, so the
