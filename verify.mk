@@ -3,7 +3,7 @@
 SIGNOFF ?= signoff
 PYTHON  ?= python3
 
-.PHONY: model model-long bench bench-lane mutants checks netlist-checks power-checks signoff release ci-signoff ci drc-extra-top
+.PHONY: model model-long bench bench-lane mutants checks netlist-checks power-checks signoff release ci-signoff ci drc-extra-top drc-flat-top
 
 # REFERENCE MODEL
 model:
@@ -102,6 +102,17 @@ drc-extra-top:
 	grep -q '^extra_rules = true$$' $(BUILD)/signoff/$(DRC_EXTRA_CONFIG)_extra_rules.toml
 	grep -q '^patience = $(DRC_EXTRA_PATIENCE)$$' $(BUILD)/signoff/$(DRC_EXTRA_CONFIG)_extra_rules.toml
 	$(SIGNOFF) run $(BUILD)/signoff/$(DRC_EXTRA_CONFIG)_extra_rules.toml --only drc -j $(THREADS) --out $(BUILD)/signoff/drc_extra_$(DRC_EXTRA_CONFIG)
+
+# The top's DRC with the main rules, read flat: run in a build folder that holds the routed top and
+# lane (metal/ and spare_lane/ for the default) and no sign-off run, since with a passing lane run
+# under build/signoff the lanes are read as black boxes. Its exit status is the sign-off command's.
+DRC_FLAT_OUT ?= $(BUILD)/signoff/drc_flat_$(DRC_EXTRA_CONFIG)
+drc-flat-top:
+	@mkdir -p $(BUILD)/signoff
+	@lane_runs=$$(ls $(BUILD)/signoff/*/report.json 2>/dev/null | grep -v '/drc_flat_' || true); \
+	if [ -n "$$lane_runs" ]; then \
+	  echo "sign-off runs are under $(BUILD)/signoff ($$lane_runs), so the lanes may be read as black boxes, not flat: use a build folder without them"; exit 1; fi
+	$(SIGNOFF) run signoff/$(DRC_EXTRA_CONFIG).toml --only drc -j $(THREADS) --out $(DRC_FLAT_OUT)
 
 # A flat run (no passing lane run under build/signoff) also checks the kit's SRAMs inside the lanes,
 # which the sign-off command takes as black boxes where they stand in the top. check-drc-extra-markers

@@ -3,6 +3,7 @@
 
 Used beside long DRC runs to record each KLayout part's peak memory and time:
     scripts/peak_rss.py --match klayout --every 5 --out peaks.tsv
+With --where TEXT, only processes whose whole command line holds TEXT (an output folder) count.
 It runs until stopped (SIGTERM or SIGINT) and rewrites the TSV at every sample:
 pid, first seen, last seen (UTC), seconds, peak RSS in GB, and the part's name (the stem of
 its "-rd report=" file, else of its "-r DECK" file) or the command line. It also logs the machine's free memory
@@ -43,6 +44,7 @@ def part_name(argv):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--match", required=True)
+    parser.add_argument("--where", default="", help="only processes whose whole command line also holds this text")
     parser.add_argument("--every", type=float, default=5.0)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -60,6 +62,8 @@ def main():
                 argv = Path(f"/proc/{entry}/cmdline").read_bytes().split(b"\0")
                 argv = [word.decode(errors="replace") for word in argv if word]
                 if not argv or args.match not in Path(argv[0]).name:
+                    continue
+                if args.where and args.where not in " ".join(argv):
                     continue
                 kb = rss_kb(entry)
             except (FileNotFoundError, ProcessLookupError):
