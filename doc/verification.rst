@@ -25,10 +25,12 @@ as well as passing on the design.
     ECO top, stage by stage (``make check-antenna-strict``, once a release:
     ``runs/antenna_strict.rst``); its bad input is a gate whose diode is
     joined only through Metal2, which the kit's deck passes
-  - the markers of a flat run of the kit's DRC with its extra rules on the
-    merged top GDS (``make drc-extra-top``, once a release), each placed in
-    the kit's own SRAM layout (``make check-drc-extra-markers``:
-    ``runs/drc_extra_top.rst``); its bad input moves one marker by 1 um
+  - the markers of a flat run of the kit's DRC on the merged top GDS (with
+    its extra rules, ``make drc-extra-top`` without a passing lane run, or
+    with its main rules, ``make drc-flat-top``), each placed in the kit's
+    own SRAM layout (``make check-drc-extra-markers``, with
+    ``DRC_EXTRA_OUT`` naming the run's folder: ``runs/drc_extra_top.rst``);
+    its bad input moves one marker by 1 um
 
 ``make ci`` runs the model's checks, the RTL checks, the bench with coverage
 and mutants, the lane's flow to placement with its equivalence proof and the

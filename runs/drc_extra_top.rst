@@ -23,6 +23,74 @@ more than two jobs it cuts the extra rules into six parts (``extra0`` to
 offers no way to run one part alone: three jobs is the fewest that still
 cuts the extra rules, so three parts ran at a time below.
 
+Runs drc-extra-5 and drc-flat-2 (sign-off 1.6d; release 1.2)
+-------------------------------------------------------------
+
+Both ran on the layouts of run signoff-10 (``make signoff`` in a clean
+clone of 6376284 under sign-off 1.6d, ``runs/signoff.rst``), to try the
+``tool:`` row of drc-extra-4 again with the installed command.
+
+Run drc-extra-5 is ``make drc-extra-top THREADS=3`` in signoff-10's clone
+and build folder, after its three whole runs had passed, on 2026-12-22
+from 02:39:34 to 03:07:53 (28 min), beside signoff-10's own checks and
+run drc-flat-1 below. It found the spare lane's passing run and read the
+lanes as black boxes::
+
+  PASS  drc          3 of 3 items passed, 1696 s
+          note: black boxes, not checked inside: pgt_lane (passed in <build>/signoff/pgt_lane_spares/report.json)
+          note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+          note: density was not checked
+          note: nothing fails under the pending row pgt_top_metal_extra_rules:drc:rule/metal1_pin_Offgrid
+                in signoff 1.6d: remove the row if its fault is mended
+  SIGNOFF PARTIAL pgt_top_metal_extra_rules (not signed off): 1 passed; not run: ...
+
+``scripts/peak_rss.py --where drc_extra_pgt_top_metal`` sampled its parts
+(seconds, peak GB): extra0 851 s 2.57, extra1 276 s 1.12, extra2 401 s
+1.64, extra3 406 s 1.84, extra4 902 s 1.59, extra5 245 s 1.72, wells
+195 s 1.06, front about 170 s 2.14, back about 170 s 1.64 (the last two
+from the sampler's last sample, 10 s apart); ``/usr/bin/time`` gave 3.9 GB
+as the largest process. So the metal top of release 1.2 passes the kit's
+extra rules as the sign-off command reads a top, with each lane resting on
+its own passing run (``PASS drc`` in signoff-10's ``pgt_lane_spares``, extra
+rules included).
+
+Run drc-flat-2 is ``make drc-flat-top THREADS=3`` in a clean clone of
+53eb319 with HOME empty, in a build folder that held only signoff-10's
+``metal/`` and ``spare_lane/`` (files linked, not rebuilt) and no sign-off
+run, on 2026-12-22 from 03:15:43 to 04:04:55 (49 min), beside nothing but
+its memory sampler after 03:27. It runs the top's own configuration with
+``--only drc``: the main rules, read flat::
+
+  FAIL  drc          3 of 4 items passed, 2949 s
+          fail rule/metal1_pin_Offgrid: 4096 of '3.1 metal1_pin_Offgrid: metal1_pin layer is Offgrid
+               (All features are on a drawing grid of 5 nm)' at (1937.49, 2737.74) in pgt_top, ...
+          note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+          note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+          note: density was not checked
+  SIGNOFF FAIL pgt_top_metal (not signed off): 0 passed; failed: drc; not run: ...
+
+Parts: wells 621 s (2.17 GB), front 2,193 s (14.05 GB, two threads), back
+1,697 s (9.24 GB); the machine kept 21.5 GB free at its lowest, and
+``/usr/bin/time`` gave 14.7 GB as the largest process. ``make
+check-drc-extra-markers DRC_EXTRA_OUT=<build>/signoff/drc_flat_pgt_top_metal``
+on this run::
+
+  FLAT DRC MARKERS PASS: 4096 markers of metal1_pin_Offgrid, every one an off-grid vertex of the kit's own layout on layer 8/2
+    RM_IHPSG13_1P_512x32_c2_bm_bist: 512 off-grid vertices in the kit's GDS, in RM_IHPSG13_1P_BLDRV (128 shapes); 8 places, 4096 markers
+
+and its test, moving one marker, failed as it should. Run drc-flat-1 was
+the same command typed by hand (``--out`` ``drc_flat_main``) in a clean
+clone of 6376284, from 02:02:40 to 02:54:27 beside signoff-10's last
+whole run, with the same verdict and the same 4,096 markers (the marker
+check passed on it too); ``make drc-flat-top`` was written after it so that
+the run repeats from one make command.
+
+So under sign-off 1.6d the flat reading still checks the kit's SRAM inside
+the lanes as drawn, while the kit's SRAM that stands in the top is a black
+box, and the row stays open: its fault is in the command's flat reading,
+which drc-flat-2 shows unchanged. The flat run with the extra rules (3 h
+28 min alone in drc-extra-4) was not repeated under 1.6d.
+
 Run drc-extra-4 (flat, alone; release 1.2)
 ------------------------------------------
 

@@ -57,3 +57,9 @@ came before and did not sign it off (the spare spread failed on both tops).
 To rebuild it, check out the release commit and run ``make all eco spares
 metal`` or ``make release``. Releases 1.0 and 1.1 still build from their
 own commits, 2691aa8 and c010690.
+
+Run signoff-10 was ``make signoff`` in a clean clone of 6376284 (release
+1.2's design with the later checks and records) under sign-off 1.6d on a
+freshly installed machine, and gave SIGNOFF PASS for the three levels with
+``runs/signoff.csv`` byte for byte as release 1.2's record and every own
+check at signoff-9's figures (``runs/signoff.rst``).

@@ -646,3 +646,49 @@ mutant 10 was proved equivalent this time), spare top and metal top 27 of
 and a manifest naming e0cbd12, marked dirty because signoff-9 had rewritten
 ``runs/signoff.csv`` in that clone (committed as written), and run
 release-3.
+
+Release 1.2 again, under sign-off 1.6d: run signoff-10
+------------------------------------------------------
+
+``make signoff THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_RUN=signoff-10`` in a
+clean clone of 6376284 (the design of e0cbd12 with the later checks and
+records), with the build folder a fresh empty link and HOME empty, on
+2026-12-22 from 00:41 to 03:27 (166 minutes), on a freshly installed
+machine whose sign-off command reports version 1.6d in every report. It
+built every level from the sources again (the layouts to the metal top's
+views and masks took about 22 minutes, the rest is the three whole runs
+and the own checks), and make exited 0. Lines from the three runs::
+
+  PASS  frozen       5 of 5 items passed, 112 s
+  PASS  corners      18 of 18 items passed, 230 s
+  PASS  goals        6 of 6 items passed, 0 s
+  SIGNOFF PASS pgt_lane_spares: 30 passed; not applicable: rebuilt, levels, faults, record
+  PASS  frozen       5 of 5 items passed, 224 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        7 of 7 items passed, 0 s
+  SIGNOFF PASS pgt_top_spares: 31 passed; not applicable: rebuilt, faults, record
+  PASS  frozen       11 of 11 items passed, 217 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        7 of 7 items passed, 0 s
+  SIGNOFF PASS pgt_top_metal: 31 passed; not applicable: rebuilt, faults, record
+
+``runs/signoff.csv`` came out byte for byte as committed from signoff-9,
+so every recorded figure repeats (setup +0.284, +0.125 and +0.124 ns; hold
++0.092, +0.105 and +0.105 ns; cells added 781, 1,173 and 0; nets rerouted
+596, 1,531 and 16). Mutants: spare lane 27 of 30 and 18 of 20 (survivors
+1, 4 and 21, and 90 and 104; 10 and 19 proved equivalent), spare top and
+metal top 27 of 30 and 15 of 20 (survivors 13, 15 and 29, and 90, 97, 98,
+106 and 108), as in release-3. Every own check repeated signoff-9's
+figures: flat timing setup +0.094 ns (spare top) and +0.075 ns (metal top),
+hold +0.012 ns; stagger timing 6.646 ns; hold buffers 0.85% and 1.87%;
+idle power 7.52%; IR drop at 1.25 times 0.828% (top, VSS, workload);
+spare spread worst 193.3, 196.3 and 196.4 um; MBIST with a stuck bit in
+each of the 17 SRAMs; scan shift through the 8 chains; masks Metal1 to
+Metal4 and Via1 to Via3. The hand-off (54 files with the manifest, naming
+6376284 and signoff-10) was built in the same run. Its GDS files differ by
+SHA-256 from release-3's, since a GDS header holds the time at which it was
+written (``final.gds`` of the metal top: 2026-12-22 00:56:58).
+
+The same build then served runs drc-extra-5 and, with its routed top and
+lane linked into a folder of their own, drc-flat-2
+(``runs/drc_extra_top.rst``).

@@ -99,6 +99,24 @@ After the release (the release's design and GDS unchanged):
   takes the kit's SRAMs as black boxes in the top but not inside a lane
   read flat, so the item stays open as a `tool:` row in `signoff/pending`
   (`runs/drc_extra_top.rst`).
+- Run signoff-10 repeated run signoff-9 under sign-off 1.6d on a freshly
+  installed machine: `make signoff THREADS=4 SIGNOFF_JOBS=8` in a clean
+  clone of 6376284 with an empty build folder and an empty HOME (166
+  minutes, make exited 0), `SIGNOFF PASS` for the spare lane (30 checks),
+  the spare top (31) and the metal top (31), `runs/signoff.csv` byte for
+  byte as committed, and every own check at signoff-9's figures
+  (`runs/signoff.rst`).
+- The `tool:` row was tried again under sign-off 1.6d in two runs on
+  signoff-10's layouts. Read flat with the main rules (run drc-flat-2,
+  `make drc-flat-top THREADS=3`, a build folder holding only the routed
+  metal top and spare lane), the top again gives the same 4,096
+  `metal1_pin_Offgrid` markers in the kit's SRAM and no other, so the
+  command still checks the kit's SRAMs inside a lane read flat. Read as
+  sign-off reads a top, with the lanes as black boxes on their passing
+  run (run drc-extra-5, `make drc-extra-top THREADS=3` after signoff-10's
+  runs, 28 minutes), the metal top passes `drc` with the kit's extra rules
+  (`PASS drc 3 of 3`). The row stays, since its fault is in the flat
+  reading and that is unchanged.
 - The stagger timing check now fails with its own message where a spare
   scan multiplexer does not feed its flop's D alone, and its test unhooks
   one on the metal top and is seen to fail (`spare_c26_scan1`).
@@ -254,7 +272,7 @@ command.
 | four-state reset | no unknown control output | pass (patched RTL) | `make eco-checks`, signoff-7 |
 | mutants (all, control) | 26 of 30, 14 of 20 | ECO top 27 and 15; released top 28 and 15; lane 26 and 18. Over every recorded run: lane 26 to 27 and 17 to 18, released top 27 to 28 and 15, ECO top 27 and 15 (Open items) | sign-off mutants, signoff-7; range from `runs/mutants_repeat.rst` |
 | coverage (lines, branches) | 90%, 90% | ECO top 98.95%, 98.43%; released top 98.9%, 98.4%; lane 98.1%, 96.7% | sign-off coverage, signoff-7 |
-| DRC, LVS, antenna, routing | clean | clean at all three levels with the kit's deck (signoff-7). The lane's whole runs include the kit's extra rules; the tops' whole runs and the release bars leave them out (over 10,000 cells). The ECO top's DRC with the extra rules, lanes as black boxes on their own passing run: PASS (drc-extra-3). The metal top's merged GDS read flat with the extra rules: no marker of the extra rules; 4,096 `metal1_pin_Offgrid` markers, all in the kit's own SRAM layout inside the lanes (drc-extra-4; open as a `tool:` row, `runs/drc_extra_top.rst`). Antenna rules read stage by stage on the merged GDS: no marker (antenna-strict-1, `runs/antenna_strict.rst`) | sign-off; `make drc-extra-top`, `make check-drc-extra-markers`, `make check-antenna-strict` |
+| DRC, LVS, antenna, routing | clean | clean at all three levels with the kit's deck (signoff-7). The lane's whole runs include the kit's extra rules; the tops' whole runs and the release bars leave them out (over 10,000 cells). The ECO top's DRC with the extra rules, lanes as black boxes on their own passing run: PASS (drc-extra-3). The metal top's merged GDS read flat with the extra rules: no marker of the extra rules; 4,096 `metal1_pin_Offgrid` markers, all in the kit's own SRAM layout inside the lanes (drc-extra-4; the same markers with the main rules under sign-off 1.6d, drc-flat-2; open as a `tool:` row, `runs/drc_extra_top.rst`). The metal top's DRC with the extra rules, lanes as black boxes on their passing run: PASS (drc-extra-5, sign-off 1.6d). Antenna rules read stage by stage on the merged GDS: no marker (antenna-strict-1, `runs/antenna_strict.rst`) | sign-off; `make drc-extra-top`, `make drc-flat-top`, `make check-drc-extra-markers`, `make check-antenna-strict` |
 | static IR drop (sign-off, sustained workload) | 0.8% a level | lane 0.094%, released top 0.730%, ECO top 0.746% | sign-off ir, signoff-7 |
 | static IR drop, 1.25 times power | 1% a level, 2% in total | ECO top, workload: top 0.808%, lane 0.091%, total 0.896%; shift: top 0.567%, total 0.605% | `make eco-checks`, signoff-7 (estimate, typ) |
 | idle power | 15% of full load | ECO top: 6.80% (7.395 of 108.676 mW) | `make eco-checks`, signoff-7 (estimate, typ) |
@@ -295,7 +313,8 @@ make handoff         # hand-off of release 1.2 (metal top, spare lane): views, c
 make signoff         # every level from the sources, the three 1.2 whole sign-off runs with --record, their own checks
 make release         # every level from the sources, the three 1.2 whole runs under the release bars, the hand-off
 make drc-extra-top   # the kit's extra DRC rules on the routed metal top (DRC_EXTRA_CONFIG=pgt_top_rxmer or pgt_top for the older tops)
-make check-drc-extra-markers  # every marker of a flat drc-extra-top run is in the kit's own SRAM layout (and its test)
+make drc-flat-top    # the main DRC rules on the merged top GDS read flat, in a build folder without sign-off runs
+make check-drc-extra-markers  # every marker of a flat run (drc-extra-top, or drc-flat-top with DRC_EXTRA_OUT) is in the kit's own SRAM layout (and its test)
 make check-antenna-strict  # antenna rules read stage by stage on the merged GDS of the ECO top (30 minutes)
 make netlist-checks  # scan shift, MBIST, flat timing, stagger and hold on the routed netlists
 make model           # reference model self-checks
@@ -317,8 +336,12 @@ a core reset (design review R6, after the bench run apb failed).
   extra rules, alone on the machine, every part finished) failed only on
   `metal1_pin_Offgrid`, whose 4,096 markers are the off-grid Metal1 pin
   vertices of the kit's `RM_IHPSG13_1P_512x32_c2_bm_bist` at its 8 places.
-  `make check-drc-extra-markers` stands in for the verdict; the flat run was
-  not repeated with the row (`runs/drc_extra_top.rst`). The whole runs
+  `make check-drc-extra-markers` stands in for the verdict of the flat
+  reading. Tried again under sign-off 1.6d: the flat reading with the main
+  rules (drc-flat-2) gives the same 4,096 markers, and the top read with
+  its lanes as black boxes passes with the extra rules (drc-extra-5); the
+  flat run with the extra rules (3 h 28 min) was not repeated under 1.6d
+  nor with the row in place (`runs/drc_extra_top.rst`). The whole runs
   check the tops with the kit's main rules, with the lanes as black boxes on
   their own passing runs, which include the extra rules. The kit's density
   rules were not run: the block carries no metal fill, which is left
