@@ -33,6 +33,7 @@
   "rtl/top/pgt_out_merge.v",
   "rtl/top/pgt_pilot_plan.v",
   "rtl/top/pgt_regs.v",
+  "rtl/top/pgt_rxmer.v",
   "rtl/top/pgt_tap.v",
   "rtl/top/pgt_top.v"
  ],
@@ -94,7 +95,8 @@
    "+test=tap",
    "+test=gap",
    "+test=modes",
-   "+test=fit"
+   "+test=fit",
+   "+test=rxmer_mer_ready"
   ],
   "timescale": "1ns/1ps"
  },

@@ -50,6 +50,7 @@
    "rtl/top/pgt_out_merge.v",
    "rtl/top/pgt_pilot_plan.v",
    "rtl/top/pgt_regs.v",
+   "rtl/top/pgt_rxmer.v",
    "rtl/top/pgt_tap.v",
    "rtl/top/pgt_top.v",
    "tb/pgt_tb.sv"
@@ -72,7 +73,8 @@
    "+test=tap",
    "+test=gap",
    "+test=modes",
-   "+test=fit"
+   "+test=fit",
+   "+test=rxmer_mer_ready"
   ],
   "timescale": "1ns/1ps",
   "instance": "dut.u_lane0"

@@ -42,7 +42,7 @@ def continuous_pilots(count, first, last, even_only):
     return sorted(set(pilots))
 
 
-def band_map(channel, pilots, fixed_orders, holes=(), sparse=False):
+def band_map(channel, pilots, fixed_orders, holes=(), sparse=False, keep_every=4):
     """Bit loading from the channel's SNR in 100-bin chunks, 4096-QAM where strong."""
     band = range(ACTIVE_FIRST, ACTIVE_LAST + 1)
     power = np.abs(channel.response) ** 2
@@ -61,9 +61,9 @@ def band_map(channel, pilots, fixed_orders, holes=(), sparse=False):
         for k in range(first, first + count):
             codes[k] = code
     if sparse:
-        # one 128-bin block in four stays active, to shorten the bench's gain load
+        # one 128-bin block in keep_every stays active, to shorten the bench's gain load
         for k in band:
-            if (k // 128) % 4 != 0:
+            if (k // 128) % keep_every != 0:
                 codes[k] = 0
     for k in pilots:
         codes[k] = pm.CODE_CONTINUOUS
@@ -74,13 +74,18 @@ LOW_ORDERS = [(ACTIVE_FIRST, 40, 2), (188, 40, 4), (228, 40, 6), (268, 40, 8),
               (2040, 24, 1), (2064, 24, 3), (2088, 24, 5), (2112, 24, 7),
               (2136, 24, 9), (2160, 24, 11), (3868, 40, 6), (3908, 40, 4)]
 
+# runs of every order inside the blocks that keep_every = 8 leaves, each order with its own count
+MER_ORDERS = [(1024, 6, 1), (1030, 8, 2), (1038, 10, 3), (1048, 12, 4), (1060, 14, 5), (1074, 16, 6),
+              (3072, 18, 7), (3090, 20, 8), (3110, 22, 9), (3132, 24, 10), (3156, 26, 11)]
+
 
 # CASES
 
 class Case:
     def __init__(self, name, seed, symbols, period, config, offset, cfo_step, sco_step,
                  mer_db=40.0, smooth=(0.06, -0.02), even_pilots=False, holes=(),
-                 cuts=None, glitch=None, corrupt=(), sparse=False):
+                 cuts=None, glitch=None, corrupt=(), sparse=False, keep_every=4,
+                 orders=LOW_ORDERS, quiet=()):
         self.name = name
         self.seed = seed
         self.symbols = symbols
@@ -97,6 +102,9 @@ class Case:
         self.glitch = glitch
         self.corrupt = corrupt
         self.sparse = sparse
+        self.keep_every = keep_every
+        self.orders = orders
+        self.quiet = quiet
 
 
 CASE_LIST = [
@@ -114,13 +122,76 @@ CASE_LIST = [
                   (2503, (-32768, 32767)), (2689, (-32768, -32768))]),
     Case("small", seed=15, symbols=3, period=2508, config=config_word(4, 3, 32),
          offset=127, cfo_step=0.002, sco_step=0.008, sparse=True),
+    Case("rxmer", seed=16, symbols=31, period=0, config=config_word(4, 4, 0),
+         offset=40, cfo_step=0.002, sco_step=0.008, sparse=True, keep_every=8,
+         orders=MER_ORDERS, cuts={12: 900}, glitch=(28, 6.0, 0.8), quiet=(30,)),
 ]
+
+
+# STATUS.MER_READY STEPS
+# The bench's mer_ready run takes these steps in this order and reads STATUS after each. A step is
+# up to four events in clk order; READY_COPY_CLEAR is a copy and a clearing write in one clk cycle.
+READY_COPY = 1
+READY_CLEAR = 2             # STATUS write with bit 9 set
+READY_WRITE = 3             # STATUS write with bit 9 at 0
+READY_COPY_CLEAR = 4
+READY_RST_N = 5
+READY_PRESETN = 6
+READY_TRST_N = 7
+READY_MBIST = 8
+
+READY_FOLDER = "mer_ready"
+
+READY_STEPS = [
+    ("reset value", []),
+    ("clear while clear", [READY_CLEAR]),
+    ("first copy", [READY_COPY]),
+    ("writes with bit 9 at 0", [READY_WRITE, READY_WRITE]),
+    ("clear", [READY_CLEAR]),
+    ("copy", [READY_COPY]),
+    ("copies of the MER_CTRL calibration", [READY_COPY]),
+    ("copy one cycle before the clear", [READY_COPY, READY_CLEAR]),
+    ("copy in the cycle of the clear", [READY_COPY_CLEAR]),
+    ("copy one cycle after the clear", [READY_CLEAR, READY_COPY]),
+    ("host order, copy between the STATUS read and the clear", [READY_COPY, READY_CLEAR]),
+    ("copy after the host's clear", [READY_COPY]),
+    ("presetn alone", [READY_PRESETN]),
+    ("trst_n alone", [READY_COPY, READY_TRST_N]),
+    ("rst_n alone", [READY_COPY, READY_RST_N]),
+    ("copy after rst_n", [READY_COPY]),
+    ("MBIST", [READY_MBIST]),
+    ("clear after MBIST", [READY_CLEAR]),
+]
+
+
+def ready_words(steps=READY_STEPS, register=None):
+    """One word a step: events in 15:0 (the first in 3:0), the flag after the step in 16."""
+    register = register or pm.MerReady()
+    actions = {
+        READY_COPY: lambda: register.clock(copy=True),
+        READY_CLEAR: lambda: register.clock(status_write=1 << pm.MER_READY_BIT),
+        READY_WRITE: lambda: register.clock(status_write=~(1 << pm.MER_READY_BIT) & 0xFFFF_FFFF),
+        READY_COPY_CLEAR: lambda: register.clock(copy=True, status_write=1 << pm.MER_READY_BIT),
+        READY_RST_N: lambda: register.reset("rst_n"),
+        READY_PRESETN: lambda: register.reset("presetn"),
+        READY_TRST_N: lambda: register.reset("trst_n"),
+        READY_MBIST: register.mbist,
+    }
+    words = []
+    for _, events in steps:
+        assert len(events) <= 4
+        word = 0
+        for i, event in enumerate(events):
+            actions[event]()
+            word |= event << (4 * i)
+        words.append(register.flag << 16 | word)
+    return words
 
 
 def build(case, error_scale=1.0):
     channel = Channel(case.seed, case.cfo_step, case.sco_step)
     pilots = continuous_pilots(40, ACTIVE_FIRST + 2, ACTIVE_LAST - 2, case.even_pilots)
-    map_codes = band_map(channel, pilots, LOW_ORDERS, case.holes, case.sparse)
+    map_codes = band_map(channel, pilots, case.orders, case.holes, case.sparse, case.keep_every)
     channel.calibrate(map_codes, case.mer_db)
     gains = channel.coarse_gains(
         error_scale * case.smooth[0], error_scale * case.smooth[1],
@@ -177,6 +248,7 @@ def run(case, log=None, error_scale=1.0):
     input_beats = []
     output_beats = []
     symbol_words = []
+    mer_words = []
     stats = []
     for n in range(case.symbols):
         codes = pm.symbol_codes(map_codes, tracker.offset)
@@ -186,10 +258,14 @@ def run(case, log=None, error_scale=1.0):
         if case.glitch and case.glitch[0] == n:
             gain, turn = case.glitch[1], case.glitch[2]
         samples = channel.receive(n, points, gain, turn)
+        if n in case.quiet:
+            samples = [(0, 0)] * pm.BINS
         words = beat_words(samples, case.cuts.get(n, pm.BEATS))
         result = tracker.run_symbol(words)
         input_beats += [pm.input_beat(i, w) for i, w in enumerate(words)]
-        output_beats += pm.output_beats(result)
+        beats = pm.output_beats(result)
+        output_beats += beats
+        mer_words += pm.mer_words(beats)
         symbol_words.append(pm.symbol_word(result))
         stats.append(symbol_stats(channel, n, points, samples, result,
                                   {k for k, _ in case.corrupt}))
@@ -205,6 +281,7 @@ def run(case, log=None, error_scale=1.0):
         "expect.hex": (output_beats, 120),
         "symbols.hex": (symbol_words, 64),
         "gains_final.hex": (pm.lane_order([pm.pack_complex(*g) for g in tracker.gains]), 32),
+        "mer.hex": (mer_words, 48),
     }
     return files, stats
 
@@ -234,12 +311,15 @@ def replay(folder):
     expect = read_hex(os.path.join(folder, "expect.hex"))
     symbol_words = read_hex(os.path.join(folder, "symbols.hex"))
     final = read_hex(os.path.join(folder, "gains_final.hex"))
+    mer = read_hex(os.path.join(folder, "mer.hex"))
 
     problems = []
     if len(beats) != input_count or len(expect) != output_count:
         problems.append("beat counts differ from config.hex")
     if len(symbol_words) != symbols or output_count != symbols * pm.BEATS:
         problems.append("symbol count differs from config.hex")
+    if len(mer) != symbols * len(pm.MER_ORDERS):
+        problems.append("mer.hex does not hold 12 words a symbol")
     starts = [i for i, beat in enumerate(beats) if beat >> 76 & 1]
     if len(starts) != symbols or (starts and starts[0] != 0):
         problems.append("start-of-symbol marks differ from the symbol count")
@@ -261,6 +341,10 @@ def replay(folder):
         if n < len(symbol_words) and symbol_words[n] != pm.symbol_word(result):
             problems.append(f"symbol {n}: symbols.hex {symbol_words[n]:016x}"
                             f" model {pm.symbol_word(result):016x}")
+        for q, have in zip(pm.MER_ORDERS, pm.mer_words(got)):
+            index = n * len(pm.MER_ORDERS) + q - 1
+            if index < len(mer) and mer[index] != have:
+                problems.append(f"symbol {n} order {q}: mer.hex {mer[index]:012x} model {have:012x}")
     left = pm.lane_order([pm.pack_complex(*g) for g in tracker.gains])
     for w, (want, have) in enumerate(zip(final, left)):
         if want != have:
@@ -290,7 +374,7 @@ def main():
     parser.add_argument("--out", default=CASES, help="folder for the case folders")
     parser.add_argument("--report", action="store_true", help="print per-symbol MER")
     args = parser.parse_args()
-    names = [c.name for c in CASE_LIST]
+    names = [c.name for c in CASE_LIST] + [READY_FOLDER]
     unknown = [n for n in args.cases if n not in names]
     if unknown:
         parser.error(f"unknown case {unknown}, choose from {names}")
@@ -307,6 +391,11 @@ def main():
         for file_name, (words, width) in files.items():
             write_hex(os.path.join(folder, file_name), words, width)
         print(f"{case.name}: {case.symbols} symbols written to {os.path.relpath(folder)}")
+    if not args.cases or READY_FOLDER in args.cases:
+        folder = os.path.join(args.out, READY_FOLDER)
+        os.makedirs(folder, exist_ok=True)
+        write_hex(os.path.join(folder, "steps.hex"), ready_words(), 20)
+        print(f"{READY_FOLDER}: {len(READY_STEPS)} steps written to {os.path.relpath(folder)}")
 
 
 if __name__ == "__main__":

@@ -1,3 +1,6 @@
+import math
+
+
 BINS = 4096
 LANES = 4
 LANE_BINS = 1024
@@ -354,3 +357,98 @@ def output_beats(result):
 def symbol_word(result):
     return ((1 if result.fit_zero else 0) << 63 | result.last_pilot_beat << 48
             | to_unsigned(result.a, 16) << 32 | to_unsigned(result.b, 16) << 16)
+
+
+# MODULATION ERROR SUMMARY
+
+MER_ORDERS = range(1, 13)
+
+
+def beat_bins(beat):
+    """Code and dm_err fields (eI, eQ) of the two bins of an output beat."""
+    error = beat >> 8 & 0xFFFF_FFFF
+    bins = []
+    for i in range(2):
+        code = beat >> (4 * i) & 0xF
+        half = error >> (16 * i)
+        bins.append((code, to_signed(half, 8), to_signed(half >> 8, 8)))
+    return bins
+
+
+def mer_summary(beats, select):
+    """Sum of eI^2 + eQ^2 over the bins of one symbol whose code is select, and their count."""
+    assert 0 <= select <= 12, select
+    total = count = 0
+    if select == 0:
+        return total, count
+    for beat in beats:
+        for code, error_i, error_q in beat_bins(beat):
+            if code == select:
+                total += error_i * error_i + error_q * error_q
+                count += 1
+    assert total < 1 << 28 and count < 1 << 13
+    return total, count
+
+
+def mer_words(beats):
+    """Summary of one symbol for orders 1 to 12, count in 47:32 and sum in 31:0."""
+    return [count << 32 | total for total, count in (mer_summary(beats, q) for q in MER_ORDERS)]
+
+
+def constellation_energy(code):
+    """Mean energy of the code's grid in dm_err LSB squared (2^-10 of the Z scale)."""
+    energy = 0
+    for bits in axis_bits(code):
+        if bits:
+            levels = [((2 * i + 1 - (1 << bits)) << (14 - bits)) >> 4 for i in range(1 << bits)]
+            energy += sum(level * level for level in levels) / len(levels)
+    return energy
+
+
+def truncation_bias(sigma, span=12):
+    """Mean of floor(e / 16)^2 - (e / 16)^2 over one axis, e = round(N(0, sigma^2)).
+
+    Summed exactly over e within span sigma; the result is in dm_err LSB squared.
+    """
+    limit = int(span * sigma) + 16
+    weights = []
+    for e in range(-limit, limit + 1):
+        upper = 0.5 * math.erfc(-(e + 0.5) / (sigma * math.sqrt(2)))
+        lower = 0.5 * math.erfc(-(e - 0.5) / (sigma * math.sqrt(2)))
+        weights.append((e, upper - lower))
+    total = sum(weight for _, weight in weights)
+    return sum(weight * ((e >> 4) ** 2 - (e / 16) ** 2) for e, weight in weights) / total
+
+
+# STATUS.MER_READY
+
+MER_READY_BIT = 9
+RESET_PORTS = ("rst_n", "presetn", "trst_n")
+
+
+class MerReady:
+    """STATUS.mer_ready from release 1.2, one clk edge at a time."""
+
+    def __init__(self):
+        self.flag = 0
+
+    def clock(self, copy=False, status_write=None):
+        """An edge with a result copy, a STATUS write of the given data, both or neither."""
+        clear = status_write is not None and status_write >> MER_READY_BIT & 1
+        if copy:
+            self.flag = 1
+        elif clear:
+            self.flag = 0
+        return self.flag
+
+    def reset(self, port):
+        assert port in RESET_PORTS, port
+        if port == "rst_n":
+            self.flag = 0
+        return self.flag
+
+    def mbist(self):
+        return self.flag
+
+    def status(self):
+        return self.flag << MER_READY_BIT

@@ -5,6 +5,8 @@ import shutil
 import sys
 import tempfile
 
+import numpy as np
+
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import channel  # noqa: E402
@@ -142,6 +144,122 @@ def test_rounding_operators():
     assert pm.trunc_div(-7, 2) == -3 and pm.trunc_div(7, 2) == 3
 
 
+# MODULATION ERROR SUMMARY
+
+def summary_beat(bins):
+    """Output beat from two (code, eI, eQ) bins, other fields zero."""
+    beat = 0
+    for i, (code, error_i, error_q) in enumerate(bins):
+        beat |= code << (4 * i)
+        beat |= (pm.to_unsigned(error_i, 8) | pm.to_unsigned(error_q, 8) << 8) << (8 + 16 * i)
+    return beat
+
+
+def test_mer_summary():
+    beats = [summary_beat([(12, -128, 127), (12, 3, -4)]),
+             summary_beat([(14, 100, 100), (15, -100, 0)]),
+             summary_beat([(0, 0, 0), (2, -1, 1)]),
+             summary_beat([(13, 50, 50), (12, 0, -128)])]
+    assert pm.mer_summary(beats, 12) == (16384 + 16129 + 9 + 16 + 16384, 3)
+    assert pm.mer_summary(beats, 2) == (2, 1)
+    assert pm.mer_summary(beats, 1) == (0, 0)
+    assert pm.mer_summary(beats, 0) == (0, 0)
+    worst = [summary_beat([(7, -128, -128), (7, -128, -128)])] * pm.BEATS
+    assert pm.mer_summary(worst, 7) == (1 << 27, 4096)
+    words = pm.mer_words(beats)
+    assert words[11] == 3 << 32 | 48922 and words[1] == 1 << 32 | 2 and words[0] == 0
+
+
+def test_constellation_energy():
+    # closed form (1 - 4^-n) / 3 an axis, in dm_err LSB squared (2^20 times the Z scale)
+    table = [262144, 524288, 589824, 655360, 671744, 688128, 692224, 696320, 697344, 698368,
+             698624, 698880]
+    for code, want in zip(pm.MER_ORDERS, table):
+        assert pm.constellation_energy(code) == want, code
+        assert abs(channel.grid_power(code) * 2 ** 20 - want) < 1e-6, code
+
+
+def test_truncation_bias():
+    # e >>> 4 adds the mean square of the dropped fraction r / 16 to each axis; for noise spread
+    # over many LSBs of e, r is even over 0 to 15
+    even = sum(r * r for r in range(16)) / 16 / 256
+    assert even == 1240 / 4096
+    for sigma in (16.0, 29.9, 100.0):
+        assert abs(pm.truncation_bias(sigma) - even) < 1e-6, sigma
+    assert pm.truncation_bias(3.0) > even + 0.05
+
+    # 4096-QAM bins at 50 dB through the equalizer and slicer with unit gain and no ramp:
+    # sigma is the noise of Z on one axis in units of 2^-14
+    rng = np.random.default_rng(21)
+    es = pm.constellation_energy(12)
+    sigma = math.sqrt(es * 256 / 10 ** 5 / 2)
+    result = pm.SymbolResult()
+    exact = 0.0
+    for k in range(pm.BINS):
+        point = [channel.point_level(int(rng.integers(0, 64)), 6) for _ in range(2)]
+        y = [round(2 * (level + sigma * rng.standard_normal())) for level in point]
+        _, e, _ = pm.process_bin(tuple(y), (8192, 0), 12, k, 0, 0, 4)
+        assert pm.decision((point[0] - e[0], point[1] - e[1]), 12, k) == tuple(point), k
+        result.code[k] = 12
+        result.error[k] = (pm.error_byte(e[0]), pm.error_byte(e[1]))
+        exact += (e[0] * e[0] + e[1] * e[1]) / 256
+    total, count = pm.mer_summary(pm.output_beats(result), 12)
+    assert count == pm.BINS
+    measured = total / count - exact / count
+    assert abs(measured - 2 * even) < 0.1, measured
+    assert abs(total / count - 2 * even - 2 * sigma * sigma / 256) < 0.3, total / count
+    assert abs(10 * math.log10(es / (total / count - 2 * even)) - 50) < 0.2
+
+
+# STATUS.MER_READY
+
+def test_mer_ready_register():
+    clear = 1 << pm.MER_READY_BIT
+    others = 0xFFFF_FFFF ^ clear
+    register = pm.MerReady()
+    assert register.flag == 0 and register.status() == 0
+    assert register.clock() == 0
+    assert register.clock(status_write=clear) == 0
+    assert register.clock(copy=True) == 1 and register.status() == 0x200
+    assert register.clock() == 1
+    assert register.clock(status_write=others) == 1
+    assert register.clock(status_write=0) == 1
+    assert register.clock(copy=True) == 1
+    assert register.clock(status_write=clear) == 0
+    assert register.clock(copy=True, status_write=clear) == 1
+    assert register.clock(copy=True, status_write=0xFFFF_FFFF) == 1
+    assert register.clock(status_write=0xFFFF_FFFF) == 0
+    register.clock(copy=True)
+    assert register.reset("presetn") == 1 and register.reset("trst_n") == 1
+    assert register.mbist() == 1
+    assert register.reset("rst_n") == 0
+    assert register.reset("presetn") == 0 and register.mbist() == 0
+
+
+class ClearFirst(pm.MerReady):
+    def clock(self, copy=False, status_write=None):
+        if status_write is not None and status_write >> pm.MER_READY_BIT & 1:
+            self.flag = 0
+        elif copy:
+            self.flag = 1
+        return self.flag
+
+
+def test_ready_steps():
+    flags = [word >> 16 for word in gen_cases.ready_words()]
+    assert flags == [0, 0, 1, 1, 0, 1, 1, 0, 1, 1, 0, 1, 1, 1, 0, 1, 1, 0], flags
+    events = [word & 0xFFFF for word in gen_cases.ready_words()]
+    assert events[8] == gen_cases.READY_COPY_CLEAR and events[9] == 0x12, events
+    # a register in which the clear wins differs only in the step with both in one cycle
+    wrong = [word >> 16 for word in gen_cases.ready_words(register=ClearFirst())]
+    assert [n for n, (a, b) in enumerate(zip(flags, wrong)) if a != b] == [8], wrong
+
+
+def test_ready_steps_file():
+    path = os.path.join(case_folder(gen_cases.READY_FOLDER), "steps.hex")
+    assert gen_cases.read_hex(path) == gen_cases.ready_words()
+
+
 # CASE FILES
 
 def case_folder(name):
@@ -169,6 +287,21 @@ def test_replay_detects_bad_expect():
             handle.writelines(lines)
         problems = gen_cases.replay(folder)
     assert len(problems) == 1 and "output beat 700" in problems[0], problems[:3]
+
+
+def test_replay_detects_bad_mer():
+    source = case_folder("small")
+    with tempfile.TemporaryDirectory() as scratch:
+        folder = os.path.join(scratch, "small")
+        shutil.copytree(source, folder)
+        path = os.path.join(folder, "mer.hex")
+        with open(path) as handle:
+            lines = handle.readlines()
+        lines[17] = f"{int(lines[17], 16) + 1:012x}\n"
+        with open(path, "w") as handle:
+            handle.writelines(lines)
+        problems = gen_cases.replay(folder)
+    assert len(problems) == 1 and "symbol 1 order 6" in problems[0], problems[:3]
 
 
 def test_cases_reproducible():

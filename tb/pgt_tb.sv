@@ -123,6 +123,8 @@ module pgt_tb;
   `include "pgt_tb_tap.sv"
   `include "pgt_tb_stream.sv"
   `include "pgt_tb_runs.sv"
+  `include "pgt_tb_rxmer.sv"
+  `include "pgt_tb_mer_ready.sv"
 
   // RUN SELECTION
   string test_name;
@@ -148,6 +150,13 @@ module pgt_tb;
       "gap":      run_gap();
       "modes":    run_modes();
       "fit":      run_fit();
+      "rxmer":    run_rxmer();
+      "mer_ready": run_mer_ready();
+      "rxmer_mer_ready": begin
+        run_rxmer();
+        release_resets();
+        run_mer_ready();
+      end
       default:    fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

@@ -7,6 +7,9 @@ localparam logic [15:0] FIT_ZERO_ADDR = 16'h0010;
 localparam logic [15:0] SYMBOLS_ADDR = 16'h0014;
 localparam logic [15:0] LAST_RAMP_ADDR = 16'h0018;
 localparam logic [15:0] INDEX_ERRORS_ADDR = 16'h001C;
+localparam logic [15:0] MER_CTRL_ADDR = 16'h0020;
+localparam logic [15:0] MER_SUM_ADDR = 16'h0024;
+localparam logic [15:0] MER_BINS_ADDR = 16'h0028;
 localparam logic [15:0] MAP_ADDR = 16'h1000;
 localparam logic [15:0] GAIN_ADDR = 16'h4000;
 
@@ -38,7 +41,7 @@ int apb_wait_max [0:2] = '{0, 0, 0};
 function automatic int address_kind(logic [15:0] address);
   if (address == ID_ADDR || address == CONFIG_ADDR)
     return 0;
-  if (address >= CTRL_ADDR && address <= INDEX_ERRORS_ADDR && address[1:0] == 2'b00)
+  if (address >= CTRL_ADDR && address <= MER_BINS_ADDR && address[1:0] == 2'b00)
     return 1;
   if (address >= 16'h1000 && address <= 16'h17FC && address[1:0] == 2'b00)
     return 2;

@@ -120,10 +120,12 @@ task automatic run_workload();
   int settled;
   load_case("workload");
   setup(case_config, 1'b1);
+  mer_follow_start();
   set_period(case_period);
   ramp_watch = 1'b1;
   traffic(0, case_symbols, case_symbols * case_period + 20000, 1'b1);
   ramp_watch = 1'b0;
+  mer_follow_end();
   check_first_plan(0);
   check_symbol_timing(0, case_symbols, 1'b1);
 
@@ -538,7 +540,7 @@ task automatic run_apb();
                32'hFFFF_FFFF, "gain write and read back");
 
   // addresses not listed read 0 with pslverr
-  unlisted = '{16'h0020, 16'h0024, 16'h0800, 16'h0FFC, 16'h1800, 16'h2000, 16'h3FFC, 16'h8000, 16'hFFFC};
+  unlisted = '{16'h002C, 16'h0030, 16'h0800, 16'h0FFC, 16'h1800, 16'h2000, 16'h3FFC, 16'h8000, 16'hFFFC};
   foreach (unlisted[i]) begin
     apb_expect_error(1'b0, unlisted[i], 32'd0, 4'h0, "read of an unlisted address", data, waits);
     if (data !== 32'd0)

@@ -47,10 +47,14 @@ task automatic expect_lines(input string path, input int expected);
   end
 endtask
 
+`ifndef PGT_CASE_DIR
+`define PGT_CASE_DIR "tests/cases/"
+`endif
+
 task automatic load_case(input string name);
   string folder;
   int symbol;
-  folder = {"tests/cases/", name, "/"};
+  folder = {`PGT_CASE_DIR, name, "/"};
   case_name = name;
   expect_lines({folder, "config.hex"}, 8);
   $readmemh({folder, "config.hex"}, config_words);
@@ -262,6 +266,7 @@ endtask
 // DEMAPPER MONITOR
 localparam int READY_ALWAYS = 0;
 localparam int READY_STALLS = 1;
+localparam int READY_BY_RUN = 2;      // the run holds chosen beats (mer_ready)
 
 bit judging = 1'b0;                // outputs are judged from the second power-on reset on
 bit monitor_on = 1'b0;
@@ -293,6 +298,8 @@ endtask
 function automatic bit next_ready();
   if (ready_mode == READY_ALWAYS)
     return 1'b1;
+  if (ready_mode == READY_BY_RUN)
+    return mer_ready();
   if (stall_left == 0) begin
     stall_low = !stall_low;
     case ($urandom_range(5))
