@@ -364,10 +364,9 @@ TOP_VIEWS := $(foreach corner,slow typ fast,$(T)/views/pgt_top_$(corner).lib)
 .PHONY: top-views handoff
 top-views: $(TOP_VIEWS)
 
-# ECO OF RELEASE 1.1, AND THE HAND-OFF, which takes the ECO top
-include eco.mk
+# OWN CHECKS ON A ROUTED TOP, SPARE CELLS, AND THE HAND-OFF, which takes the spare top and lane
+include checks.mk
 include spares.mk
-include metal.mk
 include handoff.mk
 
 # ---------------------------------------------------------------------------

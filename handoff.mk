@@ -2,9 +2,9 @@
 H := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES   := func shift capture bist
-# The hand-off of release 1.2 is the metal top (metal.mk) with the spare lane (spares.mk).
+# The hand-off is the spare top with the spare lane (spares.mk).
 handoff_dir_lane := $(SL)
-handoff_dir_top  := $(M)
+handoff_dir_top  := $(ST)
 HANDOFF_RUN      ?=
 
 $(T)/views/pgt_top.lef: $(T)/views/pgt_top_slow.lib ;
@@ -12,12 +12,11 @@ $(T)/scan_chains.txt: $(T)/stitched.odb ;
 
 # COPIES
 # Entries are hand-off file, its source and the make target that builds the source.
-HANDOFF_COPIES := gds/pgt_top.gds:$(M)/final.gds:metal-gds gds/pgt_lane.gds:$(SL)/final.gds:spare-lane \
-  lef/pgt_top.lef:$(M)/views/pgt_top.lef:metal-views lef/pgt_lane.lef:$(SL)/views/pgt_lane.lef:spare-lane \
-  netlist/pgt_top.v:$(M)/final.v:metal-final netlist/pgt_lane.v:$(SL)/final.v:spare-lane \
-  $(foreach corner,$(HANDOFF_CORNERS),lib/pgt_top_$(corner).lib:$(M)/views/pgt_top_$(corner).lib:metal-views \
-    lib/pgt_lane_$(corner).lib:$(SL)/views/pgt_lane_$(corner).lib:spare-lane) \
-  masks/changed_masks.txt:$(M)/masks.txt:metal-masks
+HANDOFF_COPIES := gds/pgt_top.gds:$(ST)/final.gds:spare-top gds/pgt_lane.gds:$(SL)/final.gds:spare-lane \
+  lef/pgt_top.lef:$(ST)/views/pgt_top.lef:spare-top lef/pgt_lane.lef:$(SL)/views/pgt_lane.lef:spare-lane \
+  netlist/pgt_top.v:$(ST)/final.v:spare-top netlist/pgt_lane.v:$(SL)/final.v:spare-lane \
+  $(foreach corner,$(HANDOFF_CORNERS),lib/pgt_top_$(corner).lib:$(ST)/views/pgt_top_$(corner).lib:spare-top \
+    lib/pgt_lane_$(corner).lib:$(SL)/views/pgt_lane_$(corner).lib:spare-lane)
 
 define handoff_copy
 $(H)/$(1): $(2)
@@ -129,10 +128,10 @@ handoff_origin.reports/pins.rst := make handoff, scripts/lef_pins.py --rst
 HANDOFF_FILES += reports/pins.txt reports/pins.rst
 
 # CHAINS
-$(H)/scan/chains.txt: $(M)/scan_chains.txt $(SL)/scan_chains.txt $(H)/netlist/pgt_top.v $(H)/netlist/pgt_lane.v \
+$(H)/scan/chains.txt: $(ST)/scan_chains.txt $(SL)/scan_chains.txt $(H)/netlist/pgt_top.v $(H)/netlist/pgt_lane.v \
   scripts/chain_definitions.py
 	@mkdir -p $(@D)
-	@python3 scripts/chain_definitions.py --top-chains $(M)/scan_chains.txt --lane-chains $(SL)/scan_chains.txt \
+	@python3 scripts/chain_definitions.py --top-chains $(ST)/scan_chains.txt --lane-chains $(SL)/scan_chains.txt \
 	  --top-netlist $(H)/netlist/pgt_top.v --lane-netlist $(H)/netlist/pgt_lane.v --out $@ --cells $(H)/scan/cells.txt
 $(H)/scan/cells.txt: $(H)/scan/chains.txt ;
 handoff_origin.scan/chains.txt := make handoff, scripts/chain_definitions.py
@@ -140,10 +139,10 @@ handoff_origin.scan/cells.txt  := make handoff, scripts/chain_definitions.py --c
 HANDOFF_FILES += scan/chains.txt scan/cells.txt
 
 # POWER
-# The power checks of the metal top run first, and their reports are taken as they wrote them.
-HANDOFF_POWER := $(BUILD)/power_checks_metal
-handoff_power_check = $(MAKE) -s $(1) POWER_BUILD=$(HANDOFF_POWER) TOP_NETLIST=$(M)/final.v TOP_DEF=$(M)/final.def \
-  TOP_CHAINS=$(M)/scan_chains.txt $(spare_lane_overrides) POWER_SIM_FLAGS="$(ECO_POWER_FLAGS)"
+# The power checks of the spare top run first, and their reports are taken as they wrote them.
+HANDOFF_POWER := $(BUILD)/power_checks_spare_top
+handoff_power_check = $(MAKE) -s $(1) POWER_BUILD=$(HANDOFF_POWER) TOP_NETLIST=$(ST)/final.v TOP_DEF=$(ST)/final.def \
+  TOP_CHAINS=$(ST)/scan_chains.txt $(spare_lane_overrides) POWER_SIM_FLAGS="$(TOP_POWER_FLAGS)"
 
 $(H)/power/idle_power.txt: FORCE
 	@$(call handoff_power_check,check-idle-power)
@@ -164,14 +163,13 @@ $(H)/power/ir_drop.txt: FORCE
 	  grep -E "^(IR DROP|  worst at|workload |shift )" $(HANDOFF_POWER)/ir/lane.log; } > $@
 	@test $$(grep -c "^IR DROP PASS" $@) -gt 0 || { echo "no IR drop verdicts in $@"; exit 1; }
 
-handoff_origin.power/idle_power.txt := make check-idle-power on the metal top, $(HANDOFF_POWER)/idle_power.txt
-handoff_origin.power/ir_drop.txt := make check-ir-drop on the metal top, $(HANDOFF_POWER)/ir
+handoff_origin.power/idle_power.txt := make check-idle-power on the spare top, $(HANDOFF_POWER)/idle_power.txt
+handoff_origin.power/ir_drop.txt := make check-ir-drop on the spare top, $(HANDOFF_POWER)/ir
 HANDOFF_FILES += power/idle_power.txt power/ir_drop.txt
 
 # SPARE CELLS
-# The spare-cell view of each level, written from its routed DEF, and the masks that the metal-only
-# change touches against the spare top.
-$(H)/spares/spare_view_top.txt: $(M)/final.def scripts/spare_view.py
+# The spare-cell view of each level, written from its routed DEF
+$(H)/spares/spare_view_top.txt: $(ST)/final.def scripts/spare_view.py
 	@mkdir -p $(@D)
 	@$(PYTHON) scripts/spare_view.py --def $< --lef $(spare_lefs_top) --out $@ > /dev/null
 
@@ -179,7 +177,7 @@ $(H)/spares/spare_view_lane.txt: $(SL)/final.def scripts/spare_view.py
 	@mkdir -p $(@D)
 	@$(PYTHON) scripts/spare_view.py --def $< --lef $(spare_lefs_lane) --out $@ > /dev/null
 
-handoff_origin.spares/spare_view_top.txt := make handoff, scripts/spare_view.py on the metal top's DEF
+handoff_origin.spares/spare_view_top.txt := make handoff, scripts/spare_view.py on the spare top's DEF
 handoff_origin.spares/spare_view_lane.txt := make handoff, scripts/spare_view.py on the spare lane's DEF
 HANDOFF_FILES += spares/spare_view_top.txt spares/spare_view_lane.txt
 
@@ -196,7 +194,7 @@ $(H)/MANIFEST.txt: $(addprefix $(H)/,$(HANDOFF_FILES)) FORCE
 	@cd $(H) && sha256sum $(HANDOFF_LISTED) > MANIFEST.txt.sums || { rm -f MANIFEST.txt.sums; exit 1; }
 	@commit=$$(git rev-parse HEAD) || exit 1; \
 	if [ -n "$$(git status --porcelain)" ]; then commit=$$commit-dirty; fi; \
-	{ echo "# Hand-off of pgt_top for chip integration, release 1.2 (the metal top with the spare lane), written by make handoff (handoff.mk)"; \
+	{ echo "# Hand-off of pgt_top for chip integration (the spare top with the spare lane), written by make handoff (handoff.mk)"; \
 	  echo "commit $$commit"; \
 	  echo "run $(if $(HANDOFF_RUN),$(HANDOFF_RUN),not named)"; \
 	  echo "# sha256, file, made by"; \

@@ -1,8 +1,7 @@
 # ---------------------------------------------------------------------------
-# RELEASE 1.2: SPARE CELLS IN THE LANE AND THE TOP
-# Each level's spare stage runs on its released routed database before fill (the lane of release
-# 1.0, the ECO top of release 1.1), and the flow's own ECO, finish, GDS and view steps follow with
-# the spare level's build folder as their results folder. Thread counts are pinned, so that the
+# SPARE CELLS IN THE LANE AND THE TOP
+# Each level's spare stage runs on its routed database before fill, and the flow's own ECO, finish,
+# GDS and view steps follow with the spare level's build folder as their results folder. Thread counts are pinned, so that the
 # repairs come out the same on every run.
 SL := $(BUILD)/spare_lane
 ST := $(BUILD)/spare_top
@@ -20,20 +19,20 @@ spare_lane_views = $(subst $(L)/views/,$(SL)/views/,$(1))
 spare_lane_env = $(lane_env) RESULTS_DIR=$(SL) REPORTS_DIR=$(SL)/reports NUM_CORES=$(SPARE_THREADS) \
   SPARE_START=$(L)/eco.odb SPARE_BASE_CHAINS=$(L)/scan_chains.txt LANE_SCAN_CHAINS= $(SPARE_LANE_SETTINGS)
 spare_top_env = $(call spare_lane_views,$(top_env)) RESULTS_DIR=$(ST) REPORTS_DIR=$(ST)/reports NUM_CORES=$(SPARE_THREADS) \
-  SPARE_START=$(E)/eco.odb SPARE_BASE_CHAINS=$(E)/scan_chains.txt LANE_SCAN_CHAINS=$(SL)/scan_chains.txt $(SPARE_TOP_SETTINGS)
+  SPARE_START=$(T)/eco.odb SPARE_BASE_CHAINS=$(T)/scan_chains.txt LANE_SCAN_CHAINS=$(SL)/scan_chains.txt $(SPARE_TOP_SETTINGS)
 
 SPARE_LANE_VIEWS := $(SL)/views/pgt_lane.lef $(foreach corner,slow typ fast,$(SL)/views/pgt_lane_$(corner).lib)
 
 $(SL)/route.odb $(SL)/eco.odb $(SL)/final.odb $(ST)/route.odb $(ST)/eco.odb $(ST)/final.odb: THREADS := $(SPARE_THREADS)
 $(SL)/views/pgt_lane_%.lib $(ST)/views/pgt_top_%.lib: THREADS := $(SPARE_THREADS)
 
-# The top's ECO stage keeps the hold target of the ECO top, for flat timing with the lanes.
+# The top's ECO stage keeps the top's hold target, for flat timing with the lanes.
 $(ST)/eco.hash $(ST)/eco.odb: private ECO_HOLD_MARGIN := $(TOP_ECO_HOLD_MARGIN)
 
 # STAGES
 # spare_stage: level tag, folder, environment, settings, inputs of the spare stage
 spare_input_lane := $(L)/eco.odb $(L)/scan_chains.txt
-spare_input_top  := $(E)/eco.odb $(E)/scan_chains.txt $(SL)/scan_chains.txt $(SPARE_LANE_VIEWS)
+spare_input_top  := $(T)/eco.odb $(T)/scan_chains.txt $(SL)/scan_chains.txt $(SPARE_LANE_VIEWS)
 spare_settings_lane = $(LANE_LAYOUT_SETTINGS) $(LANE_LIBS) $(LANE_CLOSE_SETTINGS) $(LANE_FAST_LIBS) $(SPARE_LANE_SETTINGS)
 spare_settings_top  = $(TOP_LAYOUT_SETTINGS) $(TOP_LIBS) $(TOP_CLOSE_SETTINGS) $(TOP_FAST_LIBS) $(SPARE_TOP_SETTINGS)
 spare_dir_lane := $(SL)
@@ -136,8 +135,8 @@ spares: spare-lane spare-top
 
 # OWN CHECKS
 # The spare lane: its floorplan on the routed DEF with the new chain records, the spread of its
-# spares and their view. The spare top: every check of the ECO top (eco.mk) on the spare top with
-# the spare lane, the spread of the spine's spares with the check's bad input, and their view.
+# spares and their view. The spare top: every check of a routed top (checks.mk) on the spare top
+# with the spare lane, the spread of the spine's spares with the check's bad input, and their view.
 SPARE_LANE_CHECKS ?= $(BUILD)/checks_spare_lane
 SPARE_TOP_CHECKS  ?= $(BUILD)/checks_spare_top
 spare_lane_overrides = LANE_NETLIST=$(SL)/final.v LANE_DEF=$(SL)/final.def LANE_ABSTRACT=$(SL)/views/pgt_lane.lef \
@@ -155,8 +154,8 @@ spare-lane-checks: spare-lane
 
 spare-top-checks: spare-top
 	@status=0; \
-	$(MAKE) -k eco-checks ECO_CHECK_INPUTS=eco-src ECO_CHECK_TOP=$(ST) ECO_CHECKS=$(SPARE_TOP_CHECKS) \
-	  ECO_TIMING=$(BUILD)/timing_spare_top ECO_POWER=$(BUILD)/power_checks_spare_top $(spare_lane_overrides) || status=1; \
+	$(MAKE) -k top-checks TOP_CHECK_LAYOUT=$(ST) TOP_CHECKS=$(SPARE_TOP_CHECKS) \
+	  TOP_TIMING=$(BUILD)/timing_spare_top TOP_POWER=$(BUILD)/power_checks_spare_top $(spare_lane_overrides) || status=1; \
 	$(MAKE) -s check-spare-spread test-check-spare-spread spare-view SPARE_LEVEL=top SPARE_DEF=$(ST)/final.def \
 	  CHECKS_BUILD=$(SPARE_TOP_CHECKS) SPARE_VIEW_OUT=$(SPARE_TOP_CHECKS)/spare_view.txt || status=1; \
 	exit $$status

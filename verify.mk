@@ -38,11 +38,11 @@ netlist-checks: check-scan-shift test-check-scan-shift check-mbist-gate test-che
 power-checks: check-idle-power test-check-idle-power check-ir-drop test-check-ir-drop
 
 # WHOLE SIGN-OFF
-# The released lane and tops as starts, the spare lane, the spare top and the metal top of release
-# 1.2 to GDS, then the three whole sign-off runs of release 1.2, one at a time, then the project's
-# own checks on the three levels. Every part runs even when an earlier one fails, so one run shows
-# every miss; make then fails. The configurations of releases 1.0 and 1.1 are signed off by name,
-# with their own checks: SIGNOFF_CONFIGS="pgt_lane pgt_top pgt_top_rxmer" SIGNOFF_CHECKS=eco-checks.
+# The lane and the top, then the spare lane and the spare top to GDS, the hand-off, the two whole
+# sign-off runs, one at a time, then the project's own checks on both levels. Every part runs even
+# when an earlier one fails, so one run shows every miss; make then fails. The levels before the
+# spare stage are signed off by name, with their own checks:
+# SIGNOFF_CONFIGS="pgt_lane pgt_top" SIGNOFF_CHECKS=top-checks.
 # SIGNOFF_FLAGS=--release applies the release bars in the same runs. SIGNOFF_RUN names the run in
 # the hand-off's manifest.
 # Eight jobs leave the mutants check's proofs more of the machine: three of them finish inside
@@ -50,10 +50,10 @@ power-checks: check-idle-power test-check-idle-power check-ir-drop test-check-ir
 SIGNOFF_JOBS    ?= 8
 SIGNOFF_FLAGS   ?=
 SIGNOFF_RUN     ?=
-SIGNOFF_CONFIGS ?= pgt_lane_spares pgt_top_spares pgt_top_metal
-SIGNOFF_CHECKS  ?= spare-lane-checks spare-top-checks metal-checks
+SIGNOFF_CONFIGS ?= pgt_lane_spares pgt_top_spares
+SIGNOFF_CHECKS  ?= spare-lane-checks spare-top-checks
 
-signoff: all eco spares metal
+signoff: all spares
 	@status=0; \
 	$(MAKE) handoff HANDOFF_RUN=$(SIGNOFF_RUN) || status=1; \
 	for config in $(SIGNOFF_CONFIGS); do \
@@ -64,8 +64,8 @@ signoff: all eco spares metal
 
 # RELEASE
 # The release bars compare every figure with runs/signoff.csv, so the record comes from make signoff
-# first. The hand-off is built beside the three runs.
-release: all eco spares metal
+# first. The hand-off is built beside the runs.
+release: all spares
 	@status=0; \
 	$(MAKE) handoff HANDOFF_RUN=$(SIGNOFF_RUN) > $(BUILD)/handoff.log 2>&1 & handoff=$$!; \
 	for config in $(SIGNOFF_CONFIGS); do \
@@ -76,25 +76,20 @@ release: all eco spares metal
 
 # LANDING CHECKS
 # The top's run holds the whole RTL, so its coverage and mutants cover the lanes too.
-# The ECO's and the metal change's configurations run their lock, design and bench on the patched
-# copies of the sources.
-ci-signoff: eco-src metal-src
+ci-signoff:
 	$(SIGNOFF) run signoff/pgt_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top
 	$(SIGNOFF) run signoff/pgt_lane.toml --only lock,design,bench --out $(BUILD)/signoff/ci_lane
-	$(SIGNOFF) run signoff/pgt_top_rxmer.toml --only lock,design,bench --out $(BUILD)/signoff/ci_eco
-	$(SIGNOFF) run signoff/pgt_top_metal.toml --only lock,design,bench --out $(BUILD)/signoff/ci_metal
 
 ci: model checks ci-signoff ci-flow early
 
 # EXTRA DRC RULES ON THE TOP
 # The kit's extra rules take hours on the top's die, so the whole runs leave them out and they run
 # once a release, on a routed top, from a copy of its configuration with them switched on:
-# DRC_EXTRA_CONFIG=pgt_top_metal checks the metal top of release 1.2, pgt_top_rxmer the ECO top of
-# release 1.1, pgt_top the released top.
+# DRC_EXTRA_CONFIG=pgt_top_spares checks the spare top, pgt_top the top before the spare stage.
 # The merged GDS checked flat runs each part of the rules for up to 3 hours alone (the sign-off
 # command's limit for a large die); DRC_EXTRA_PATIENCE multiplies that limit in the copy, since one
 # part of an earlier flat run took 159 minutes beside other work.
-DRC_EXTRA_CONFIG ?= pgt_top_metal
+DRC_EXTRA_CONFIG ?= pgt_top_spares
 DRC_EXTRA_PATIENCE ?= 2
 drc-extra-top:
 	@mkdir -p $(BUILD)/signoff
@@ -104,7 +99,7 @@ drc-extra-top:
 	$(SIGNOFF) run $(BUILD)/signoff/$(DRC_EXTRA_CONFIG)_extra_rules.toml --only drc -j $(THREADS) --out $(BUILD)/signoff/drc_extra_$(DRC_EXTRA_CONFIG)
 
 # The top's DRC with the main rules, read flat: run in a build folder that holds the routed top and
-# lane (metal/ and spare_lane/ for the default) and no sign-off run, since with a passing lane run
+# lane (spare_top/ and spare_lane/ for the default) and no sign-off run, since with a passing lane run
 # under build/signoff the lanes are read as black boxes. Its exit status is the sign-off command's.
 DRC_FLAT_OUT ?= $(BUILD)/signoff/drc_flat_$(DRC_EXTRA_CONFIG)
 drc-flat-top:
@@ -119,7 +114,7 @@ drc-flat-top:
 # passes only if every marker of the run is an off-grid vertex of the kit's own SRAM layout at one of
 # its places, and every such vertex outside a black box has its marker; its test moves one marker.
 DRC_EXTRA_OUT      ?= $(BUILD)/signoff/drc_extra_$(DRC_EXTRA_CONFIG)
-DRC_EXTRA_TOP_DEF  ?= $(BUILD)/metal/final.def
+DRC_EXTRA_TOP_DEF  ?= $(BUILD)/spare_top/final.def
 DRC_EXTRA_LANE_DEF ?= $(BUILD)/spare_lane/final.def
 DRC_MARKERS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 DRC_KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram

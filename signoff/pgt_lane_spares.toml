@@ -1,20 +1,19 @@
 include = "signoff/pgt_lane.limits.toml"
 design = "designs/pgt_lane.json"
 
-# The spare lane of release 1.2: the released lane's routed database with spare clusters in place of
-# filler, taken in by flow/spares (spares.mk). The RTL and its synthesized netlist are the released
-# ones; spares hold no function.
+# The spare lane: the routed lane with spare clusters in place of filler, taken in by flow/spares
+# (spares.mk). The RTL and its synthesized netlist are the lane's; spares hold no function.
 [files]
 synth = "build/lane/synth/pgt_lane.v"
 def = "build/spare_lane/final.def"
 gds = "build/spare_lane/final.gds"
 
-# The start is the released lane before fill, as the spare stage read it; fill cells are not
+# The start is the routed lane before fill, as the spare stage read it; fill cells are not
 # compared.
 [frozen]
 start = "build/spare_lane/start.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "release 1.2 adds spare cells in free sites of the released lane and moves, resizes or removes none of its cells"
+reason = "the spare stage adds spare cells in free sites of the routed lane and moves, resizes or removes none of its cells"
 
 # Goals from the spare plan (runs/spares.rst, Plan): 36 clusters of 16 spares and 5 tie cells, at
 # most one leaf buffer a cluster and two hold buffers a spare flop; rerouted nets are the plan's new

@@ -1,19 +1,18 @@
 include = ["signoff/pgt_top.limits.toml"]
-design = "eco/rxmer/design.json"
+design = "design.json"
 
-# The spare top of release 1.2: the routed ECO top of release 1.1 with spare clusters in place of
-# filler in the spine, taken in by flow/spares (spares.mk), reading the spare lane's views and GDS.
-# Sources are those of release 1.1; spares hold no function.
+# The spare top: the routed top with spare clusters in place of filler in the spine, taken in by
+# flow/spares (spares.mk), reading the spare lane's views and GDS. Spares hold no function.
 [files]
-synth = "build/eco/synth/pgt_top.v"
+synth = "build/top/synth/pgt_top.v"
 def = "build/spare_top/final.def"
 gds = "build/spare_top/final.gds"
 
-# The start is the ECO top of release 1.1 before fill, as the spare stage read it.
+# The start is the routed top before fill, as the spare stage read it.
 [frozen]
 start = "build/spare_top/start.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "release 1.2 adds spare cells in free sites of the spine and moves, resizes or removes none of the cells of release 1.1"
+reason = "the spare stage adds spare cells in free sites of the spine and moves, resizes or removes none of the routed top's cells"
 
 # Goals from the spare plan (runs/spares.rst, Plan): 48 clusters of 16 spares and 5 tie cells, at
 # most one leaf buffer a cluster and two hold buffers a spare flop; rerouted nets are the plan's new

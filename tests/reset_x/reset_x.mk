@@ -7,9 +7,9 @@ PDK_ROOT ?= /opt/pdk
 export PDK_ROOT
 CHECKS_BUILD ?= build/checks
 
-# RTL under check, design.json's list when empty, and further options such as --read-rxmer
+# RTL under check (design.json's list when empty) and further options
 CHECK_RTL     ?=
-RESET_X_FLAGS ?=
+RESET_X_FLAGS ?= --read-rxmer
 RESET_X = bash scripts/check_reset_x.sh --sim '$(SIM_COMMAND)' --out $(CHECKS_BUILD)/reset_x \
   $(if $(strip $(CHECK_RTL)),--rtl '$(strip $(CHECK_RTL))') $(RESET_X_FLAGS)
 
