@@ -368,6 +368,10 @@ port                dir  width  description
 Lane SRAM order on ``mbist_done`` and ``mbist_fail``: 0 and 1 symbol store
 banks, 2 and 3 gain banks.
 
+While ``rst_n`` is asserted, ``lin_ready``, ``mapq_ready``, ``gacc_ack``,
+``lout_valid`` and ``sum_valid`` are 0, so the lane takes and sends nothing.
+The two ready outputs can rise from the first clk edge after the release.
+
 A lane takes exactly one ramp per symbol, sends exactly one sum per symbol,
 and emits exactly 1,024 items per symbol. ``sum_valid`` and ``ramp_valid``
 have no ready: the top always takes a sum, and a lane always has room for one
