@@ -453,12 +453,35 @@ Otherwise the slot is a bubble. Excluded and missing bins take no slot.
 Gain store arbitration
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each bank is a single-port SRAM. In each cycle each bank serves one access,
-by this priority: MBIST (when running, on the BIST port), a queued update
-write, a pilot read, a processing read, an APB access. A processing read that
-is not granted turns its slot into a bubble. Updates wait in a write queue of
-two entries per bank, and a bin counts as written back when it leaves the
-queue.
+Each bank is a single-port SRAM and serves one access a cycle. Updates wait
+in a write queue of two entries per bank, and a bin counts as written back
+when it leaves the queue. Each bank is given by this priority:
+
+1. MBIST, when running, on the BIST port
+2. the head of the write queue, when the queue is full
+3. a pilot read
+4. a processing read
+5. the head of the write queue
+6. an APB access
+
+A processing read that is not granted turns its slot into a bubble, while a
+write that waits loses nothing, so reads go ahead of a queue that has room.
+A full queue writes in every cycle, so an update that arrives in that cycle
+still finds an entry and the queue never overflows.
+
+No read can meet a queued update of its own bin, so the order of a read and
+a queued write never changes a gain that is read.
+
+* Within a symbol a bin is read once, before its update exists.
+* A pilot of symbol n + 1 is always taken while the lane processes symbol n
+  or an earlier one, because the ramp of n + 1 waits for the lane's sums. The
+  store and gain interlock therefore holds it until the update of its bin in
+  symbol n has left the queue.
+* The processing read of bin j in symbol n + 1 comes at least 1,024 cycles
+  after bin j was admitted in symbol n, because the walker passes at most
+  one bin a cycle. The update reaches its queue about 30 cycles after
+  admission and leaves it in the first cycle in which no read takes its
+  bank, or at once when the queue is full.
 
 Fit latency
 ~~~~~~~~~~~
@@ -482,9 +505,9 @@ lane input register, derotator loads (a, b), first bin    3
 total                                                     19
 ========================================================  ======
 
-The gain read takes 3 cycles when no update write is queued for the bank, so
-the cap holds at the symbol rate, when the lane has cleared the previous
-symbol about 500 cycles before (MULTS = 6). After output back-pressure a lane
+The gain read takes 3 cycles when the bank's write queue is not full, so the
+cap holds at the symbol rate, when the lane has cleared the previous symbol
+about 500 cycles before (MULTS = 6). After output back-pressure a lane
 catches up, and derotation of symbol n then starts when the lane has issued
 the last item of symbol n - 1. The cap also assumes that every lane has a
 pilot in the symbol: a lane without one sends its sums at the end-of-symbol
