@@ -71,10 +71,13 @@ output as code 0.
 
 ``fft_ready`` is 0 while ``rst_n`` is asserted and until the third rising clk
 edge after its release, while a lane's interlock or the output back-pressure holds the
-input, at the first beat after arming until the first plan is ready, and
-while the input map stream restarts after a cut-short symbol (at most 16
-cycles). While the datapath is disarmed ``fft_ready`` is 1 and beats are
-dropped.
+input, at the first beat after arming until the first plan is ready, and,
+after a cut-short symbol, while the input map stream restarts (at most 16
+cycles) and until the next symbol's plan is ready (at most 313 cycles after
+the cut symbol's ``fft_sop``). The 313 cycles are counted from the edge
+that took that ``fft_sop`` beat, or from the end of any wait of that beat,
+and output back-pressure can delay the plan further. While the datapath is disarmed
+``fft_ready`` is 1 and beats are dropped.
 
 Demapper link
 ~~~~~~~~~~~~~
@@ -104,9 +107,14 @@ APB4, 32-bit, byte addresses in ``apb_paddr``. Registers in the pclk domain
 answer in the access phase with no wait state. An access that needs the clk
 domain holds ``apb_pready`` low until its handshake returns: 4 to 8 pclk
 cycles for registers, 5 to 10 for the map and the gains (clk at 120 MHz,
-pclk at 40 MHz). A write with fewer than four strobes to a clk-domain
-register or SRAM writes nothing and ends with ``pslverr``. An address that
-is not listed reads 0 and ends with ``pslverr``.
+pclk at 40 MHz). An access that starts within the first two pclk cycles
+after ``presetn`` rises waits with ``apb_pready`` low until the slave has
+left reset, and is then served, so ``ID`` and ``CONFIG`` then have wait
+states. ``apb_paddr[1:0]`` is ignored: an access uses the word that holds
+the address. A write with fewer than four strobes to a clk-domain address,
+a read-only register included, writes nothing and ends with ``pslverr`` in
+its first access cycle. An address that is not listed reads 0 and ends with
+``pslverr``.
 
 =============  ====================  ======  ====================================
 address        name                  domain  access
@@ -138,7 +146,10 @@ bits   field            reset  meaning
 3:0    ``mu``           4      tracking step 2^-mu
 7:4    ``mu_acq``       3      step for the first ``acq_symbols`` symbols
 15:8   ``acq_symbols``  32     symbols in acquisition after arming
-31:16  ``gap_limit``    256    lost-symbol limit in units of 16 clk cycles
+31:16  ``gap_limit``    256    lost-symbol limit in units of 16 clk cycles.
+                               ``gap_limit`` x 16 must exceed the longest
+                               interval between two ``fft_sop``. A smaller
+                               value, 0 included, loses symbols.
 =====  ===============  =====  ============================================
 
 A write to ``CONFIG`` while armed ends with ``pslverr`` and changes nothing.
@@ -151,14 +162,23 @@ The clk domain takes a copy of ``CONFIG`` when the datapath is armed, so a
 bits   field               meaning
 =====  ==================  =================================================
 0      ``enable``          1 arms at the next ``fft_sop``; 0 disarms at the
-                           next symbol boundary. Reads the request.
-14:8   ``pattern``         scattered-pilot offset of the first symbol
-16     ``map_loaded``      write 1 to declare the map loaded
-17     ``gains_loaded``    write 1 to declare the gains loaded
+                           next symbol boundary. Reads the request. A
+                           refused arming, a lost symbol and ``rst_n`` clear
+                           it.
+14:8   ``pattern``         scattered-pilot offset of the first symbol; reads
+                           the last value written
+16     ``map_loaded``      write 1 to declare the map loaded; reads
+                           ``map_loaded``
+17     ``gains_loaded``    write 1 to declare the gains loaded; reads
+                           ``gains_loaded``
 =====  ==================  =================================================
 
 A write of ``enable`` = 1 that is refused leaves ``enable`` at 0 and sets
-``STATUS.arm_refused``.
+``STATUS.arm_refused``. A write of ``enable`` = 1 while ``STATUS.armed`` is 1
+does not re-arm. It is ignored while ``enable`` reads 1 (the new pattern
+reads back but is not used), and refused while a disarm is pending. A write
+that sets ``map_loaded``, ``gains_loaded`` and ``enable`` together declares
+both memories, then arms.
 
 ``STATUS``:
 
@@ -166,7 +186,8 @@ A write of ``enable`` = 1 that is refused leaves ``enable`` at 0 and sets
 bit    field               meaning
 =====  ==================  =================================================
 0      ``armed``           the datapath is taking symbols
-1      ``drained``         no symbol is held in the lanes or the merge
+1      ``drained``         no symbol is held in the lanes or the merge, and
+                           MBIST is not running
 2      ``map_loaded``      as declared, cleared by core reset, MBIST and
                            a lost symbol
 3      ``gains_loaded``    as declared, cleared by core reset, MBIST and
@@ -234,8 +255,9 @@ bits   field       meaning
 31:28  ``tag``     as in ``MER_SUM``
 =====  ==========  =====================================================
 
-Other bits read 0. Writes to ``MER_SUM`` and ``MER_BINS`` change nothing
-and end without ``pslverr``, as for the other RO registers. The host accepts a pair of ``MER_SUM`` and
+Other bits read 0. A write with all four strobes to ``MER_SUM`` or
+``MER_BINS`` changes nothing and ends without ``pslverr``, as do the other
+read-only registers. The host accepts a pair of ``MER_SUM`` and
 ``MER_BINS`` when the tags match and ``MER_BINS.select`` is the value that
 it wrote, and otherwise reads both again.
 
@@ -362,7 +384,11 @@ port                dir  width  description
 ``mbist_run``       in   1      level; a rising edge starts March C-
 ``mbist_done``      out  4      per SRAM, held until the next run
 ``mbist_fail``      out  4      per SRAM, held until the next run
-``lane_busy``       out  1      holds bins, items, a pending ramp or an access
+``lane_busy``       out  1      the lane needs its clock: it holds an input
+                                message, a pilot in flight, a pending ramp, a
+                                symbol being processed, items, queued gain
+                                writes, an access, or MBIST runs. Stored bins
+                                whose ramp has not come do not count.
 ==================  ===  =====  ===============================================
 
 Lane SRAM order on ``mbist_done`` and ``mbist_fail``: 0 and 1 symbol store

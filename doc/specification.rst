@@ -531,9 +531,10 @@ Arming and disarming
 
 The datapath is armed by writing ``CTRL.enable`` = 1 with the pattern offset
 of the first symbol. Arming is refused (``STATUS.arm_refused``) while MBIST
-runs, while a core reset or a lost-symbol event waits for re-arming without
-map and gains reloaded, or while ``STATUS.map_loaded`` or
-``STATUS.gains_loaded`` is 0. Once armed, the block waits for ``fft_sop``
+runs, while a disarm is pending, while a core reset or a lost-symbol event
+waits for re-arming without map and gains reloaded, or while
+``STATUS.map_loaded`` or ``STATUS.gains_loaded`` is 0 and the arming write
+does not set it. Once armed, the block waits for ``fft_sop``
 and starts with that symbol. While disarmed, ``fft_ready`` is 1 and beats
 are dropped.
 
@@ -554,12 +555,15 @@ the memories, and cleared by a core reset and by MBIST.
 Lost symbols
 ~~~~~~~~~~~~
 
-While armed, if no ``fft_sop`` arrives within ``gap_limit`` x 16 cycles of
-the previous one, the scattered-pilot phase and the stored ramp can no longer
-be trusted. The block then disarms at once, ends the symbol in progress as
-cut short, sets ``STATUS.gap_lost`` and clears ``map_loaded`` and
-``gains_loaded``, as after a core reset: the stored gains lack the ramp of
-the missing symbols. Software reloads the gains (and declares the map) and
+From the start of each symbol the block counts the clk cycles in which
+``fft_ready`` is 1. The loss is declared when the count reaches
+``gap_limit`` x 16 before the next ``fft_sop`` has started a symbol, because
+the scattered-pilot phase and the stored ramp can then no longer be trusted.
+Nothing is timed from arming to the first symbol. On a loss the block
+disarms at once and ends the symbol in progress as cut short.
+``STATUS.gap_lost`` is set, and ``map_loaded`` and ``gains_loaded`` are
+cleared, one clk cycle after ``STATUS.armed`` falls, as after a core reset:
+the stored gains lack the ramp of the missing symbols. Software reloads the gains (and declares the map) and
 re-arms with the pattern offset of a defined symbol. The default ``gap_limit`` of 256 gives 4,096
 cycles (34 us), above the longest symbol with its cyclic prefix.
 
@@ -574,7 +578,10 @@ Resets
   Afterward ``STATUS.core_reset`` is 1, the datapath stays disarmed, and
   ``map_loaded`` and ``gains_loaded`` are 0, because an asynchronous reset
   close to a clock edge can corrupt a word of an SRAM being accessed.
-  Software reloads both memories and re-arms.
+  Software reloads both memories and re-arms. A running MBIST run ends, and
+  MBIST_STATUS reads 0 afterward. A run that ``rst_n`` cuts within about
+  three tck cycles of its Update-DR, while the TAP still holds the request,
+  starts again after the release.
 * ``presetn`` is asserted asynchronously and released through a two-stage
   synchronizer. It clears the APB slave and ``CONFIG``. The datapath keeps
   running. An access that was in flight to the clk side completes there, and
@@ -668,8 +675,9 @@ Clock gating and idle power
 ---------------------------
 
 A lane's root gate opens when the distributor has a bin or mark for it, a
-ramp is due, it holds unprocessed bins or items, an APB access to its gains
-is pending, or MBIST runs. It closes when the lane is drained. The
+ramp is due, it processes a symbol or holds items, an APB access to its
+gains is pending, or MBIST runs. It closes when none of these holds, even
+while stored bins wait for their ramp. The
 distributor treats a lane as not ready until its gate has been open for one
 cycle, so no bin meets a stopped clock. The top group's root gate is open in
 func and bist, and the top's registers sit behind fine-grain gates enabled by
