@@ -11,10 +11,12 @@ import time
 
 BENCH_LIST = "tests/stagger/files.f"
 CLOCK_CTRL = "rtl/top/pgt_clock_ctrl.v"
+SYNC = "pgt_sync.v"
 ROOT_GATES = ("u_top_gate", "u_lane0_gate", "u_lane1_gate", "u_lane2_gate", "u_lane3_gate")
 SCAN_ENABLE_NETS = ("test_se", "scan_enable")
 
-# Each mutant is one text change of the clock control and a failure the check must report for it
+# Each mutant is a text change of the clock control, or of the file named first, and the failures the
+# check must report for it
 MUTANTS = {
     "root_test_enable": ([(".test_enable (1'b0)", ".test_enable (scan_enable)")],
                          ["root gate u_top_gate has its test enable on scan_enable", "not tied low"]),
@@ -23,6 +25,11 @@ MUTANTS = {
     "slot_order": ([("{stagger[4], stagger[0], stagger[1], stagger[2], stagger[3]}",
                      "{stagger[4], stagger[3], stagger[2], stagger[1], stagger[0]}")],
                    ["shift edge pulses"]),
+    "raw_test_se": ([("(test_se_synced ^ scan_enable)", "(test_se ^ scan_enable)"),
+                     ("scan_enable <= test_se_synced;", "scan_enable <= test_se;")],
+                    ["the test_se port of pgt_clock_ctrl reaches", "edges after the edge that took test_se"]),
+    "one_stage_sync": (SYNC, [("assign q = second_stage;", "assign q = first_stage;")],
+                       ["feeds more than the next stage", "edges after the edge that took test_se"]),
 }
 
 
@@ -66,7 +73,7 @@ def instances(text, module):
 
 # STRUCTURE
 # Root gates tie their test enable low, every other gate has it on the scan enable, and the raw test_se
-# port reaches only the clock control.
+# port reaches only the clock control, and there only the first stage of its synchronizer.
 def check_structure(rtl_files, clock_ctrl):
     faults = []
     fine_gates = 0
@@ -97,7 +104,53 @@ def check_structure(rtl_files, clock_ctrl):
             control = dict(instances(text, "pgt_clock_ctrl"))
             if users != ["test_se"] or control.get("u_clock_ctrl", {}).get("test_se") != "test_se":
                 faults.append(f"the test_se port of pgt_top feeds {users}, only u_clock_ctrl.test_se expected")
+
+    syncs = [path for path in rtl_files if os.path.basename(path) == SYNC]
+    faults += check_raw_test_se(clock_ctrl, syncs[0] if len(syncs) == 1 else None)
     return faults, fine_gates
+
+
+# RAW TEST_SE
+# The port is asynchronous to clk, so it may reach one flop alone: the first stage of a pgt_sync on clk.
+def module_body(text):
+    header = re.search(r"\bmodule\s+\w+\s*", text)
+    if not header:
+        return None
+    position = header.end()
+    if text.startswith("#", position):
+        position = balanced(text, text.index("(", position)) + 1
+    return text[balanced(text, text.index("(", position)) + 1:]
+
+
+def check_raw_test_se(clock_ctrl, sync_path):
+    faults = []
+    with open(clock_ctrl) as handle:
+        body = module_body(strip_comments(handle.read()))
+    if body is None:
+        return [f"no module in {clock_ctrl}"]
+    syncs = [name for name, pins in instances(body, "pgt_sync")
+             if pins.get("d") == "test_se" and pins.get("clk") == "clk"]
+    uses = len(re.findall(r"\btest_se\b", body))
+    if len(syncs) != 1 or uses != 1:
+        faults.append(f"the test_se port of pgt_clock_ctrl reaches {uses} places, {len(syncs)} of them "
+                      f"the d input of a pgt_sync on clk; that input alone expected")
+
+    if sync_path is None:
+        return faults + [f"not one {SYNC} in the RTL under check"]
+    with open(sync_path) as handle:
+        body = module_body(strip_comments(handle.read()))
+    if body is None:
+        return faults + [f"no module in {sync_path}"]
+    takes = re.findall(r"(\w+)\s*<=\s*d\s*;", body)
+    if len(takes) != 1 or len(re.findall(r"\bd\b", body)) != 1:
+        return faults + [f"the d input of pgt_sync in {sync_path} reaches more than one flop"]
+    first = takes[0]
+    reads = [match for match in re.finditer(r"\b%s\b" % first, body)
+             if not re.match(r"\s*<=", body[match.end():])
+             and not re.search(r"\breg\b[^;]*$", body[:match.start()])]
+    if len(reads) != 1 or not re.search(r"\w+\s*<=\s*%s\s*;" % first, body):
+        faults.append(f"the first stage {first} of pgt_sync in {sync_path} feeds more than the next stage")
+    return faults
 
 
 # SIMULATION
@@ -185,20 +238,32 @@ def main():
         return 1
 
     undetected = []
-    for name, (changes, expected) in MUTANTS.items():
+    for name, spec in MUTANTS.items():
+        target, changes, expected = spec if len(spec) == 3 else (os.path.basename(CLOCK_CTRL),) + spec
         folder = os.path.join(options.out, "mutants", name)
         os.makedirs(folder, exist_ok=True)
-        mutant = os.path.join(folder, os.path.basename(CLOCK_CTRL))
-        with open(clock_ctrl) as handle:
+        sources = [clock_ctrl] if target == os.path.basename(CLOCK_CTRL) else \
+            [path for path in rtl_files if os.path.basename(path) == target]
+        if len(sources) != 1:
+            print(f"STAGGER FAIL: mutant {name} cannot be made, {len(sources)} copies of {target}")
+            return 1
+        mutant = os.path.join(folder, target)
+        with open(sources[0]) as handle:
             text = handle.read()
         for old, new in changes:
             if old not in text:
-                print(f"STAGGER FAIL: mutant {name} cannot be made, '{old}' is not in {clock_ctrl}")
+                print(f"STAGGER FAIL: mutant {name} cannot be made, '{old}' is not in {sources[0]}")
                 return 1
             text = text.replace(old, new)
         with open(mutant, "w") as handle:
             handle.write(text)
-        passed, messages, summary, status, seconds, _ = run_check(options.sim, folder, rtl_files, mutant, name)
+        if target == os.path.basename(CLOCK_CTRL):
+            mutant_files, mutant_control = rtl_files, mutant
+        else:
+            mutant_files = [mutant if path == sources[0] else path for path in rtl_files]
+            mutant_control = clock_ctrl
+        passed, messages, summary, status, seconds, _ = run_check(options.sim, folder, mutant_files,
+                                                                   mutant_control, name)
         seen = [text for text in expected if any(text in line for line in messages)]
         if passed or len(seen) != len(expected):
             undetected.append(name)

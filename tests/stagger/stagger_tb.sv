@@ -4,6 +4,7 @@ module stagger_tb;
 
   localparam real PERIOD = 8.333;
   localparam integer GUARD = 5;
+  localparam integer SYNC_EDGES = 2;   // from the edge that takes test_se to the earliest that registers it
 
   // DESIGN
   reg        clk = 1'b0;
@@ -72,8 +73,12 @@ module stagger_tb;
   realtime clk_rise_time = 0.0;
   reg [4:0] rose = 5'd0;
   realtime  rose_time [0:4];
+  integer   clk_edges = 0;
 
-  always @(posedge clk) clk_rise_time = $realtime;
+  always @(posedge clk) begin
+    clk_rise_time = $realtime;
+    clk_edges = clk_edges + 1;
+  end
 
   genvar g;
   generate
@@ -97,6 +102,24 @@ module stagger_tb;
     if (rst_n === 1'b1 && (clk !== 1'b1 || $realtime != clk_rise_time))
       fail($sformatf("scan enable changed to %b away from a clk rising edge", scan_enable));
   end
+
+  // LATENCY
+  // The tester changes test_se between clk edges, so the next edge takes it into the synchronizer
+  integer taken_edge = 0;
+  integer last_top_shift = 0;
+
+  always @(test_se) taken_edge = clk_edges + 1;
+
+  task automatic check_latency(input reg value);
+    integer edges;
+    edges = clk_edges - taken_edge;
+    if (value && edges != SYNC_EDGES)
+      fail($sformatf("scan enable rose %0d clk edges after the edge that took test_se, %0d expected", edges,
+                     SYNC_EDGES));
+    if (!value && (edges < SYNC_EDGES || last_top_shift >= taken_edge + SYNC_EDGES))
+      fail($sformatf("scan enable fell %0d clk edges after the edge that took test_se, not at the first top edge %0d or more after it",
+                     edges, SYNC_EDGES));
+  endtask
 
   // EDGE CHECKS
   integer guard_left = 0;
@@ -170,6 +193,7 @@ module stagger_tb;
 
     se_after = scan_enable;
     if (se_after !== se_before_edge) begin
+      check_latency(se_after);
       guards = guards + 1;
       if (in_shift)
         close_shift_phase;
@@ -178,6 +202,8 @@ module stagger_tb;
       guard_left = GUARD;
       phase = 0;
     end
+    if (se_before_edge && pulses[4])
+      last_top_shift = clk_edges;
   endtask
 
   always @(posedge clk) begin
