@@ -62,25 +62,13 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # TEST CONTROL
-switch $mode {
-  func -
-  bist {
-    set test_mode 0
-    set test_se 0
-  }
-  shift {
-    set test_mode 1
-    set test_se 1
-  }
-  capture {
-    set test_mode 1
-    set test_se 0
-  }
+if {$mode in {func bist}} {
+  set test_mode 0
+} else {
+  set test_mode 1
 }
 # test_mode is static for a whole mode and selects the test clock of the pclk flops and the raw resets
 set_case_analysis $test_mode [get_ports test_mode]
-# test_se is held for a whole mode, and its register is timed below
-set_case_analysis $test_se [get_ports test_se]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -229,17 +217,24 @@ set_false_path -hold -from [get_clocks tck] -to $core_clock
 set_false_path -hold -from $core_clock -to [get_clocks tck]
 
 # SCAN ENABLE
+# test_se changes on the tester's own strobe, asynchronous to clk, in every mode, and reaches only the
+# first stage of the two-stage synchronizer in the clock control. One clk period bounds that path.
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports test_se]
+# Hold does not apply to an asynchronous input, and the bound above keeps the path timed.
+set_false_path -hold -from [get_ports test_se]
+
 set scan_enable_register [single "the scan enable register" [get_cells -hierarchical *u_clock_ctrl?scan_enable*]]
 if {$mode in {func bist}} {
-  # The register takes test_se, which is held at 0 in these modes, and it resets to 0, so it stays
-  # 0 and the chains' shift paths are no functional paths here.
+  # The register follows the synchronized test_se, which is 0 in these modes, and it resets to 0, so
+  # it stays 0 and the chains' shift paths are no functional paths here.
   set_case_analysis 0 [get_pins -of_objects $scan_enable_register -filter "direction == output"]
 }
 set scan_enable_pins [concat [get_pins -hierarchical */SCE] [get_pins u_lane*/test_se]]
 # The registered scan enable may take five clk cycles to reach every scan flop, fine-grain gate
-# and lane. Whenever it changes, the stagger logic holds all five root gates closed for five clk
-# edges and restarts the round at lane3, so no group clock edge comes sooner. The stagger check
-# (tests/stagger) fails on any group edge inside that guard.
+# and lane. It changes only with the synchronized test_se, and at that same edge the stagger logic
+# starts to hold all five root gates closed for five clk edges and restarts the round at lane3, so
+# no group clock edge comes sooner. The stagger check (tests/stagger) fails on any group edge inside
+# that guard and on a clock control that lets the raw test_se reach more than its synchronizer.
 set_multicycle_path -setup -start 5 -from $scan_enable_register -to $scan_enable_pins
 # Hold stays at the launching edge, which is the last group edge before the guard.
 set_multicycle_path -hold -start 4 -from $scan_enable_register -to $scan_enable_pins

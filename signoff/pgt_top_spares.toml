@@ -165,6 +165,12 @@ from = ["u_apb.request", "u_regs.answer", "u_regs.config_lock", "u_regs.core_up"
 reason = "two-stage synchronizers (pgt_sync) at the receiving side: the APB request and answer, the core status to pclk, and the MBIST request, acknowledge and status between clk and tck"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["test_se"]
+to = ["u_clock_ctrl.u_test_se_sync.first_stage"]
+reason = "the tester changes test_se on its own strobe, asynchronous to clk; it reaches only the first stage of the two-stage synchronizer u_clock_ctrl.u_test_se_sync on the free-running clk, whose stages stay off the chains in every mode, and the scan enable register, its guard and the gate enables follow the second stage"
+
+[[crossing]]
 scheme = "other"
 modes = ["capture"]
 from = ["rst_n", "presetn"]
