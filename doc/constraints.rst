@@ -53,10 +53,15 @@ capture    1              0            one at-speed capture, pclk flops on ``clk
 shift      1              1            the chains at ``clk`` / 5 in stagger
 =========  =============  ===========  ==========================================
 
-Both ports are held by case analysis. ``test_mode`` also selects the pclk
-flops' test clock and the raw resets, so each mode sees exactly one clock on
-every register. The registered scan enable is not held, because its changes
-are what the shift and capture transitions time.
+``test_mode`` is held by case analysis. It also selects the pclk flops' test
+clock and the raw resets, so each mode sees exactly one clock on every
+register. ``test_se`` is not held, because the tester changes it within a
+test on its own strobe. It is asynchronous to ``clk`` and reaches only the
+first stage of a two-stage synchronizer in the clock control, so it is
+bounded like the resets (see Resets and clock crossings). In func and bist
+the registered scan enable is held at 0, since ``test_se`` is 0 there and the
+register resets to 0. In shift and capture it is not held, because its
+changes are what the shift and capture transitions time.
 
 In the lane, ``test_se`` is held low in func and bist and high in shift. In
 capture it is timed like an input, since it falls before the capture edge.
@@ -110,8 +115,9 @@ other entries keep every port timed in every mode:
   their domain, the lanes' included, and the tester drives them like its
   other inputs, with a nominal tenth of the ``clk`` period (0.833 ns).
 
-``trst_n``, ``test_mode`` and ``test_se`` have no budget, nor do ``rst_n``
-and ``presetn`` in func and bist.
+``trst_n`` and ``test_mode`` have no budget, nor do ``rst_n`` and
+``presetn`` in func and bist. ``test_se`` is bounded as an asynchronous
+input instead of a budget.
 
 Lane port budgets
 -----------------
@@ -187,6 +193,12 @@ cut. In capture ``rst_n`` and ``presetn`` get port budgets instead, and in
 shift they are held by case analysis (see above). The lanes' views check their ``rst_n`` pin as a setup, which a reset
 that only ``set_max_delay`` bounds would leave unconstrained.
 
+``test_se`` is bounded the same way in every mode, to one ``clk`` period
+from its port to the first stage of its synchronizer, with hold cut. The
+registered scan enable, the guard counter, the stagger counter and the gate
+enables follow only the synchronizer's second stage, so every path from it
+is an ordinary single-cycle ``clk`` path.
+
 =================  ===========  ================================================
 between            modes        what crosses
 =================  ===========  ================================================
@@ -194,6 +206,8 @@ pclk and clk       func, bist   APB request and answer through two-stage
                                 synchronizers, address, data and CONFIG held
 tck and clk        all          MBIST request, acknowledge and results
                                 through two-stage synchronizers, results held
+``test_se`` and    all          scan enable request through a two-stage
+clk                             synchronizer
 =================  ===========  ================================================
 
 Each direction is bounded to one ``clk`` period with
@@ -210,9 +224,13 @@ Exceptions
 exception                           modes       reason
 ==================================  ==========  ===========================================
 case analysis on ``test_mode``,     all         static for the whole of a mode (in the
-``test_se``                                     lane, ``test_se`` is timed in capture)
+in the lane also on ``test_se``                 lane, ``test_se`` is timed in capture)
+case analysis 0 on the scan enable  func, bist  ``test_se`` is 0 in these modes and the
+register's output                               register resets to 0
 shift clocks on the root gates'     shift       the group clocks of the stagger
 GCLK pins
+``set_max_delay`` 8.333 from        all         asynchronous to ``clk``, taken only by the
+``test_se``, hold cut                           first stage of its synchronizer
 ``set_max_delay`` 8.333 from the    all         asynchronous assertion, bounded from the
 resets, hold cut (``trst_n`` only               port
 in shift and capture)
@@ -229,13 +247,16 @@ every ``SCE`` pin and the lanes'
 
 The multicycle path lies inside one clock, so it rests on the design.
 The registered scan enable (``u_clock_ctrl.scan_enable``) fans out to every
-scan flop, fine-grain gate and lane. Whenever it changes, the stagger logic
-holds all five root gates closed for five ``clk`` edges and restarts the
-round at lane3. The first group edge after a change therefore comes at least
-five periods after the launching edge, and six in the RTL as written. Hold
-stays at the launching edge, the last group edge before the guard. The
-stagger check (``tests/stagger``) fails on any group edge inside the guard,
-and it does fail on a clock control whose guard is one edge shorter.
+scan flop, fine-grain gate and lane. It changes only with the synchronized
+``test_se``, and the same edge starts the guard, so the stagger logic holds
+all five root gates closed for five ``clk`` edges after every change and
+restarts the round at lane3. The first group edge after a change therefore
+comes at least five periods after the launching edge, and six in the RTL as
+written. Hold stays at the launching edge, the last group edge before the
+guard. The stagger check (``tests/stagger``) fails on any group edge inside
+the guard and on a ``test_se`` port that reaches more than the first stage
+of its synchronizer, and it does fail on a clock control whose guard is one
+edge shorter and on one that takes the raw port.
 
 What is checked where
 ---------------------

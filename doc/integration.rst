@@ -282,9 +282,9 @@ power-up:
 
 In test mode (``test_mode`` = 1) the raw ``rst_n`` and ``presetn`` reach
 every reset pin of their domain, the lanes' included. The tester asserts
-them before a scan load, so that the stagger counter and the registered
-scan enable start from their reset state, and holds them inactive through
-shift and capture.
+them before a scan load, so that the ``test_se`` synchronizer, the stagger
+counter and the registered scan enable start from their reset state, and
+holds them inactive through shift and capture.
 
 Port timing
 -----------
@@ -317,8 +317,10 @@ Minimum delays are 0 throughout, so the chip must not change an input
 before the block's clock edge. The scan ports are static outside shift and
 keep these budgets only so that their paths stay timed. In shift the links,
 the APB and ``scan_in`` get 20 ns against the top group's clock, and
-``scan_out`` 20 ns against lane3's. ``test_mode``, ``test_se`` and ``trst_n``
-have no budget.
+``scan_out`` 20 ns against lane3's. ``test_mode`` and ``trst_n`` have no
+budget. ``test_se`` is asynchronous to ``clk`` and reaches only the first
+stage of its synchronizer, with one ``clk`` period (8.333 ns) allowed inside
+the block.
 
 Scan test
 ---------
@@ -338,25 +340,32 @@ TAP held in reset (``trst_n`` = 0):
 
 #. Set ``test_mode`` to 1, assert ``rst_n`` and ``presetn`` for four
    ``clk`` cycles, then hold them at 1.
-#. Raise ``test_se``. It is registered at the next ``clk`` edge, five
-   ``clk`` edges without any group clock follow, and then the rounds start
-   with lane3. One round of five ``clk`` edges (41.665 ns) moves every chain
-   by one place.
+#. Raise ``test_se``. The next ``clk`` edge (S) takes it into the
+   synchronizer and edge S + 2 registers it. Edges S + 3 to S + 7 clock no
+   group, and the rounds start with lane3 at S + 8, so the top's first
+   shift is at S + 12. One round of five ``clk`` edges (41.665 ns) moves
+   every chain by one place.
 #. Drive each ``scan_in`` bit after the top's edge and within 20 ns of it.
    The top takes it at its edge of the next round. ``scan_out`` is valid
    from 21.665 ns after a lane3 edge until the next lane3 edge, and before
    lane3's edge of round k it shows the ``scan_in`` bit of round k minus the
    chain length. A full load takes 3,119 rounds, about 130 us.
-#. Lower ``test_se``. The fall is taken at the top's edge, so the last round
-   is whole. Five ``clk`` edges without any group clock follow, and then
-   every ``clk`` edge captures in all five groups until ``test_se`` is
-   registered high again, that edge included. For a single capture, raise
-   ``test_se`` after the fifth closed edge so that the sixth edge registers
-   it.
+#. Lower ``test_se`` after a top edge and within 20 ns of it, as for
+   ``scan_in``. The synchronizer takes it by the third ``clk`` edge after
+   that top edge, so the next top edge (F) registers it and the last round
+   is whole. Edges F + 1
+   to F + 5 clock no group, and from F + 6 on every ``clk`` edge captures
+   in all five groups until ``test_se`` is registered high again, that edge
+   included. For a single capture, raise ``test_se`` after edge F + 3 and
+   before F + 4, so that F + 4 takes it and F + 6 registers it.
 #. Unload while the next pattern loads.
 
-A rise and a fall that meet inside the five closed edges leave no capture,
-and the data run on across them. The netlist scan check
+In general a change is taken at edge S, a rise is registered at S + 2 and a
+fall at the first top edge from S + 2 on. A change that falls inside the
+setup and hold window of a ``clk`` edge is taken at that edge or the next,
+and every later edge moves with it. A rise that the synchronizer takes by
+F + 3 is registered inside the five closed edges, leaves no capture, and the
+data run on across it. The netlist scan check
 (``make check-scan-shift``) runs exactly this on the routed netlists and
 checks every chain bit by bit and every cell in place.
 
@@ -396,7 +405,8 @@ with the block's instance path put before every object:
 
 * the five generated shift clocks, with ``-source`` set to the chip net that
   drives the block's ``clk`` pin
-* the case analysis on ``test_mode`` and ``test_se``
+* the case analysis on ``test_mode``, and the bound of one ``clk`` period
+  on ``test_se`` with its hold cut
 * the multicycle paths of 5 (setup) and 4 (hold) from the scan enable
   register to every ``SCE`` pin, the lanes' included
 * the maximum delays on the resets and the crossings, with their hold cuts

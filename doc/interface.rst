@@ -21,7 +21,8 @@ port                   dir  width  description
 ``tck``                in   1      TAP clock, 20 MHz, asynchronous
 ``trst_n``             in   1      TAP reset, active low
 ``test_mode``          in   1      static: 1 in shift and capture
-``test_se``            in   1      scan enable request (shift when 1)
+``test_se``            in   1      scan enable request (shift when 1),
+                                   asynchronous, synchronized to clk
 ``fft_valid``          in   1      FFT beat valid
 ``fft_ready``          out  1      FFT beat taken when both are 1
 ``fft_sop``            in   1      first beat of a symbol

@@ -626,13 +626,33 @@ neighbour's value from the previous shift cycle. A lockup latch, transparent
 while its own group clock is low, ends every segment that feeds another
 group.
 
-``test_se`` is registered in the stagger logic, and every scan enable in the
-design is driven from that register. When the registered value changes, all
-five root gates stay closed for five clk cycles, and the counter restarts at
-lane3's slot. A rise and a fall therefore both take effect between whole
-rounds, and the scan enable has settled at every flop before the next group
-clock edge. The tester knows every group's phase from its own ``test_se``
-edge.
+``test_se`` is asynchronous to clk. It passes a two-stage synchronizer in
+the stagger logic and is then registered, and every scan enable in the
+design is driven from that register. The register, the guard and the counter
+follow only the synchronizer's output, so a change near a clk edge is taken
+at that edge or the next one, and never by part of the logic alone. When
+the registered value changes, all five root gates stay closed for five clk
+cycles, and the counter restarts at lane3's slot. A rise and a fall
+therefore both take effect between whole rounds, and the scan enable has
+settled at every flop before the next group clock edge.
+
+Counted from the clk edge S that takes a change of ``test_se`` into the
+synchronizer:
+
+=============================  ===========================================
+event                          clk edge
+=============================  ===========================================
+rise registered (capture)      S + 2
+closed edges after a rise      S + 3 to S + 7
+first round (lane3, lane2,     S + 8 to S + 12, then a round every five
+lane1, lane0, top)             edges
+fall registered (shift)        the first top edge F from S + 2 on
+closed edges after a fall      F + 1 to F + 5
+capture in all five groups     every edge from F + 6 until a rise is
+                               registered, that edge included
+=============================  ===========================================
+
+The tester knows every group's phase from its own ``test_se`` edges.
 
 In capture mode all root gates open together. Root gates have their test
 enable tied low, and their enable carries the mode: the wake term in func and
@@ -646,7 +666,8 @@ capture on clk.
 Non-scan flops generate or control the test clocks, or hold the TAP:
 
 * the TAP controller, instruction and data registers (tck)
-* the stagger counter, the registered ``test_se`` and its guard counter
+* the ``test_se`` synchronizer, the stagger counter, the registered
+  ``test_se`` and its guard counter
 * the five root-gate enable registers
 
 MBIST

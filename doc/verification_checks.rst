@@ -12,9 +12,11 @@ command                         runs                                            
 ``make check-reset-x``          ``reset_x_tb`` on ``pgt_top``                   ``RESET X PASS``
 ``make test-check-reset-x``     ``fft_valid`` left unknown, and a copy of the   both runs fail
                                 APB slave whose ``pready`` is not reset
-``make check-stagger``          ``stagger_tb`` on ``pgt_clock_ctrl`` and the    ``STAGGER PASS``
-                                gate connections in the RTL
-``make test-check-stagger``     three mutants of ``pgt_clock_ctrl``             every mutant fails
+``make check-stagger``          ``stagger_tb`` on ``pgt_clock_ctrl``, the       ``STAGGER PASS``
+                                gate connections and the ``test_se`` path in
+                                the RTL
+``make test-check-stagger``     four mutants of ``pgt_clock_ctrl`` and one of   every mutant fails
+                                ``pgt_sync``
 ==============================  ==============================================  =========================
 
 The targets come from ``tests/reset_x/reset_x.mk`` and
@@ -33,8 +35,8 @@ variable           default             meaning
 =================  ==================  ==============================================
 
 The bench files that the stagger check takes from ``rtl/`` (the clock
-control and the gating cell wrapper) come from ``CHECK_RTL`` as well, and so
-do the mutants of both checks.
+control, the synchronizer and the gating cell wrapper) come from
+``CHECK_RTL`` as well, and so do the mutants of both checks.
 
 Four-state reset check
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -108,9 +110,16 @@ capture             Every capture edge outside a guard clocks all five
                     groups.
 root test enable    The five root cells' test enable is 0 at every edge. In
                     the RTL text the five root gates have ``test_enable``
-                    tied to ``1'b0``, every other ``pgt_clock_gate`` has it
-                    on ``test_se`` or ``scan_enable``, and the ``test_se``
-                    port of ``pgt_top`` feeds ``u_clock_ctrl`` alone.
+                    tied to ``1'b0``, and every other ``pgt_clock_gate`` has
+                    it on ``test_se`` or ``scan_enable``.
+raw ``test_se``     In the RTL text the ``test_se`` port of ``pgt_top``
+                    feeds ``u_clock_ctrl`` alone, and there it is named
+                    once, at the ``d`` input of one ``pgt_sync`` on ``clk``.
+                    In ``pgt_sync``, ``d`` is assigned to one register, and
+                    that register is read only by the next stage.
+latency             The tester changes ``test_se`` between clk edges, so the
+                    next edge S takes it. A rise is registered at exactly
+                    S + 2, and a fall at the first top edge from S + 2 on.
 ==================  =======================================================
 
 The tester raises ``test_se`` before each of the five counter slots in
@@ -119,10 +128,14 @@ whole rounds pass between the changes, which gives 25 shift phases and
 50 guards. The bench fails if any slot is not covered.
 
 The multicycle path on the scan enable in the constraints rests on the
-guard rule. The register launches at clk edge E0, and the first gated edge
-that can take the new value is E6, so a setup multicycle of five clk
-cycles holds. Edge E0 itself may clock the group of its slot. That group
-still takes the old value, as in an ordinary same-edge hold path.
+guard rule and the raw ``test_se`` rule. The register launches at clk edge
+E0, and the first gated edge that can take the new value is E6, so a setup
+multicycle of five clk cycles holds. Edge E0 itself may clock the group of
+its slot. That group still takes the old value, as in an ordinary same-edge
+hold path. Since only the synchronizer's second stage feeds the register
+and the guard, a change of ``test_se`` near a clk edge cannot move the
+register without the guard. The simulation cannot show metastability, so
+that part rests on the RTL text rule.
 
 The mutants are built from the RTL in ``build/checks/stagger/mutants/``:
 
@@ -133,6 +146,10 @@ root_test_enable    root gates' test enable on ``scan_enable``   root gate test 
                                                                  text and simulation
 short_guard         guard count loaded with 2 instead of 4       gated edges inside the guard
 slot_order          slot order reversed                          shift edge pulses
+raw_test_se         the change and the register taken from the   raw ``test_se``, RTL text and
+                    raw port again                               latency
+one_stage_sync      ``pgt_sync`` output from its first stage     raw ``test_se``, RTL text and
+                                                                 latency
 ==================  ===========================================  ============================
 
 ``scripts/check_stagger_rtl.py --clock-ctrl FILE`` checks another copy of
@@ -146,8 +163,8 @@ run                               time     result
 ================================  =======  =======================================
 ``make check-reset-x``            0.6 s    pass, 545 samples, 3 APB answers
 ``make test-check-reset-x``       1.2 s    both faults fail the check
-``make check-stagger``            0.1 s    pass, 25 whole phases, 49 rounds     
-``make test-check-stagger``       0.5 s    all three mutants fail the check
+``make check-stagger``            0.1 s    pass, 25 whole phases, 59 rounds
+``make test-check-stagger``       0.5 s    all five mutants fail the check
 ================================  =======  =======================================
 
 The first run of the stagger check failed: the registered scan enable

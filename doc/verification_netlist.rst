@@ -76,6 +76,8 @@ bit anywhere in a chain shifts every later bit and fails this.
 
 There are five data phases. Phase p rises at counter slot p and falls at
 slot p + 1, so every slot sees one rise and one fall that end in capture.
+A slot here is that of the edge that takes ``test_se`` into its
+synchronizer.
 Each phase also holds two pauses, at slots p and p + 2: ``test_se`` falls,
 and rises again once the registered enable has followed, inside the
 guard. No capture edge follows, so the data must run on across the pause

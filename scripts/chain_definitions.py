@@ -129,8 +129,9 @@ def protocol():
         f"clk            free-running, {PERIOD_NS} ns",
         f"groups         one group clock edge per clk edge, in slots {order}",
         f"round          {len(SLOTS)} clk edges, {round_ns:.3f} ns; every chain moves one place a round",
-        "test_se        changed between clk edges and registered at the next clk edge; a fall during shift",
-        "               is taken at the top's edge, so rounds are always whole",
+        "test_se        asynchronous; the clk edge S after a change takes it into a two-stage synchronizer.",
+        "               A rise is registered at S + 2, a fall during shift at the first top edge from S + 2",
+        "               on, so rounds are always whole",
         f"guard          {GUARD_EDGES} clk edges without any group clock after every change of the registered",
         "               scan enable, then the first round starts with lane3",
         f"scan_in        taken at the top's edge; change it after that edge and settle it within "
