@@ -8,8 +8,10 @@ BEATS = 2048
 CENTRE = 2048
 PATTERN = 128
 SIGN_MASK = 0xA53
-CORDIC_START = 39797
-CORDIC_ANGLES = (12868, 7596, 4014, 2037, 1023, 512, 256, 128, 64, 32, 16, 8, 4, 2)
+CORDIC_START = 2547003
+CORDIC_QUARTER = 6588397
+CORDIC_ANGLES = (3294199, 1944679, 1027515, 521583, 261803, 131029, 65531, 32767, 16384, 8192,
+                 4096, 2048, 1024, 512, 256, 128, 64, 32, 16, 8)
 NO_PILOT_BEAT = 0x7FF
 
 CODE_EXCLUDED = 0
@@ -165,14 +167,19 @@ def ramp_phase(a, b, kc):
 
 
 def cordic(phi):
-    x, y, z = CORDIC_START, 0, phi
+    assert -(1 << 15) <= phi < (1 << 15)
+    z = phi << 8
+    if z >= 0:
+        x, y, z = 0, CORDIC_START, z - CORDIC_QUARTER
+    else:
+        x, y, z = 0, -CORDIC_START, z + CORDIC_QUARTER
     for i, angle in enumerate(CORDIC_ANGLES):
         if z >= 0:
             x, y, z = x - (y >> i), y + (x >> i), z - angle
         else:
             x, y, z = x + (y >> i), y - (x >> i), z + angle
-        assert -(1 << 19) <= x < (1 << 19) and -(1 << 19) <= y < (1 << 19)
-    return sat(rnd(x, 2), 16), sat(rnd(y, 2), 16)
+        assert max(abs(x), abs(y)) < 1 << 23 and abs(z) < 1 << (22 - i)
+    return rnd(x, 8), rnd(y, 8)
 
 
 # EQUALIZER, SLICER AND GAIN UPDATE

@@ -10,37 +10,68 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import channel  # noqa: E402
+import convergence  # noqa: E402
 import gen_cases  # noqa: E402
 import pgt_model as pm  # noqa: E402
 
 
 # CORDIC
 
-def cordic_errors():
-    worst = 0.0
-    squares = 0.0
-    count = 0
-    for phi in range(-24576, 24577):
-        cos, sin = pm.cordic(phi)
-        for got, want in ((cos, math.cos(phi / 16384)), (sin, math.sin(phi / 16384))):
-            error = abs(got / 16384 - want)
-            worst = max(worst, error)
-            squares += error * error
-            count += 1
-    return worst, math.sqrt(squares / count)
+def rounded(value):
+    return math.floor(value * 16384 + 0.5)
 
 
 def test_cordic_accuracy():
-    # floor shifts over 14 steps leave up to about 10 LSB, so the bound on the
-    # worst case is 2^-10 and the bound on the rms error is 2^-12
-    worst, rms = cordic_errors()
-    assert worst <= 2.0 ** -10, worst
-    assert rms <= 2.0 ** -12, rms
+    # every 16-bit phi against cos and sin of the exact angle, in LSB of 2^-14
+    worst = 0.0
+    squares = 0.0
+    peak = 0
+    differ = []
+    for phi in range(-32768, 32768):
+        got = pm.cordic(phi)
+        peak = max(peak, abs(got[0]), abs(got[1]))
+        exact = (math.cos(phi / 16384), math.sin(phi / 16384))
+        for value, want in zip(got, exact):
+            error = abs(value - want * 16384)
+            worst = max(worst, error)
+            squares += error * error
+        offsets = [abs(value - rounded(want)) for value, want in zip(got, exact)]
+        if max(offsets):
+            differ.append((phi, max(offsets)))
+    rms = math.sqrt(squares / (2 * 65536))
+    largest = max((offset for _, offset in differ), default=0)
+    nearest = min((abs(phi) for phi, _ in differ), default=None)
+    figures = (f"phi 0 gives {pm.cordic(0)}, worst {worst:.3f} LSB, rms {rms:.3f} LSB,"
+               f" {len(differ)} phi differ from the rounded values by up to {largest} LSB,"
+               f" the nearest at |phi| {nearest}, largest |cos| or |sin| {peak}")
+    assert pm.cordic(0) == (16384, 0) and peak <= 16384, figures
+    assert largest == 1 and nearest == 222 and len(differ) == 1581, figures
+    assert worst < 0.55 and rms < 0.29, figures
 
 
-def test_cordic_internal_width():
-    for phi in (-24576, -12868, -1, 0, 1, 12868, 24575):
-        pm.cordic(phi)
+def test_cordic_small_angles():
+    # gains turned by phi and back, as on a static channel, keep their value
+    gains = [(round(8192 * 1.6 * math.cos(n)), round(8192 * 1.6 * math.sin(n))) for n in range(64)]
+    for phi in range(-4, 5):
+        cos, sin = pm.cordic(phi)
+        back = pm.cordic(-phi)
+        for gain in gains:
+            turned = gain
+            for _ in range(100):
+                turned = turn(turn(turned, cos, sin), *back)
+            assert max(abs(turned[0] - gain[0]), abs(turned[1] - gain[1])) <= 2, (phi, gain, turned)
+
+
+def turn(gain, cos, sin):
+    gr, gi = gain
+    return (pm.sat(pm.rnd(gr * cos + gi * sin, 14), 16), pm.sat(pm.rnd(gi * cos - gr * sin, 14), 16))
+
+
+def test_static_channel():
+    # 4096-QAM without noise at mu 8, long enough for gains turned by a repeated error to slice wrong
+    stats = convergence.static_run(240, 8)
+    problems = convergence.static_problems(stats)
+    assert not problems, (len(problems), problems[:2], problems[-1:])
 
 
 # SLICER
