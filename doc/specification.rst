@@ -69,7 +69,7 @@ others from the DEF files with macros and fill cells left out.
 * The lane's synthesized count is set by its arithmetic: the pilot unit's
   two 16 x 16 products and one 15 x 13 product, which the fit-latency cap
   needs as separate multipliers, the six pipelined 16 x 16 pool
-  multipliers, the 20-bit CORDIC with its two guard bits, the slicer and
+  multipliers, the 24-bit CORDIC with its eight guard bits, the slicer and
   the gain update. About 5,250 of its cells are flip-flops, latches and
   clock gates.
 * The top's synthesized count is set by the fit's four 24 x 26 products,
@@ -234,21 +234,35 @@ of the previous symbol. For lane bin j::
    kc  = 4 j + L - 2048
    phi = (a * 2^11 + b * kc) >>> 11         (floor, 16 bits)
 
-phi is converted to (cos, sin) by a 14-step CORDIC in rotation mode, which
-uses no pool multiplier. x and y carry two guard bits (scale 2^-16) and are
-20 bits wide inside::
+phi is converted to (cos, sin) by a CORDIC in rotation mode, which uses no
+pool multiplier. It works on z = phi << 8 in units of 2^-22 rad, and x and y
+carry eight guard bits below the LSB of cos and sin (scale 2^-22). A quarter
+turn chosen by the sign of z first brings every 16-bit phi within the range
+of the 20 steps that follow. x, y and z are 24 bits wide::
 
-   x = 39797, y = 0, z = phi
-   for i in 0 .. 13:
+   z = phi << 8
+   if z >= 0:  x, y, z = 0, K, z - Q
+   else:       x, y, z = 0, -K, z + Q
+   for i in 0 .. 19:
        if z >= 0:  x, y, z = x - (y >>> i), y + (x >>> i), z - t[i]
        else:       x, y, z = x + (y >>> i), y - (x >>> i), z + t[i]
-   cos = sat(rnd(x, 2), 16), sin = sat(rnd(y, 2), 16)
+   cos = rnd(x, 8), sin = rnd(y, 8)
 
-with t = 12868, 7596, 4014, 2037, 1023, 512, 256, 128, 64, 32, 16, 8, 4, 2
-(atan 2^-i in units of 2^-14 rad, rounded). The guard bits matter: without
-them the CORDIC error, which is nearly the same for a bin from one symbol to
-the next, builds up in the stored gains faster than the update removes it,
-and the 4096-QAM bins lose about 1.3 dB over 300 symbols.
+with K = 2,547,003 (2^22 divided by the gain of the 20 steps, rounded),
+Q = 6,588,397 (pi/2 in units of 2^-22 rad, rounded) and t = 3294199,
+1944679, 1027515, 521583, 261803, 131029, 65531, 32767, 16384, 8192, 4096,
+2048, 1024, 512, 256, 128, 64, 32, 16, 8 (atan 2^-i in units of 2^-22 rad,
+rounded). After step i, |z| < 2^(22 - i). |x| and |y| never exceed
+2^22 + 4, so cos and sin lie within [-16384, 16384] and need no saturation.
+
+The CORDIC error at a bin is nearly the same from one symbol to the next, so
+it builds up in the stored gains wherever the update does not remove it. It
+is therefore held close to cos and sin of the exact angle rounded to 2^-14.
+Over all 65,536 values of phi, phi = 0 gives exactly (16384, 0), the worst
+error of cos or sin against the exact value is 0.548 LSB and the rms error
+0.285 LSB. 1,581 values of phi give a pair that differs from the correctly
+rounded one, by 1 LSB in one or both parts, and none of them has |phi| below
+222. The model's self-check ``test_cordic_accuracy`` measures these figures.
 
 Equalizer, slicer and gain update (lane)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
