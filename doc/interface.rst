@@ -43,7 +43,7 @@ port                   dir  width  description
 ``apb_paddr``          in   16     byte address
 ``apb_pwdata``         in   32     write data
 ``apb_pstrb``          in   4      byte strobes (all four must be set for
-                                   SRAM writes)
+                                   writes outside ``ID`` and ``CONFIG``)
 ``apb_pprot``          in   3      ignored
 ``apb_prdata``         out  32     read data
 ``apb_pready``         out  1      ready
@@ -162,7 +162,8 @@ The clk domain takes a copy of ``CONFIG`` when the datapath is armed, so a
 =====  ==================  =================================================
 bits   field               meaning
 =====  ==================  =================================================
-0      ``enable``          1 arms at the next ``fft_sop``; 0 disarms at the
+0      ``enable``          1 arms, and the first ``fft_sop`` after it starts
+                           the first symbol; 0 disarms at the
                            next symbol boundary. Reads the request. A
                            refused arming, a lost symbol and ``rst_n`` clear
                            it.
@@ -383,8 +384,8 @@ port                dir  width  description
 ``gacc_ack``        out  1      one-cycle pulse, access done
 ``gacc_rdata``      out  32     read data, valid with ``gacc_ack``
 ``mbist_run``       in   1      level; a rising edge starts March C-
-``mbist_done``      out  4      per SRAM, held until the next run
-``mbist_fail``      out  4      per SRAM, held until the next run
+``mbist_done``      out  4      per SRAM, held until the next run or ``rst_n``
+``mbist_fail``      out  4      per SRAM, held until the next run or ``rst_n``
 ``lane_busy``       out  1      the lane needs its clock: it holds an input
                                 message, a pilot in flight, a pending ramp, a
                                 symbol being processed, items, queued gain

@@ -578,7 +578,8 @@ are dropped.
 Writing ``CTRL.enable`` = 0 takes effect at the next symbol boundary: the
 current symbol completes, and beats from the next ``fft_sop`` on are
 dropped. The block is drained when every lane has emitted the last item of
-its last symbol and the merge is empty (``STATUS.drained``).
+its last symbol, the merge is empty and MBIST is not running
+(``STATUS.drained``).
 
 SRAM access from APB
 ~~~~~~~~~~~~~~~~~~~~
