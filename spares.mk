@@ -52,10 +52,10 @@ $(spare_dir_$(1))/$(2).odb: $(spare_dir_$(1))/$(2).hash
 endef
 $(eval $(call spare_stage,lane,route,$(spare_input_lane) $(SPARE_SCRIPTS),flow/spares/spares.tcl))
 $(eval $(call spare_stage,lane,eco,$(SL)/route.odb flow/common/eco.tcl,flow/common/eco.tcl))
-$(eval $(call spare_stage,lane,final,$(SL)/eco.odb flow/common/finish.tcl,flow/common/finish.tcl))
+$(eval $(call spare_stage,lane,final,$(SL)/eco.odb flow/common/finish.tcl scripts/extract_parasitics.tcl,flow/common/finish.tcl))
 $(eval $(call spare_stage,top,route,$(spare_input_top) $(SPARE_SCRIPTS),flow/spares/spares.tcl))
 $(eval $(call spare_stage,top,eco,$(ST)/route.odb flow/common/eco.tcl,flow/common/eco.tcl))
-$(eval $(call spare_stage,top,final,$(ST)/eco.odb flow/common/finish.tcl,flow/common/finish.tcl))
+$(eval $(call spare_stage,top,final,$(ST)/eco.odb flow/common/finish.tcl scripts/extract_parasitics.tcl,flow/common/finish.tcl))
 
 $(SL)/scan_chains.txt $(SL)/start.def $(SL)/reports/spares.txt: $(SL)/route.odb ;
 $(ST)/scan_chains.txt $(ST)/start.def $(ST)/reports/spares.txt: $(ST)/route.odb ;

@@ -13,8 +13,39 @@ filler_placement [flow_env FILL_CELLS {sg13g2_fill_2 sg13g2_fill_1}]
 global_connect
 check_placement -verbose
 
-# CHECKS
+# WHOLE NETS FOR THE EXTRACTOR
+# The views and sign-off extract from the DEF, whose extractor orders each net's wires as the DEF
+# lists them and can leave a branch apart at a via where collinear wires meet. The DEF is read
+# back as they read it, and such nets are routed again until it reads every net whole.
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+set order_def $results/final_order.def
+set split_file $reports/final_split_nets.txt
+set extract_script [file join [file dirname $::env(FLOW_DIR)] scripts extract_parasitics.tcl]
+for {set round 0} {1} {incr round} {
+  write_def $order_def
+  exec env LEF_FILES=$::env(WIRE_ORDER_LEFS) DEF_FILE=$order_def RCX_RULES=$rules SPLIT_NETS=$split_file \
+    $::env(WIRE_ORDER_TOOL) -no_splash -no_init -threads 1 -exit $extract_script >@ stdout 2>@ stderr
+  set file [open $split_file]
+  set names [split [read $file] \n]
+  close $file
+  if {[llength $names] == 0} {
+    break
+  }
+  if {$round == 2} {
+    error "nets still in pieces for the extractor after two routes: [lrange $names 0 9]"
+  }
+  puts "round [expr {$round + 1}]: [llength $names] nets routed again for the extractor: [lrange $names 0 9]"
+  set_routing_reserves
+  global_route -start_incremental
+  foreach name $names {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $reports/final_reroute_drc.rpt -droute_end_iter 64 -verbose 1
+}
+file delete $order_def
+
+# CHECKS
 detailed_route -check_only -output_drc $reports/final_drc.rpt
 set drc_count [drt::detailed_route_num_drvs]
 set antennas [check_antennas -report_file $reports/final_antennas.txt]

@@ -45,7 +45,8 @@ foreach line [split $annotation \n] {
     set nets [get_nets -quiet $pin_name]
   }
   set loads 0
-  foreach net $nets {
+  # A pin without a net gives NULL
+  foreach net [lsearch -all -inline -not -exact $nets NULL] {
     incr loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
     incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
   }
