@@ -480,6 +480,100 @@ task automatic reset_then_access(input int step, input real offset_ns, input rea
   passed = errors == errors_before;
 endtask
 
+// DISARMING WITH A TAKEN SOP WAITING
+// symbols of the excluded case with the given beat counts, back to back in beats.hex
+task automatic cut_excluded_case(input int counts [0:3]);
+  int beat;
+  make_excluded_case(4);
+  beat = 0;
+  for (int s = 0; s < 4; s++) begin
+    symbol_first_beat[s] = beat;
+    symbol_beat_count[s] = counts[s];
+    for (int n = 0; n < counts[s]; n++)
+      beat_words[beat++] = {3'd0, n == 0, 12'(2 * n), $urandom(), $urandom()};
+  end
+  symbol_first_beat[4] = beat;
+  case_beats = beat;
+endtask
+
+// beats of a symbol taken so far
+function automatic int beats_taken(input int symbol);
+  if (drive_symbol > symbol)
+    return symbol_beat_count[symbol];
+  if (drive_symbol < symbol || !drive_in_symbol)
+    return 0;
+  return drive_beat - symbol_first_beat[symbol];
+endfunction
+
+// CTRL = 0 while the sop of symbol held_symbol has been taken and fft_ready is low for its plan.
+// That symbol must still leave in full and be counted, and the block disarms after it, so the
+// next symbol is taken at once and dropped.
+task automatic disarm_at_held_sop(input int held_symbol, input int wait_cycles, input logic [31:0] symbols_after,
+                                  input string what);
+  int taken;
+
+  while (beats_taken(held_symbol) == 0)
+    @(negedge clk);
+  repeat (wait_cycles)
+    @(negedge clk);
+  taken = beats_taken(held_symbol);
+  if (fft_ready !== 1'b0)
+    fail($sformatf("%s: fft_ready is not low %0d cycles after the sop was taken (%0d beats taken)", what,
+                   wait_cycles, taken));
+  apb_write(CTRL_ADDR, 32'd0);
+  $display("%s: CTRL = 0 written with %0d beats of the symbol taken %0d cycles after its sop, %0d when the write ended",
+           what, taken, wait_cycles, beats_taken(held_symbol));
+  expect_status_bit(ARMED, 1'b1, {"STATUS.armed after ", what});
+  wait_driver(3 * 2508 + 20000);
+  wait_output(20000);
+  expect_status_bit(ARMED, 1'b0, {"STATUS.armed after the symbol left, ", what});
+  apb_expect(SYMBOLS_ADDR, symbols_after, 32'hFFFF_FFFF, {"SYMBOLS after ", what});
+
+  // the next symbol is dropped with fft_ready high
+  start_driver(held_symbol + 1, held_symbol + 2);
+  wait_driver(3000);
+  if (take_cycle[symbol_first_beat[held_symbol + 2] - 1] - take_cycle[symbol_first_beat[held_symbol + 1]]
+      != symbol_beat_count[held_symbol + 1] - 1)
+    fail($sformatf("%s: fft_ready fell in the symbol after disarming", what));
+  repeat (3000)
+    @(negedge clk);
+  apb_expect(SYMBOLS_ADDR, symbols_after, 32'hFFFF_FFFF, {"SYMBOLS after the symbol that followed ", what});
+endtask
+
+task automatic disarm_races();
+  bit drained;
+  logic [31:0] symbols;
+
+  // the first symbol after arming waits for its plan with its sop and beat 1 taken
+  cut_excluded_case('{2048, 2048, 2048, 2048});
+  clear_status();
+  arm(case_pattern);
+  set_period(2508);
+  expect_output(0, 1);
+  apb_read(SYMBOLS_ADDR, symbols);
+  start_driver(0, 1);
+  disarm_at_held_sop(0, 100, symbols + 1, "disarming while the first plan holds a taken sop");
+  disarm_and_drain(40.0, drained);
+
+  // a one-beat symbol cut by the sop of a full symbol, whose plan then holds it
+  apb_write(CONFIG_ADDR, 32'h07D0_2034);
+  cut_excluded_case('{2048, 1, 2048, 2048});
+  clear_status();
+  arm(case_pattern);
+  expect_output(0, 3);
+  apb_read(SYMBOLS_ADDR, symbols);
+  start_driver(0, 1);
+  wait_driver(2 * 2508 + 20000);
+  repeat (200)
+    @(negedge clk);
+  drive_gap[1] = 1;
+  start_driver(1, 3);
+  disarm_at_held_sop(2, 20, symbols + 3, "disarming while the plan after a one-beat symbol holds a taken sop");
+  disarm_and_drain(40.0, drained);
+  apb_write(CONFIG_ADDR, CONFIG_RESET);
+  clear_status();
+endtask
+
 task automatic run_apb();
   logic [31:0] data;
   int waits;
@@ -604,6 +698,7 @@ task automatic run_apb();
   apb_expect(MAP_ADDR + 16'h010, 32'd0, 32'hFFFF_FFFF, "map word after a refused write");
   apb_expect(GAIN_ADDR + 16'(4 * gain_probe[4]), 32'h1357_0000 ^ 32'(gain_probe[4] * 32'h10001), 32'hFFFF_FFFF,
              "gain word after a refused write");
+  disarm_races();
 
   // rst_n during a map write: pslverr, and the write is not made after the reset
   word_a = 32'h1111_2222;
