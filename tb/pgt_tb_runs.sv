@@ -574,6 +574,126 @@ task automatic disarm_races();
   clear_status();
 endtask
 
+localparam int CUT_BEFORE_ANSWER = 0;
+localparam int CUT_LAST_OKAY = 1;
+localparam int CUT_LAST_ERROR = 2;
+localparam int CUT_AFTER_END = 3;
+
+realtime apb_ready_rise = -1.0;    // last rise of apb_pready
+
+always @(posedge apb_pready)
+  apb_ready_rise = $realtime;
+
+// rst_n pulse offset_ns after the enable edge (the first rising pclk edge with apb_penable high) of a
+// STATUS read or a MER_CTRL write. A fall before pready rises must end the access with pslverr, and a
+// read with prdata 0. A fall in the access's last pclk cycle may still let the answer through, and
+// after the end the access is served. MER_CTRL then reads 0 from the tenth pclk cycle after the
+// release, since rst_n clears it and the write is never performed after the fall.
+task automatic reset_cut_clk_access(input bit write, input real offset_ns, input real width_ns,
+                                    input logic [31:0] status_value, output int outcome, output bit passed);
+  logic [15:0] address;
+  logic [31:0] data;
+  bit error;
+  bit aborted;
+  int waits;
+  realtime start_time;
+  realtime ready_time;
+  realtime end_time;
+  realtime fall_time;
+  int errors_before;
+  string what;
+
+  errors_before = errors;
+  address = write ? MER_CTRL_ADDR : STATUS_ADDR;
+  start_time = $realtime;
+  apb_check_latency = 1'b0;
+  fork
+    begin
+      apb_transfer(write, address, 32'h0000_0005, 4'hF, data, error, waits, aborted);
+      end_time = apb_end_time;
+    end
+    begin
+      @(posedge pclk iff (apb_psel && !apb_penable));
+      #(PCLK_PERIOD + offset_ns);
+      rst_n = 1'b0;
+      fall_time = $realtime;
+      #(width_ns);
+      rst_n = 1'b1;
+      repeat (9)
+        @(posedge pclk);
+      @(negedge pclk);
+    end
+  join
+  apb_check_latency = 1'b1;
+  ready_time = apb_ready_rise > start_time ? apb_ready_rise : -1.0;
+
+  what = $sformatf("%s cut by a %0.1f ns rst_n pulse %0.2f ns after its enable edge", write ? "MER_CTRL write"
+                   : "STATUS read", width_ns, offset_ns);
+  if (ready_time >= 0.0)
+    what = $sformatf("%s, %0.2f ns %s pready rose", what, ready_time > fall_time ? ready_time - fall_time
+                     : fall_time - ready_time, ready_time > fall_time ? "before" : "after");
+  outcome = CUT_BEFORE_ANSWER;
+  if (aborted) begin
+    fail($sformatf("%s: aborted", what));
+  end else if (ready_time < 0.0 || fall_time < ready_time) begin
+    if (!error || (!write && data !== 32'd0))
+      fail($sformatf("%s: pslverr %0b, prdata 0x%08h, expected pslverr%s", what, error, data,
+                     write ? "" : " and 0"));
+  end else if (fall_time < end_time) begin
+    outcome = error ? CUT_LAST_ERROR : CUT_LAST_OKAY;
+    if (!write && (error ? data !== 32'd0 : data !== status_value))
+      fail($sformatf("%s, in its last pclk cycle: pslverr %0b, prdata 0x%08h, expected pslverr and 0 or OKAY and 0x%08h",
+                     what, error, data, status_value));
+  end else begin
+    outcome = CUT_AFTER_END;
+    if (error || (!write && data !== status_value))
+      fail($sformatf("%s, after the access ended: pslverr %0b, prdata 0x%08h, expected OKAY", what, error, data));
+  end
+  if (write)
+    apb_expect(MER_CTRL_ADDR, 32'd0, 32'hFFFF_FFFF, {"MER_CTRL after a ", what});
+  passed = errors == errors_before;
+endtask
+
+// presetn offset_ns after the enable edge of a CTRL write of 0x0003_5500: the request has been
+// raised, so the clk side performs the write as issued and only its answer is dropped. Each step
+// starts from a core reset, which clears the loaded bits.
+task automatic presetn_cut_ctrl_write(input real offset_ns, input logic [31:0] ctrl_value, output bit passed);
+  logic [31:0] data;
+  bit error;
+  bit aborted;
+  int waits;
+  int errors_before;
+  string what;
+
+  errors_before = errors;
+  what = $sformatf("CTRL write of 0x0003_5500 cut by presetn %0.2f ns after its enable edge", offset_ns);
+  #3.7;
+  rst_n = 1'b0;
+  #30.0;
+  rst_n = 1'b1;
+  repeat (10)
+    @(negedge pclk);
+  apb_expect(STATUS_ADDR, (1 << CORE_RESET) | (1 << DRAINED), 32'h0000_01FF, {"STATUS before a ", what});
+  fork
+    apb_transfer(1'b1, CTRL_ADDR, 32'h0003_5500, 4'hF, data, error, waits, aborted);
+    begin
+      @(posedge pclk iff (apb_psel && apb_penable));
+      #(offset_ns);
+      presetn = 1'b0;
+      #61.7;
+      presetn = 1'b1;
+    end
+  join
+  if (!aborted)
+    fail($sformatf("%s: presetn did not cut the write as planned", what));
+  repeat (4)
+    @(negedge pclk);
+  apb_expect(CTRL_ADDR, ctrl_value, 32'hFFFF_FFFF, {"CTRL after a ", what});
+  apb_expect(STATUS_ADDR, (1 << CORE_RESET) | (1 << DRAINED) | (1 << MAP_LOADED) | (1 << GAINS_LOADED),
+             32'h0000_01FF, {"STATUS after a ", what});
+  passed = errors == errors_before;
+endtask
+
 task automatic run_apb();
   logic [31:0] data;
   int waits;
@@ -791,6 +911,48 @@ task automatic run_apb();
     @(negedge pclk);
   apb_expect(CONFIG_ADDR, CONFIG_RESET, 32'hFFFF_FFFF, "CONFIG after presetn");
   apb_expect(STATUS_ADDR, (1 << CORE_RESET) | (1 << DRAINED), 32'h0000_01FF, "STATUS after presetn");
+
+  // rst_n pulses swept across STATUS reads and MER_CTRL writes, from 20 ns before the enable edge to
+  // 160 ns after it, where the access has ended
+  reset_widths = '{30.0, 90.0, 400.0};
+  outcome_count = '{0, 0, 0, 0};
+  reset_steps = 0;
+  foreach (reset_widths[w]) begin
+    failed_offsets[w] = "";
+    for (int write = 0; write < 2; write++)
+      for (int k = 0; k <= 360; k++) begin
+        offset_ns = -19.93 + 0.5 * k;
+        apb_read(STATUS_ADDR, data);
+        reset_cut_clk_access(write, offset_ns, reset_widths[w], data, outcome, cut_passed);
+        outcome_count[outcome]++;
+        if (!cut_passed)
+          failed_offsets[w] = {failed_offsets[w], $sformatf(" %s%0.2f", write ? "w" : "r", offset_ns)};
+        reset_steps++;
+      end
+  end
+  $display("apb clk-access reset sweep: %0d steps, %0d cut before pready rose; in the last cycle %0d OKAY, %0d pslverr; %0d after the end",
+           reset_steps, outcome_count[CUT_BEFORE_ANSWER], outcome_count[CUT_LAST_OKAY],
+           outcome_count[CUT_LAST_ERROR], outcome_count[CUT_AFTER_END]);
+  foreach (reset_widths[w])
+    if (failed_offsets[w] != "")
+      $display("apb clk-access reset sweep, %0.1f ns pulses, failed at offsets (ns, r read, w write):%s",
+               reset_widths[w], failed_offsets[w]);
+  if (outcome_count[CUT_BEFORE_ANSWER] == 0 || outcome_count[CUT_AFTER_END] == 0)
+    fail("the apb clk-access reset sweep did not cross the end of the access");
+
+  // presetn 5.5 to 19 ns after the enable edge of a CTRL write, before and around the take edge
+  apb_write(CTRL_ADDR, 32'h0003_5500);
+  apb_read(CTRL_ADDR, word_a);
+  failed_offsets[0] = "";
+  for (int k = 0; k <= 27; k++) begin
+    offset_ns = 5.57 + 0.5 * k;
+    presetn_cut_ctrl_write(offset_ns, word_a, cut_passed);
+    if (!cut_passed)
+      failed_offsets[0] = {failed_offsets[0], $sformatf(" %0.2f", offset_ns)};
+  end
+  $display("apb presetn sweep: 28 CTRL writes cut 5.57 to 19.07 ns after the enable edge");
+  if (failed_offsets[0] != "")
+    $display("apb presetn sweep of CTRL writes failed at offsets (ns):%s", failed_offsets[0]);
 endtask
 
 // RESETS
