@@ -26,6 +26,7 @@ mutants:
 include tests/reset_x/reset_x.mk tests/stagger/stagger.mk tests/scan_shift/scan_shift.mk tests/mbist_gate/mbist_gate.mk
 include tests/timing/timing.mk tests/power/power.mk tests/antenna/antenna.mk
 include tests/spares/spares.mk tests/worst_paths/worst_paths.mk
+include tests/lane_bench/lane_bench.mk
 
 checks: check-reset-x test-check-reset-x check-stagger test-check-stagger test-check-floorplan
 
