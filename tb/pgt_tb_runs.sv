@@ -1275,12 +1275,18 @@ endtask
 // Capture clocks every group with clk at speed, the pclk flops included, so the APB master moves
 // to clk. In shift each group is clocked once every five clk edges. Every output port but tap_tdo
 // and scan_out comes from a register of the top group, so in shift they change only in its slot.
+// test_se passes a two-stage synchronizer before it is registered: counted from the edge S that
+// takes a change into it, capture goes on up to S + 2, which registers a rise, the top's first slot
+// is S + 12, and a fall is registered at the first top slot from S + 2 on.
+localparam int SHIFT_SYNC_EDGES = 2;
+localparam int SHIFT_FIRST_TOP = 12;
 wire [152:0] top_outputs = {fft_ready, dm_valid, dm_sop, dm_index, dm_data, dm_err, dm_map, apb_prdata,
                             apb_pready, apb_pslverr};
 bit           slot_watch = 1'b0;
-int unsigned  shift_rise_edge;     // clk edge that registers the rise of test_se
-int           shift_fall_edge;     // edges after it: the first that sees test_se low, or -1
-int           shift_last_slot;     // edges after it: the top slot that takes the fall
+int unsigned  shift_rise_edge;     // clk edge S that takes the rise of test_se into the synchronizer
+int           shift_fall_edge;     // edges after S: the one that takes the fall into it, or -1
+int           shift_last_slot;     // edges after S: the top slot that registers the fall
+int           rise_changes = 0;
 int           slot_changes = 0;
 int           capture_changes = 0;
 logic [152:0] last_outputs;
@@ -1292,12 +1298,15 @@ always @(negedge clk) begin : slot_check
     k = cycle - shift_rise_edge;
     if (k > 0 && top_outputs !== last_outputs) begin
       // closed for five edges after each change, then lane3, lane2, lane1, lane0 and the top
-      allowed = k >= 10 && k % 5 == 0 && (shift_fall_edge < 0 || k <= shift_last_slot);
-      if (shift_fall_edge >= 0 && k >= shift_last_slot + 6)
+      allowed = k >= SHIFT_FIRST_TOP && (k - SHIFT_FIRST_TOP) % 5 == 0
+                && (shift_fall_edge < 0 || k <= shift_last_slot);
+      if (k <= SHIFT_SYNC_EDGES || (shift_fall_edge >= 0 && k >= shift_last_slot + 6))
         allowed = 1'b1;
       if (!allowed)
         fail($sformatf("shift: outputs changed at clk edge %0d after the rise of test_se (fall seen at edge %0d)",
                        k, shift_fall_edge));
+      else if (k <= SHIFT_SYNC_EDGES)
+        rise_changes++;
       else if (shift_fall_edge >= 0 && k > shift_last_slot)
         capture_changes++;
       else
@@ -1368,13 +1377,18 @@ task automatic run_modes();
     @(negedge clk);
   test_se = 1'b0;
   shift_fall_edge = cycle + 1 - shift_rise_edge;
-  shift_last_slot = shift_fall_edge < 10 ? 10 : (shift_fall_edge + 4) / 5 * 5;
+  shift_last_slot = shift_fall_edge + SHIFT_SYNC_EDGES;
+  if (shift_last_slot < SHIFT_FIRST_TOP)
+    shift_last_slot = SHIFT_FIRST_TOP;
+  shift_last_slot = SHIFT_FIRST_TOP + (shift_last_slot - SHIFT_FIRST_TOP + 4) / 5 * 5;
   repeat (30)
     @(negedge clk);
   slot_watch = 1'b0;
   apb_psel = 1'b0;
-  $display("shift: outputs changed at %0d edges of the top slot, then at %0d edges in capture", slot_changes,
-           capture_changes);
+  $display("shift: outputs changed at %0d edges before the rise was registered, %0d edges of the top slot, then %0d edges in capture",
+           rise_changes, slot_changes, capture_changes);
+  if (slot_changes == 0 || capture_changes == 0)
+    fail("shift: the held APB select changed no output in the top slots or in capture");
 
   // back to func through both resets
   #1.3;
