@@ -1445,16 +1445,26 @@ function automatic bit pilot_negative(int k);
   return ^(12'(k) & 12'hA53);
 endfunction
 
+// a quarter turn by the sign of z, then 20 steps at 2^-22 rad with eight guard bits
 task automatic cordic(input longint phi, output longint cosine, output longint sine);
-  int angles [0:13] = '{12868, 7596, 4014, 2037, 1023, 512, 256, 128, 64, 32, 16, 8, 4, 2};
+  longint angles [0:19] = '{3294199, 1944679, 1027515, 521583, 261803, 131029, 65531, 32767, 16384, 8192, 4096,
+                            2048, 1024, 512, 256, 128, 64, 32, 16, 8};
+  longint gain_inverse = 2547003;
+  longint quarter_turn = 6588397;
   longint x;
   longint y;
   longint z;
   longint x_next;
-  x = 39797;
-  y = 0;
-  z = phi;
-  for (int i = 0; i < 14; i++) begin
+  z = phi <<< 8;
+  x = 0;
+  if (z >= 0) begin
+    y = gain_inverse;
+    z = z - quarter_turn;
+  end else begin
+    y = -gain_inverse;
+    z = z + quarter_turn;
+  end
+  for (int i = 0; i < 20; i++) begin
     if (z >= 0) begin
       x_next = x - (y >>> i);
       y = y + (x >>> i);
@@ -1465,9 +1475,56 @@ task automatic cordic(input longint phi, output longint cosine, output longint s
       z = z + angles[i];
     end
     x = x_next;
+    if (saturate(x, 24) != x || saturate(y, 24) != y || saturate(z, 24) != z)
+      fail($sformatf("bench CORDIC: phi %0d leaves 24 bits at step %0d (x %0d y %0d z %0d)", phi, i, x, y, z));
   end
-  cosine = saturate(round_shift(x, 2), 16);
-  sine = saturate(round_shift(y, 2), 16);
+  cosine = round_shift(x, 8);
+  sine = round_shift(y, 8);
+  if (saturate(cosine, 16) != cosine || saturate(sine, 16) != sine)
+    fail($sformatf("bench CORDIC: phi %0d gives cos %0d sin %0d beyond 16 bits", phi, cosine, sine));
+endtask
+
+// The bench's CORDIC against the figures of the specification (Derotator) over every 16-bit phi:
+// (16384, 0) at phi = 0, errors within 0.548 LSB of the exact cos and sin, and 1,581 pairs off the
+// correctly rounded one, none with |phi| below 222.
+task automatic check_bench_cordic();
+  longint cosine;
+  longint sine;
+  real exact_cos;
+  real exact_sin;
+  real error_cos;
+  real error_sin;
+  real worst;
+  int differ;
+  int nearest;
+  worst = 0.0;
+  differ = 0;
+  nearest = 32768;
+  for (int phi = -32768; phi < 32768; phi++) begin
+    cordic(phi, cosine, sine);
+    exact_cos = $cos(phi / 16384.0) * 16384.0;
+    exact_sin = $sin(phi / 16384.0) * 16384.0;
+    error_cos = cosine - exact_cos;
+    error_sin = sine - exact_sin;
+    if (error_cos < 0.0)
+      error_cos = -error_cos;
+    if (error_sin < 0.0)
+      error_sin = -error_sin;
+    if (error_cos > worst)
+      worst = error_cos;
+    if (error_sin > worst)
+      worst = error_sin;
+    if (cosine != longint'($floor(exact_cos + 0.5)) || sine != longint'($floor(exact_sin + 0.5))) begin
+      differ++;
+      if ((phi < 0 ? -phi : phi) < nearest)
+        nearest = phi < 0 ? -phi : phi;
+    end
+  end
+  cordic(0, cosine, sine);
+  $display("bench CORDIC: phi 0 gives (%0d, %0d), worst error %0.3f LSB, %0d pairs off the rounded one, nearest at |phi| %0d",
+           cosine, sine, worst, differ, nearest);
+  if (cosine != 16384 || sine != 0 || worst > 0.5485 || differ != 1581 || nearest < 222)
+    fail("bench CORDIC does not match the figures of the specification");
 endtask
 
 // symbol s of the case from the pilots' inputs y (re, im); gains move on as the block's do
@@ -1622,6 +1679,7 @@ task automatic run_fit();
   longint y [0:FIT_PILOTS-1][0:1];
   int mu;
 
+  check_bench_cordic();
   case_name = "fit";
   case_symbols = 8;
   case_period = 2508;
