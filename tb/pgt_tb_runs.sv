@@ -480,6 +480,220 @@ task automatic reset_then_access(input int step, input real offset_ns, input rea
   passed = errors == errors_before;
 endtask
 
+// DISARMING WITH A TAKEN SOP WAITING
+// symbols of the excluded case with the given beat counts, back to back in beats.hex
+task automatic cut_excluded_case(input int counts [0:3]);
+  int beat;
+  make_excluded_case(4);
+  beat = 0;
+  for (int s = 0; s < 4; s++) begin
+    symbol_first_beat[s] = beat;
+    symbol_beat_count[s] = counts[s];
+    for (int n = 0; n < counts[s]; n++)
+      beat_words[beat++] = {3'd0, n == 0, 12'(2 * n), $urandom(), $urandom()};
+  end
+  symbol_first_beat[4] = beat;
+  case_beats = beat;
+endtask
+
+// beats of a symbol taken so far
+function automatic int beats_taken(input int symbol);
+  if (drive_symbol > symbol)
+    return symbol_beat_count[symbol];
+  if (drive_symbol < symbol || !drive_in_symbol)
+    return 0;
+  return drive_beat - symbol_first_beat[symbol];
+endfunction
+
+// CTRL = 0 while the sop of symbol held_symbol has been taken and fft_ready is low for its plan.
+// That symbol must still leave in full and be counted, and the block disarms after it, so the
+// next symbol is taken at once and dropped.
+task automatic disarm_at_held_sop(input int held_symbol, input int wait_cycles, input logic [31:0] symbols_after,
+                                  input string what);
+  int taken;
+
+  while (beats_taken(held_symbol) == 0)
+    @(negedge clk);
+  repeat (wait_cycles)
+    @(negedge clk);
+  taken = beats_taken(held_symbol);
+  if (fft_ready !== 1'b0)
+    fail($sformatf("%s: fft_ready is not low %0d cycles after the sop was taken (%0d beats taken)", what,
+                   wait_cycles, taken));
+  apb_write(CTRL_ADDR, 32'd0);
+  $display("%s: CTRL = 0 written with %0d beats of the symbol taken %0d cycles after its sop, %0d when the write ended",
+           what, taken, wait_cycles, beats_taken(held_symbol));
+  expect_status_bit(ARMED, 1'b1, {"STATUS.armed after ", what});
+  wait_driver(3 * 2508 + 20000);
+  wait_output(20000);
+  expect_status_bit(ARMED, 1'b0, {"STATUS.armed after the symbol left, ", what});
+  apb_expect(SYMBOLS_ADDR, symbols_after, 32'hFFFF_FFFF, {"SYMBOLS after ", what});
+
+  // the next symbol is dropped with fft_ready high
+  start_driver(held_symbol + 1, held_symbol + 2);
+  wait_driver(3000);
+  if (take_cycle[symbol_first_beat[held_symbol + 2] - 1] - take_cycle[symbol_first_beat[held_symbol + 1]]
+      != symbol_beat_count[held_symbol + 1] - 1)
+    fail($sformatf("%s: fft_ready fell in the symbol after disarming", what));
+  repeat (3000)
+    @(negedge clk);
+  apb_expect(SYMBOLS_ADDR, symbols_after, 32'hFFFF_FFFF, {"SYMBOLS after the symbol that followed ", what});
+endtask
+
+task automatic disarm_races();
+  bit drained;
+  logic [31:0] symbols;
+
+  // the first symbol after arming waits for its plan with its sop and beat 1 taken
+  cut_excluded_case('{2048, 2048, 2048, 2048});
+  clear_status();
+  arm(case_pattern);
+  set_period(2508);
+  expect_output(0, 1);
+  apb_read(SYMBOLS_ADDR, symbols);
+  start_driver(0, 1);
+  disarm_at_held_sop(0, 100, symbols + 1, "disarming while the first plan holds a taken sop");
+  disarm_and_drain(40.0, drained);
+
+  // a one-beat symbol cut by the sop of a full symbol, whose plan then holds it
+  apb_write(CONFIG_ADDR, 32'h07D0_2034);
+  cut_excluded_case('{2048, 1, 2048, 2048});
+  clear_status();
+  arm(case_pattern);
+  expect_output(0, 3);
+  apb_read(SYMBOLS_ADDR, symbols);
+  start_driver(0, 1);
+  wait_driver(2 * 2508 + 20000);
+  repeat (200)
+    @(negedge clk);
+  drive_gap[1] = 1;
+  start_driver(1, 3);
+  disarm_at_held_sop(2, 20, symbols + 3, "disarming while the plan after a one-beat symbol holds a taken sop");
+  disarm_and_drain(40.0, drained);
+  apb_write(CONFIG_ADDR, CONFIG_RESET);
+  clear_status();
+endtask
+
+localparam int CUT_BEFORE_ANSWER = 0;
+localparam int CUT_LAST_OKAY = 1;
+localparam int CUT_LAST_ERROR = 2;
+localparam int CUT_AFTER_END = 3;
+
+realtime apb_ready_rise = -1.0;    // last rise of apb_pready
+
+always @(posedge apb_pready)
+  apb_ready_rise = $realtime;
+
+// rst_n pulse offset_ns after the enable edge (the first rising pclk edge with apb_penable high) of a
+// STATUS read or a MER_CTRL write. A fall before pready rises must end the access with pslverr, and a
+// read with prdata 0. A fall in the access's last pclk cycle may still let the answer through, and
+// after the end the access is served. MER_CTRL then reads 0 from the tenth pclk cycle after the
+// release, since rst_n clears it and the write is never performed after the fall.
+task automatic reset_cut_clk_access(input bit write, input real offset_ns, input real width_ns,
+                                    input logic [31:0] status_value, output int outcome, output bit passed);
+  logic [15:0] address;
+  logic [31:0] data;
+  bit error;
+  bit aborted;
+  int waits;
+  realtime start_time;
+  realtime ready_time;
+  realtime end_time;
+  realtime fall_time;
+  int errors_before;
+  string what;
+
+  errors_before = errors;
+  address = write ? MER_CTRL_ADDR : STATUS_ADDR;
+  start_time = $realtime;
+  apb_check_latency = 1'b0;
+  fork
+    begin
+      apb_transfer(write, address, 32'h0000_0005, 4'hF, data, error, waits, aborted);
+      end_time = apb_end_time;
+    end
+    begin
+      @(posedge pclk iff (apb_psel && !apb_penable));
+      #(PCLK_PERIOD + offset_ns);
+      rst_n = 1'b0;
+      fall_time = $realtime;
+      #(width_ns);
+      rst_n = 1'b1;
+      repeat (9)
+        @(posedge pclk);
+      @(negedge pclk);
+    end
+  join
+  apb_check_latency = 1'b1;
+  ready_time = apb_ready_rise > start_time ? apb_ready_rise : -1.0;
+
+  what = $sformatf("%s cut by a %0.1f ns rst_n pulse %0.2f ns after its enable edge", write ? "MER_CTRL write"
+                   : "STATUS read", width_ns, offset_ns);
+  if (ready_time >= 0.0)
+    what = $sformatf("%s, %0.2f ns %s pready rose", what, ready_time > fall_time ? ready_time - fall_time
+                     : fall_time - ready_time, ready_time > fall_time ? "before" : "after");
+  outcome = CUT_BEFORE_ANSWER;
+  if (aborted) begin
+    fail($sformatf("%s: aborted", what));
+  end else if (ready_time < 0.0 || fall_time < ready_time) begin
+    if (!error || (!write && data !== 32'd0))
+      fail($sformatf("%s: pslverr %0b, prdata 0x%08h, expected pslverr%s", what, error, data,
+                     write ? "" : " and 0"));
+  end else if (fall_time < end_time) begin
+    outcome = error ? CUT_LAST_ERROR : CUT_LAST_OKAY;
+    if (!write && (error ? data !== 32'd0 : data !== status_value))
+      fail($sformatf("%s, in its last pclk cycle: pslverr %0b, prdata 0x%08h, expected pslverr and 0 or OKAY and 0x%08h",
+                     what, error, data, status_value));
+  end else begin
+    outcome = CUT_AFTER_END;
+    if (error || (!write && data !== status_value))
+      fail($sformatf("%s, after the access ended: pslverr %0b, prdata 0x%08h, expected OKAY", what, error, data));
+  end
+  if (write)
+    apb_expect(MER_CTRL_ADDR, 32'd0, 32'hFFFF_FFFF, {"MER_CTRL after a ", what});
+  passed = errors == errors_before;
+endtask
+
+// presetn offset_ns after the enable edge of a CTRL write of 0x0003_5500: the request has been
+// raised, so the clk side performs the write as issued and only its answer is dropped. Each step
+// starts from a core reset, which clears the loaded bits.
+task automatic presetn_cut_ctrl_write(input real offset_ns, input logic [31:0] ctrl_value, output bit passed);
+  logic [31:0] data;
+  bit error;
+  bit aborted;
+  int waits;
+  int errors_before;
+  string what;
+
+  errors_before = errors;
+  what = $sformatf("CTRL write of 0x0003_5500 cut by presetn %0.2f ns after its enable edge", offset_ns);
+  #3.7;
+  rst_n = 1'b0;
+  #30.0;
+  rst_n = 1'b1;
+  repeat (10)
+    @(negedge pclk);
+  apb_expect(STATUS_ADDR, (1 << CORE_RESET) | (1 << DRAINED), 32'h0000_01FF, {"STATUS before a ", what});
+  fork
+    apb_transfer(1'b1, CTRL_ADDR, 32'h0003_5500, 4'hF, data, error, waits, aborted);
+    begin
+      @(posedge pclk iff (apb_psel && apb_penable));
+      #(offset_ns);
+      presetn = 1'b0;
+      #61.7;
+      presetn = 1'b1;
+    end
+  join
+  if (!aborted)
+    fail($sformatf("%s: presetn did not cut the write as planned", what));
+  repeat (4)
+    @(negedge pclk);
+  apb_expect(CTRL_ADDR, ctrl_value, 32'hFFFF_FFFF, {"CTRL after a ", what});
+  apb_expect(STATUS_ADDR, (1 << CORE_RESET) | (1 << DRAINED) | (1 << MAP_LOADED) | (1 << GAINS_LOADED),
+             32'h0000_01FF, {"STATUS after a ", what});
+  passed = errors == errors_before;
+endtask
+
 task automatic run_apb();
   logic [31:0] data;
   int waits;
@@ -604,6 +818,7 @@ task automatic run_apb();
   apb_expect(MAP_ADDR + 16'h010, 32'd0, 32'hFFFF_FFFF, "map word after a refused write");
   apb_expect(GAIN_ADDR + 16'(4 * gain_probe[4]), 32'h1357_0000 ^ 32'(gain_probe[4] * 32'h10001), 32'hFFFF_FFFF,
              "gain word after a refused write");
+  disarm_races();
 
   // rst_n during a map write: pslverr, and the write is not made after the reset
   word_a = 32'h1111_2222;
@@ -696,6 +911,48 @@ task automatic run_apb();
     @(negedge pclk);
   apb_expect(CONFIG_ADDR, CONFIG_RESET, 32'hFFFF_FFFF, "CONFIG after presetn");
   apb_expect(STATUS_ADDR, (1 << CORE_RESET) | (1 << DRAINED), 32'h0000_01FF, "STATUS after presetn");
+
+  // rst_n pulses swept across STATUS reads and MER_CTRL writes, from 20 ns before the enable edge to
+  // 160 ns after it, where the access has ended
+  reset_widths = '{30.0, 90.0, 400.0};
+  outcome_count = '{0, 0, 0, 0};
+  reset_steps = 0;
+  foreach (reset_widths[w]) begin
+    failed_offsets[w] = "";
+    for (int write = 0; write < 2; write++)
+      for (int k = 0; k <= 360; k++) begin
+        offset_ns = -19.93 + 0.5 * k;
+        apb_read(STATUS_ADDR, data);
+        reset_cut_clk_access(write, offset_ns, reset_widths[w], data, outcome, cut_passed);
+        outcome_count[outcome]++;
+        if (!cut_passed)
+          failed_offsets[w] = {failed_offsets[w], $sformatf(" %s%0.2f", write ? "w" : "r", offset_ns)};
+        reset_steps++;
+      end
+  end
+  $display("apb clk-access reset sweep: %0d steps, %0d cut before pready rose; in the last cycle %0d OKAY, %0d pslverr; %0d after the end",
+           reset_steps, outcome_count[CUT_BEFORE_ANSWER], outcome_count[CUT_LAST_OKAY],
+           outcome_count[CUT_LAST_ERROR], outcome_count[CUT_AFTER_END]);
+  foreach (reset_widths[w])
+    if (failed_offsets[w] != "")
+      $display("apb clk-access reset sweep, %0.1f ns pulses, failed at offsets (ns, r read, w write):%s",
+               reset_widths[w], failed_offsets[w]);
+  if (outcome_count[CUT_BEFORE_ANSWER] == 0 || outcome_count[CUT_AFTER_END] == 0)
+    fail("the apb clk-access reset sweep did not cross the end of the access");
+
+  // presetn 5.5 to 19 ns after the enable edge of a CTRL write, before and around the take edge
+  apb_write(CTRL_ADDR, 32'h0003_5500);
+  apb_read(CTRL_ADDR, word_a);
+  failed_offsets[0] = "";
+  for (int k = 0; k <= 27; k++) begin
+    offset_ns = 5.57 + 0.5 * k;
+    presetn_cut_ctrl_write(offset_ns, word_a, cut_passed);
+    if (!cut_passed)
+      failed_offsets[0] = {failed_offsets[0], $sformatf(" %0.2f", offset_ns)};
+  end
+  $display("apb presetn sweep: 28 CTRL writes cut 5.57 to 19.07 ns after the enable edge");
+  if (failed_offsets[0] != "")
+    $display("apb presetn sweep of CTRL writes failed at offsets (ns):%s", failed_offsets[0]);
 endtask
 
 // RESETS
@@ -1018,12 +1275,18 @@ endtask
 // Capture clocks every group with clk at speed, the pclk flops included, so the APB master moves
 // to clk. In shift each group is clocked once every five clk edges. Every output port but tap_tdo
 // and scan_out comes from a register of the top group, so in shift they change only in its slot.
+// test_se passes a two-stage synchronizer before it is registered: counted from the edge S that
+// takes a change into it, capture goes on up to S + 2, which registers a rise, the top's first slot
+// is S + 12, and a fall is registered at the first top slot from S + 2 on.
+localparam int SHIFT_SYNC_EDGES = 2;
+localparam int SHIFT_FIRST_TOP = 12;
 wire [152:0] top_outputs = {fft_ready, dm_valid, dm_sop, dm_index, dm_data, dm_err, dm_map, apb_prdata,
                             apb_pready, apb_pslverr};
 bit           slot_watch = 1'b0;
-int unsigned  shift_rise_edge;     // clk edge that registers the rise of test_se
-int           shift_fall_edge;     // edges after it: the first that sees test_se low, or -1
-int           shift_last_slot;     // edges after it: the top slot that takes the fall
+int unsigned  shift_rise_edge;     // clk edge S that takes the rise of test_se into the synchronizer
+int           shift_fall_edge;     // edges after S: the one that takes the fall into it, or -1
+int           shift_last_slot;     // edges after S: the top slot that registers the fall
+int           rise_changes = 0;
 int           slot_changes = 0;
 int           capture_changes = 0;
 logic [152:0] last_outputs;
@@ -1035,12 +1298,15 @@ always @(negedge clk) begin : slot_check
     k = cycle - shift_rise_edge;
     if (k > 0 && top_outputs !== last_outputs) begin
       // closed for five edges after each change, then lane3, lane2, lane1, lane0 and the top
-      allowed = k >= 10 && k % 5 == 0 && (shift_fall_edge < 0 || k <= shift_last_slot);
-      if (shift_fall_edge >= 0 && k >= shift_last_slot + 6)
+      allowed = k >= SHIFT_FIRST_TOP && (k - SHIFT_FIRST_TOP) % 5 == 0
+                && (shift_fall_edge < 0 || k <= shift_last_slot);
+      if (k <= SHIFT_SYNC_EDGES || (shift_fall_edge >= 0 && k >= shift_last_slot + 6))
         allowed = 1'b1;
       if (!allowed)
         fail($sformatf("shift: outputs changed at clk edge %0d after the rise of test_se (fall seen at edge %0d)",
                        k, shift_fall_edge));
+      else if (k <= SHIFT_SYNC_EDGES)
+        rise_changes++;
       else if (shift_fall_edge >= 0 && k > shift_last_slot)
         capture_changes++;
       else
@@ -1111,13 +1377,18 @@ task automatic run_modes();
     @(negedge clk);
   test_se = 1'b0;
   shift_fall_edge = cycle + 1 - shift_rise_edge;
-  shift_last_slot = shift_fall_edge < 10 ? 10 : (shift_fall_edge + 4) / 5 * 5;
+  shift_last_slot = shift_fall_edge + SHIFT_SYNC_EDGES;
+  if (shift_last_slot < SHIFT_FIRST_TOP)
+    shift_last_slot = SHIFT_FIRST_TOP;
+  shift_last_slot = SHIFT_FIRST_TOP + (shift_last_slot - SHIFT_FIRST_TOP + 4) / 5 * 5;
   repeat (30)
     @(negedge clk);
   slot_watch = 1'b0;
   apb_psel = 1'b0;
-  $display("shift: outputs changed at %0d edges of the top slot, then at %0d edges in capture", slot_changes,
-           capture_changes);
+  $display("shift: outputs changed at %0d edges before the rise was registered, %0d edges of the top slot, then %0d edges in capture",
+           rise_changes, slot_changes, capture_changes);
+  if (slot_changes == 0 || capture_changes == 0)
+    fail("shift: the held APB select changed no output in the top slots or in capture");
 
   // back to func through both resets
   #1.3;
@@ -1174,16 +1445,26 @@ function automatic bit pilot_negative(int k);
   return ^(12'(k) & 12'hA53);
 endfunction
 
+// a quarter turn by the sign of z, then 20 steps at 2^-22 rad with eight guard bits
 task automatic cordic(input longint phi, output longint cosine, output longint sine);
-  int angles [0:13] = '{12868, 7596, 4014, 2037, 1023, 512, 256, 128, 64, 32, 16, 8, 4, 2};
+  longint angles [0:19] = '{3294199, 1944679, 1027515, 521583, 261803, 131029, 65531, 32767, 16384, 8192, 4096,
+                            2048, 1024, 512, 256, 128, 64, 32, 16, 8};
+  longint gain_inverse = 2547003;
+  longint quarter_turn = 6588397;
   longint x;
   longint y;
   longint z;
   longint x_next;
-  x = 39797;
-  y = 0;
-  z = phi;
-  for (int i = 0; i < 14; i++) begin
+  z = phi <<< 8;
+  x = 0;
+  if (z >= 0) begin
+    y = gain_inverse;
+    z = z - quarter_turn;
+  end else begin
+    y = -gain_inverse;
+    z = z + quarter_turn;
+  end
+  for (int i = 0; i < 20; i++) begin
     if (z >= 0) begin
       x_next = x - (y >>> i);
       y = y + (x >>> i);
@@ -1194,9 +1475,56 @@ task automatic cordic(input longint phi, output longint cosine, output longint s
       z = z + angles[i];
     end
     x = x_next;
+    if (saturate(x, 24) != x || saturate(y, 24) != y || saturate(z, 24) != z)
+      fail($sformatf("bench CORDIC: phi %0d leaves 24 bits at step %0d (x %0d y %0d z %0d)", phi, i, x, y, z));
   end
-  cosine = saturate(round_shift(x, 2), 16);
-  sine = saturate(round_shift(y, 2), 16);
+  cosine = round_shift(x, 8);
+  sine = round_shift(y, 8);
+  if (saturate(cosine, 16) != cosine || saturate(sine, 16) != sine)
+    fail($sformatf("bench CORDIC: phi %0d gives cos %0d sin %0d beyond 16 bits", phi, cosine, sine));
+endtask
+
+// The bench's CORDIC against the figures of the specification (Derotator) over every 16-bit phi:
+// (16384, 0) at phi = 0, errors within 0.548 LSB of the exact cos and sin, and 1,581 pairs off the
+// correctly rounded one, none with |phi| below 222.
+task automatic check_bench_cordic();
+  longint cosine;
+  longint sine;
+  real exact_cos;
+  real exact_sin;
+  real error_cos;
+  real error_sin;
+  real worst;
+  int differ;
+  int nearest;
+  worst = 0.0;
+  differ = 0;
+  nearest = 32768;
+  for (int phi = -32768; phi < 32768; phi++) begin
+    cordic(phi, cosine, sine);
+    exact_cos = $cos(phi / 16384.0) * 16384.0;
+    exact_sin = $sin(phi / 16384.0) * 16384.0;
+    error_cos = cosine - exact_cos;
+    error_sin = sine - exact_sin;
+    if (error_cos < 0.0)
+      error_cos = -error_cos;
+    if (error_sin < 0.0)
+      error_sin = -error_sin;
+    if (error_cos > worst)
+      worst = error_cos;
+    if (error_sin > worst)
+      worst = error_sin;
+    if (cosine != longint'($floor(exact_cos + 0.5)) || sine != longint'($floor(exact_sin + 0.5))) begin
+      differ++;
+      if ((phi < 0 ? -phi : phi) < nearest)
+        nearest = phi < 0 ? -phi : phi;
+    end
+  end
+  cordic(0, cosine, sine);
+  $display("bench CORDIC: phi 0 gives (%0d, %0d), worst error %0.3f LSB, %0d pairs off the rounded one, nearest at |phi| %0d",
+           cosine, sine, worst, differ, nearest);
+  if (cosine != 16384 || sine != 0 || worst > 0.5485 || differ != 1581 || nearest < 222)
+    fail("bench CORDIC does not match the figures of the specification");
 endtask
 
 // symbol s of the case from the pilots' inputs y (re, im); gains move on as the block's do
@@ -1351,6 +1679,7 @@ task automatic run_fit();
   longint y [0:FIT_PILOTS-1][0:1];
   int mu;
 
+  check_bench_cordic();
   case_name = "fit";
   case_symbols = 8;
   case_period = 2508;
