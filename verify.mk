@@ -28,7 +28,7 @@ include tests/timing/timing.mk tests/power/power.mk tests/antenna/antenna.mk
 include tests/spares/spares.mk tests/worst_paths/worst_paths.mk
 include tests/lane_bench/lane_bench.mk
 
-checks: check-reset-x test-check-reset-x check-stagger test-check-stagger test-check-floorplan
+checks: check-reset-x test-check-reset-x check-stagger test-check-stagger test-check-floorplan bench-lane-alone
 
 # The flow checks' own failure cases (test-ci) take several minutes of proof search, so they run
 # outside the landing checks, with make test-ci.
