@@ -104,9 +104,11 @@ APB4, 32-bit, byte addresses in ``apb_paddr``. Registers in the pclk domain
 answer in the access phase with no wait state. An access that needs the clk
 domain holds ``apb_pready`` low until its handshake returns: 4 to 8 pclk
 cycles for registers, 5 to 10 for the map and the gains (clk at 120 MHz,
-pclk at 40 MHz). A write with fewer than four strobes to a clk-domain
-register or SRAM writes nothing and ends with ``pslverr``. An address that
-is not listed reads 0 and ends with ``pslverr``.
+pclk at 40 MHz). Right after ``presetn`` an access to the clk domain can
+wait longer, until one that ``presetn`` cut has completed there. A write
+with fewer than four strobes to a clk-domain register or SRAM writes nothing
+and ends with ``pslverr``. An address that is not listed reads 0 and ends
+with ``pslverr``.
 
 =============  ====================  ======  ====================================
 address        name                  domain  access
@@ -273,7 +275,10 @@ Outcomes where requests meet:
 * Arming during MBIST: refused.
 * ``rst_n`` during an APB access that needs the clk domain: the access ends
   with ``pslverr`` (a read returns 0) and is never performed after ``rst_n``
-  was asserted. The clk domain takes a request no earlier than the third
+  was asserted. It ends with OKAY only if ``rst_n`` was still high at the
+  rising pclk edge that raised ``apb_pready``, one pclk cycle before the
+  access completes, and it then returns what the clk side read or wrote
+  before the reset. The clk domain takes a request no earlier than the third
   rising clk edge after the first rising pclk edge at which ``apb_penable``
   is high, so an access cut by ``rst_n`` before that edge leaves the memory
   word or register unchanged. An access that the clk domain took earlier
@@ -284,8 +289,8 @@ Outcomes where requests meet:
   or in the first pclk cycle after it rises, ends with ``pslverr`` and is not
   performed. One that starts 10 or more pclk cycles after ``rst_n`` rises is
   served. ``ID`` and ``CONFIG`` answer normally throughout.
-* ``presetn`` during such an access: the access completes in the clk domain,
-  and its answer is dropped.
+* ``presetn`` during such an access: the access completes in the clk domain
+  as it was issued, and its answer is dropped.
 * Two APB accesses never overlap (APB is single-issue).
 
 TAP

@@ -576,9 +576,10 @@ Resets
   close to a clock edge can corrupt a word of an SRAM being accessed.
   Software reloads both memories and re-arms.
 * ``presetn`` is asserted asynchronously and released through a two-stage
-  synchronizer. It clears the APB slave and ``CONFIG``. The datapath keeps
-  running. An access that was in flight to the clk side completes there, and
-  its answer is dropped.
+  synchronizer. It clears the APB slave and ``CONFIG``, but not a request
+  that has been raised to the clk side. The datapath keeps running. An access
+  that was in flight to the clk side completes there as it was issued, with
+  its ``CONFIG`` copy, and its answer is dropped.
 * ``trst_n`` resets the TAP controller directly, asserted and released
   asynchronously, so that the first TCK edge after release is used. It stops
   nothing outside the TAP: a running MBIST continues.
@@ -591,7 +592,12 @@ the clk domain at once and holds it low. The handshake sees the reset through
 a two-stage synchronizer of that notice, which falls one edge before the
 notice can rise again, so no request is raised for an access that the reset
 has cut. The clk side therefore never sees a request raised before its own
-reset ended, and a failed access is never replayed.
+reset ended, and a failed access is never replayed. The APB side takes an
+answer only while its request is still high, and ``rst_n`` leaves the
+answer's data as they are, so an access cut before the pclk edge that would
+raise ``apb_pready`` ends with ``pslverr``. A cut after that edge, in the
+last pclk cycle of the access, leaves it to end with the answer it already
+has.
 
 Test
 ----

@@ -190,13 +190,13 @@ reason = "the APB reset is asserted asynchronously and released through a two-st
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.request_addr", "u_apb.request_wdata", "u_apb.request_write", "u_apb.config_value"]
-reason = "held by the pclk side while the synchronized request is high; the clk side takes them, and the CONFIG copy at arming, only on a request that u_regs.u_request_sync has passed"
+from = ["u_apb.request_addr", "u_apb.request_wdata", "u_apb.request_write", "u_apb.request_config"]
+reason = "loaded through u_apb.u_request_gate only at the edge that raises u_apb.request, which comes after the clk side has answered the last request and dropped its answer, and cleared only by the core reset notice, which resets the clk side with them; presetn clears neither them nor the request, so every bit holds from the raise until the clk side has taken the request; the clk side takes them, and the CONFIG copy at arming, only on a request that u_regs.u_request_sync has passed"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.answer_rdata", "u_regs.answer_error"]
-reason = "held by the clk side while the answer is high; the pclk side takes them only when u_apb.u_answer_sync has passed the answer"
+reason = "loaded by the clk side when it takes a request or its SRAM access ends, before it raises the answer, and not reset, so rst_n leaves them whole; they hold until the clk side takes the next request, which the pclk side raises only after the answer has gone; the pclk side loads them only while u_apb.u_answer_sync passes the answer, and raises pready with them only while u_apb.request, which the core reset notice clears at once, is still high"
 
 [[crossing]]
 scheme = "other"
