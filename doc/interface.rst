@@ -104,11 +104,12 @@ APB4, 32-bit, byte addresses in ``apb_paddr``. Registers in the pclk domain
 answer in the access phase with no wait state. An access that needs the clk
 domain holds ``apb_pready`` low until its handshake returns: 4 to 8 pclk
 cycles for registers, 5 to 10 for the map and the gains (clk at 120 MHz,
-pclk at 40 MHz). Right after ``presetn`` an access to the clk domain can
-wait longer, until one that ``presetn`` cut has completed there. A write
-with fewer than four strobes to a clk-domain register or SRAM writes nothing
-and ends with ``pslverr``. An address that is not listed reads 0 and ends
-with ``pslverr``.
+pclk at 40 MHz). Right after ``presetn`` an access waits, up to three
+cycles, until the slave has the clk side's status again, and an access to
+the clk domain can wait longer, until one that ``presetn`` cut has completed
+there. A write with fewer than four strobes to a clk-domain register or SRAM
+writes nothing and ends with ``pslverr``. An address that is not listed
+reads 0 and ends with ``pslverr``.
 
 =============  ====================  ======  ====================================
 address        name                  domain  access
@@ -291,6 +292,9 @@ Outcomes where requests meet:
   served. ``ID`` and ``CONFIG`` answer normally throughout.
 * ``presetn`` during such an access: the access completes in the clk domain
   as it was issued, and its answer is dropped.
+* MBIST_RUN and ``rst_n``: a run stops with the reset. A run whose Update-DR
+  comes before ``rst_n`` is released does not start after the reset, and an
+  Update-DR in the first five tck cycles after the release may be ignored.
 * Two APB accesses never overlap (APB is single-issue).
 
 TAP

@@ -599,6 +599,10 @@ raise ``apb_pready`` ends with ``pslverr``. A cut after that edge, in the
 last pclk cycle of the access, leaves it to end with the answer it already
 has.
 
+The MBIST request from the TAP is handled in the same way: the clk side
+leaves reset with its acknowledge raised and lowers it only when it sees the
+request low, so a request raised before ``rst_n`` ended is never run.
+
 Test
 ----
 
