@@ -617,9 +617,7 @@ Resets
   ``map_loaded`` and ``gains_loaded`` are 0, because an asynchronous reset
   close to a clock edge can corrupt a word of an SRAM being accessed.
   Software reloads both memories and re-arms. A running MBIST run ends, and
-  MBIST_STATUS reads 0 afterward. A run that ``rst_n`` cuts within about
-  three tck cycles of its Update-DR, while the TAP still holds the request,
-  starts again after the release.
+  MBIST_STATUS reads 0 afterward.
 * ``presetn`` is asserted asynchronously and released through a two-stage
   synchronizer. It clears the APB slave and ``CONFIG``, but not a request
   that has been raised to the clk side. The datapath keeps running. An access
