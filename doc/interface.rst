@@ -312,8 +312,13 @@ Outcomes where requests meet:
   or in the first pclk cycle after it rises, ends with ``pslverr`` and is not
   performed. One that starts 10 or more pclk cycles after ``rst_n`` rises is
   served. ``ID`` and ``CONFIG`` answer normally throughout.
-* ``presetn`` during such an access: the access completes in the clk domain
-  as it was issued, and its answer is dropped.
+* ``presetn`` during such an access: an access is issued to the clk domain
+  at the first rising pclk edge at which ``apb_penable`` is high, when the
+  slave has been idle for two pclk cycles or more. Right after another
+  clk-domain access it is issued once that access's handshake has closed,
+  up to three pclk cycles later. ``presetn`` after the access
+  was issued leaves it to complete in the clk domain as issued, and its
+  answer is dropped. ``presetn`` before that drops the access unperformed.
 * MBIST_RUN and ``rst_n``: a run stops with the reset. A run whose Update-DR
   comes before ``rst_n`` is released does not start after the reset, and an
   Update-DR in the first five tck cycles after the release may be ignored.

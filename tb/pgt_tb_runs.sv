@@ -674,6 +674,9 @@ task automatic presetn_cut_ctrl_write(input real offset_ns, input logic [31:0] c
   repeat (10)
     @(negedge pclk);
   apb_expect(STATUS_ADDR, (1 << CORE_RESET) | (1 << DRAINED), 32'h0000_01FF, {"STATUS before a ", what});
+  // From an idle slave the write is issued to the clk side at its enable edge
+  repeat (4)
+    @(negedge pclk);
   fork
     apb_transfer(1'b1, CTRL_ADDR, 32'h0003_5500, 4'hF, data, error, waits, aborted);
     begin

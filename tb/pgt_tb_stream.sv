@@ -372,7 +372,9 @@ always @(negedge clk) begin : monitor
 end
 
 // fft_ready and dm_valid stay low during a core reset
+// Judged 1 ps after the edge, so that a fall of rst_n in the same time step has reached the flops
 always @(negedge clk) begin : reset_watch
+  #0.001;
   if (judging && rst_n === 1'b0) begin
     if (fft_ready !== 1'b0)
       fail("fft_ready is not 0 while rst_n is asserted");
