@@ -1,11 +1,11 @@
-# ANTENNA CHECK, STRICTER READING, ON THE ROUTED ECO TOP
+# ANTENNA CHECK, STRICTER READING, ON THE ROUTED SPARE TOP
 # Included by verify.mk, or run alone with make -f tests/antenna/antenna.mk. It reads the merged GDS
 # (top and lanes) and takes about 20 minutes on the top, so it runs once a release beside
 # drc-extra-top and is not part of the landing checks.
 ANTENNA_PYTHON ?= $(or $(PYTHON_EXE),python3)
 KLAYOUT      ?= klayout
 ANTENNA_BUILD ?= build/antenna_checks
-ANTENNA_GDS  ?= build/eco/final.gds
+ANTENNA_GDS  ?= build/spare_top/final.gds
 ANTENNA_TOP  ?= pgt_top
 
 .PHONY: check-antenna-strict test-check-antenna-strict

@@ -282,13 +282,13 @@ command.
 | folder | contents |
 |---|---|
 | `doc/` | specification, interface, constraints, design review, integration notes, verification notes |
-| `rtl/` | hand-written Verilog of the released design: `common/` wrappers, `lane/`, `top/` |
-| `eco/` | the change of release 1.1 as patches to the RTL, model and bench, and its design file |
+| `rtl/` | hand-written Verilog: `common/` wrappers, `lane/`, `top/` |
 | `model/` | bit-exact reference model, channel and case generator |
-| `tb/` | self-checking top-level testbench (eleven runs; the ECO's twelfth, `rxmer`, comes from `eco/rxmer/tb.patch`) |
+| `tb/` | self-checking top-level testbench (twelve runs) and the lane-alone bench |
 | `tests/` | generated cases and the project's own checks |
 | `constraints/` | SDC of both levels, every mode (`TIMING_MODE`) |
-| `flow/`, `scripts/` | layout scripts (`flow/eco/` for the ECO) and own checks |
+| `flow/`, `scripts/` | layout scripts (`flow/spares/` for the spare cells) and own checks |
+| `eco/`, `eco.mk`, `metal.mk`, `flow/eco/`, `flow/metal/` | the ECO of release 1.1 and the metal-only change of release 1.2, as they ran on the released databases: patches, stages, plan and checks, with `signoff/pgt_top_rxmer*.toml` and `signoff/pgt_top_metal.toml`. The RTL now carries both changes, so the Makefile includes neither; they run at commit 6d1b3b3 |
 | `tools/` | the make include and scripts that name the synthesis, layout, equivalence and simulation tools; versions and steps in `tools/README.rst` |
 | `signoff/` | sign-off configurations and the specification's limits |
 | `runs/` | run table, run records, layout pictures |
@@ -301,23 +301,22 @@ sign-off), the synthesis, layout, equivalence and simulation tools listed in
 with numpy, and the IHP SG13G2 kit under `/opt/pdk`.
 
 ```
-make ci              # the landing checks: model, own checks, bench, coverage and mutants
+make ci              # the landing checks: model, own checks, lane-alone bench, bench, coverage and mutants
                      # under sign-off, lane flow to placement with equivalence, early sign-off
 make all             # both levels to routed GDS and views
-make eco             # the ECO top of release 1.1 on the released top, with its GDS and views
-make eco-checks      # every own check on the ECO top with the lane
-make spares          # release 1.2: spare cells into the lane and the ECO top (spare lane, spare top), GDS and views
-make metal           # release 1.2: STATUS.mer_ready by rewiring spares of the spare top (metal top), GDS, views, masks
-make spare-checks metal-checks  # every own check on the spare lane, the spare top and the metal top
-make handoff         # hand-off of release 1.2 (metal top, spare lane): views, constraints, chains, spare views, masks, manifest
-make signoff         # every level from the sources, the three 1.2 whole sign-off runs with --record, their own checks
-make release         # every level from the sources, the three 1.2 whole runs under the release bars, the hand-off
-make drc-extra-top   # the kit's extra DRC rules on the routed metal top (DRC_EXTRA_CONFIG=pgt_top_rxmer or pgt_top for the older tops)
+make spares          # spare cells into the lane and the top (spare lane, spare top), GDS and views
+make top-checks      # every own check on the routed top with the lane
+make spare-checks    # every own check on the spare lane and the spare top
+make handoff         # hand-off (spare top, spare lane): views, constraints, chains, spare views, manifest
+make signoff         # both levels from the sources, the two whole sign-off runs with --record, their own checks
+make release         # both levels from the sources, the two whole runs under the release bars, the hand-off
+make bench-lane-alone  # the lane-alone bench at MULTS 5 to 8 (MULTS=N for one)
+make drc-extra-top   # the kit's extra DRC rules on the routed spare top (DRC_EXTRA_CONFIG=pgt_top for the top before spares)
 make drc-flat-top    # the main DRC rules on the merged top GDS read flat, in a build folder without sign-off runs
 make check-drc-extra-markers  # every marker of a flat run (drc-extra-top, or drc-flat-top with DRC_EXTRA_OUT) is in the kit's own SRAM layout (and its test)
-make check-antenna-strict  # antenna rules read stage by stage on the merged GDS of the ECO top (30 minutes)
+make check-antenna-strict  # antenna rules read stage by stage on the merged GDS of the spare top (30 minutes)
 make netlist-checks  # scan shift, MBIST, flat timing, stagger and hold on the routed netlists
-make model           # reference model self-checks
+make model           # reference model self-checks; make model-long adds the 600-symbol static channel
 ```
 
 The test command is `make ci`, which `.ci/run` calls after installing what
