@@ -69,7 +69,7 @@ LANE_LIBS  := $(call cell_lib,$(CORNER)) $(call sram_lib,$(STORE_SRAM),$(CORNER)
 LANE_LEFS  := $(call sram_lef,$(STORE_SRAM)) $(call sram_lef,$(GAIN_SRAM))
 LANE_SYNTH_SETTINGS := MULTS=$(MULTS) $(LANE_LIBS) $(SYNTH_DONT_USE)
 
-lane_env = DESIGN_NAME=pgt_lane RESULTS_DIR=$(L) REPORTS_DIR=$(L)/reports WIRE_ORDER_LEFS="$(view_lefs_lane)" WIRE_ORDER_TOOL=$(OPENROAD) \
+lane_env = DESIGN_NAME=pgt_lane RESULTS_DIR=$(L) REPORTS_DIR=$(L)/reports WIRE_ORDER_LEFS="$(TECH_LEF) $(SC_LEF) $(LANE_LEFS)" WIRE_ORDER_TOOL=$(OPENROAD) \
   NETLIST=$(L)/synth/pgt_lane.v SDC_FILE=$(LANE_SDC) LIB_FILES="$(LANE_LIBS)" ADDITIONAL_LEFS="$(LANE_LEFS)" \
   SLOW_LIB_FILES="$(LANE_LIBS)" FAST_LIB_FILES="$(LANE_FAST_LIBS)" $(LANE_LAYOUT_SETTINGS) $(LANE_CLOSE_SETTINGS)
 
@@ -229,7 +229,7 @@ T := $(BUILD)/top
 TOP_LIBS  := $(call cell_lib,$(CORNER)) $(call sram_lib,$(MAP_SRAM),$(CORNER))
 TOP_SYNTH_SETTINGS := $(TOP_LIBS) $(SYNTH_DONT_USE) pgt_lane
 
-top_env = DESIGN_NAME=pgt_top RESULTS_DIR=$(T) REPORTS_DIR=$(T)/reports WIRE_ORDER_LEFS="$(view_lefs_top)" WIRE_ORDER_TOOL=$(OPENROAD) \
+top_env = DESIGN_NAME=pgt_top RESULTS_DIR=$(T) REPORTS_DIR=$(T)/reports WIRE_ORDER_LEFS="$(TECH_LEF) $(SC_LEF) $(call sram_lef,$(MAP_SRAM)) $(L)/views/pgt_lane.lef" WIRE_ORDER_TOOL=$(OPENROAD) \
   NETLIST=$(T)/synth/pgt_top.v SDC_FILE=$(TOP_SDC) LIB_FILES="$(TOP_LIBS) $(L)/views/pgt_lane_slow.lib" \
   ADDITIONAL_LEFS="$(call sram_lef,$(MAP_SRAM)) $(L)/views/pgt_lane.lef" $(TOP_LAYOUT_SETTINGS) \
   SLOW_LIB_FILES="$(TOP_LIBS) $(L)/views/pgt_lane_slow.lib" FAST_LIB_FILES="$(TOP_FAST_LIBS)" $(TOP_CLOSE_SETTINGS)
