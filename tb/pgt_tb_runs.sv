@@ -1272,6 +1272,140 @@ task automatic run_gap();
   apb_write(CTRL_ADDR, 32'd0);
   wait_output(20000);
   expect_clean_status("after re-arming");
+
+  sop_at_gap_limit_sweep();
+endtask
+
+// LOST-SYMBOL LIMIT AT A SOP
+// The count of rising clk edges with fft_ready high runs from the edge that took the previous sop
+// to the edge that takes the next. The specification fixes neither whether the edge that takes
+// beat 1 counts nor the edge at which the loss takes effect, so within two edges of the limit the
+// sop may be kept or dropped. Below that it must leave whole and be counted, and above it the loss
+// comes first and the sop is taken while disarmed and dropped.
+localparam int SOP_SWEEP_MARGIN = 2;
+
+task automatic judge_sop_at_limit(input string what, input int ready_count, input int limit, input bit kept,
+                                  input int beats_kept, input int beats_lost, input logic [31:0] symbols_kept,
+                                  input logic [31:0] symbols_before);
+  logic [31:0] status;
+  logic [31:0] symbols;
+
+  read_status(status);
+  apb_read(SYMBOLS_ADDR, symbols);
+  $display("%s: fft_ready count %0d at the sop, limit %0d: %0d dm_ beats, SYMBOLS %0d, STATUS 0x%03h",
+           what, ready_count, limit, monitor_next, symbols - symbols_before, status);
+  if (kept && ready_count > limit + SOP_SWEEP_MARGIN)
+    fail($sformatf("%s: sop taken with an fft_ready count of %0d, limit %0d, yet the symbol was kept", what,
+                   ready_count, limit));
+  if (!kept && ready_count < limit - SOP_SWEEP_MARGIN)
+    fail($sformatf("%s: sop taken with an fft_ready count of %0d, limit %0d, yet the symbol was dropped (%0d dm_ beats, SYMBOLS +%0d)",
+                   what, ready_count, limit, monitor_next, symbols - symbols_before));
+  if (monitor_next != (kept ? beats_kept : beats_lost))
+    fail($sformatf("%s: %0d dm_ beats, expected %0d", what, monitor_next, kept ? beats_kept : beats_lost));
+  if (symbols - symbols_before != (kept ? symbols_kept : symbols_kept - 1))
+    fail($sformatf("%s: SYMBOLS +%0d with %0d dm_ beats", what, symbols - symbols_before, monitor_next));
+  monitor_end = monitor_next;
+endtask
+
+// the next sop of the driver at the edge where the count since the sop of symbol reaches ready_target
+task automatic place_next_sop(input int symbol, input int ready_target);
+  @(posedge clk);
+  #0.1;
+  drive_next_start = cycle + ready_target - (ready_edges - sop_ready_edges[symbol]);
+endtask
+
+// Symbol A, then B after an idle gap. CTRL = 0 is written in B's beats, so that a kept B ends the
+// traffic without a second loss.
+task automatic sop_at_limit_after_symbol(input int ready_target, input int limit, output bit kept);
+  logic [31:0] symbols;
+
+  clear_status();
+  arm(case_pattern);
+  apb_read(SYMBOLS_ADDR, symbols);
+  drive_gap[0] = 1000000;
+  expect_output(0, 2);
+  start_driver(0, 2);
+  while (drive_symbol < 1)
+    @(negedge clk);
+  place_next_sop(0, ready_target);
+  while (beats_taken(1) < 100 && !drive_done)
+    @(negedge clk);
+  apb_write(CTRL_ADDR, 32'd0);
+  wait_driver(3000);
+  wait_status((1 << ARMED) | (1 << DRAINED), (1 << DRAINED), 40.0, "drain after the sop at the gap limit");
+  repeat (200)
+    @(negedge clk);
+  kept = monitor_next > BEATS_PER_SYMBOL;
+  judge_sop_at_limit("sop after a whole symbol", sop_ready_edges[1] - sop_ready_edges[0], limit, kept,
+                     2 * BEATS_PER_SYMBOL, BEATS_PER_SYMBOL, 2, symbols);
+endtask
+
+// Two-beat symbols W and X, each cut by the next sop, then the lone sop of B. X and B wait for the
+// plan after a cut, and B's beat 1 never comes, so fft_ready stays high while B's sop waits and the
+// count passes the limit before B can start. B was taken, so it must still leave, and its own loss
+// then ends it and the traffic.
+task automatic sop_at_limit_held(input int ready_target, input int limit, output bit kept);
+  logic [31:0] symbols;
+
+  clear_status();
+  arm(case_pattern);
+  apb_read(SYMBOLS_ADDR, symbols);
+  drive_gap[0] = 1000000;
+  drive_gap[1] = 1000000;
+  expect_output(0, 3);
+  start_driver(0, 3);
+  while (drive_symbol < 1)
+    @(negedge clk);
+  while (fft_ready !== 1'b1)
+    @(posedge clk);
+  place_next_sop(0, limit - 28);
+  while (drive_symbol < 2)
+    @(negedge clk);
+  while (fft_ready !== 1'b1)
+    @(posedge clk);
+  place_next_sop(1, ready_target);
+  wait_driver(3000);
+  wait_status((1 << ARMED) | (1 << DRAINED) | (1 << GAP_LOST), (1 << DRAINED) | (1 << GAP_LOST), 80.0,
+              "loss after the held sop at the gap limit");
+  repeat (200)
+    @(negedge clk);
+  kept = monitor_next > 2 * BEATS_PER_SYMBOL;
+  judge_sop_at_limit("sop held for its plan", sop_ready_edges[2] - sop_ready_edges[1], limit, kept,
+                     3 * BEATS_PER_SYMBOL, 2 * BEATS_PER_SYMBOL, 3, symbols);
+endtask
+
+task automatic sop_at_gap_limit_sweep();
+  int limit;
+  int kept_count;
+  bit kept;
+
+  // after a whole symbol, gap_limit 129
+  limit = 129 * 16;
+  kept_count = 0;
+  make_excluded_case(2);
+  apb_write(CONFIG_ADDR, {16'd129, CONFIG_RESET[15:0]});
+  for (int offset = -3; offset <= 3; offset++) begin
+    sop_at_limit_after_symbol(limit + offset, limit, kept);
+    kept_count += kept;
+  end
+  $display("gap limit sweep after a whole symbol: 7 sops, %0d kept", kept_count);
+  if (kept_count == 0 || kept_count == 7)
+    fail("the gap limit sweep after a whole symbol did not cross the limit");
+
+  // sop held for its plan, gap_limit 4
+  limit = 4 * 16;
+  kept_count = 0;
+  cut_excluded_case('{2, 2, 1, 2048});
+  apb_write(CONFIG_ADDR, {16'd4, CONFIG_RESET[15:0]});
+  for (int offset = -6; offset <= 4; offset++) begin
+    sop_at_limit_held(limit + offset, limit, kept);
+    kept_count += kept;
+  end
+  $display("gap limit sweep of a held sop: 11 sops, %0d kept", kept_count);
+  if (kept_count == 0 || kept_count == 11)
+    fail("the gap limit sweep of a held sop did not cross the limit");
+  apb_write(CONFIG_ADDR, CONFIG_RESET);
+  clear_status();
 endtask
 
 // MODES

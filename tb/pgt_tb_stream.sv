@@ -188,6 +188,8 @@ bit drive_manual = 1'b0;           // the run drives the FFT link itself
 int drive_bad_index_beat = -1;     // beat sent with a wrong fft_index
 int unsigned take_cycle [0:MAX_BEATS-1];
 int unsigned sop_cycle [0:MAX_SYMBOLS-1];
+int unsigned ready_edges = 0;      // rising clk edges with fft_ready high
+int unsigned sop_ready_edges [0:MAX_SYMBOLS-1];  // ready_edges at the edge that took the sop
 
 task automatic set_period(input int period);
   for (int s = 0; s <= MAX_SYMBOLS; s++)
@@ -212,6 +214,8 @@ task automatic stop_driver();
 endtask
 
 always @(negedge clk) begin : driver
+  if (fft_ready === 1'b1)
+    ready_edges++;
   if (drive_on) begin
     if (!drive_in_symbol && !drive_pending) begin
       if (drive_symbol >= drive_end_symbol) begin
@@ -234,6 +238,7 @@ always @(negedge clk) begin : driver
         take_cycle[drive_beat] = cycle + 1;
         if (drive_beat == symbol_first_beat[drive_symbol]) begin
           sop_cycle[drive_symbol] = cycle + 1;
+          sop_ready_edges[drive_symbol] = ready_edges;
           drive_next_start = cycle + 1 + drive_gap[drive_symbol];
         end
         drive_beat++;
