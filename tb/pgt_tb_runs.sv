@@ -956,6 +956,114 @@ task automatic run_apb();
   $display("apb presetn sweep: 28 CTRL writes cut 5.57 to 19.07 ns after the enable edge");
   if (failed_offsets[0] != "")
     $display("apb presetn sweep of CTRL writes failed at offsets (ns):%s", failed_offsets[0]);
+
+  config_after_presetn_sweep();
+endtask
+
+// CONFIG AFTER PRESETN WHILE ARMED
+// presetn is released release_ns after a pclk edge, and a CONFIG write raises apb_psel 2 ns after
+// the start_cycle-th rising pclk edge from the release (0: the edge just before it). The write must
+// be refused, since the datapath stays armed, and CONFIG then reads its reset value.
+task automatic config_after_presetn(input int start_cycle, input real release_ns, output int waits,
+                                    output bit passed);
+  logic [31:0] data;
+  logic [31:0] status;
+  bit error;
+  bit aborted;
+  int errors_before;
+  string what;
+
+  errors_before = errors;
+  what = $sformatf("CONFIG write from pclk edge %0d after a presetn release %0.1f ns after an edge", start_cycle,
+                   release_ns);
+  @(posedge pclk);
+  #5.0;
+  presetn = 1'b0;
+  @(posedge pclk);
+  #3.0;
+  apb_check_latency = 1'b0;
+  fork
+    begin
+      @(posedge pclk);
+      #(release_ns);
+      presetn = 1'b1;
+    end
+    begin
+      repeat (start_cycle)
+        @(posedge pclk);
+      #3.0;
+      apb_transfer(1'b1, CONFIG_ADDR, 32'h0ABC_5A69, 4'hF, data, error, waits, aborted);
+    end
+  join
+  apb_check_latency = 1'b1;
+  if (aborted || !error)
+    fail($sformatf("%s while armed: pslverr %0b aborted %0b, expected pslverr", what, error, aborted));
+  apb_expect(CONFIG_ADDR, CONFIG_RESET, 32'hFFFF_FFFF, {"CONFIG after a ", what});
+  read_status(status);
+  if (!status[ARMED])
+    fail($sformatf("%s: STATUS 0x%03h, expected armed", what, status));
+  passed = errors == errors_before;
+endtask
+
+// The sweep runs armed with gap_limit 129, and one symbol after it must then be lost at 2,064 cycles,
+// as the copy taken at arming says, and not at the 4,096 of the reset value.
+task automatic config_after_presetn_sweep();
+  real release_times [0:2];
+  int limit;
+  int step_count;
+  int waits;
+  int wait_min;
+  int wait_max;
+  bit passed;
+  string failed_steps;
+  logic [31:0] status;
+
+  make_excluded_case(1);
+  load_map();
+  clear_status();
+  limit = 129 * 16;
+  apb_write(CONFIG_ADDR, {16'd129, CONFIG_RESET[15:0]});
+  arm(case_pattern);
+  release_times = '{0.6, 12.6, 21.2};
+  failed_steps = "";
+  step_count = 0;
+  wait_min = APB_WAIT_LIMIT;
+  wait_max = 0;
+  for (int start_cycle = 0; start_cycle <= 4; start_cycle++)
+    foreach (release_times[r]) begin
+      // psel must rise after the release
+      if (start_cycle == 0 && release_times[r] > 2.0)
+        continue;
+      config_after_presetn(start_cycle, release_times[r], waits, passed);
+      step_count++;
+      wait_min = waits < wait_min ? waits : wait_min;
+      wait_max = waits > wait_max ? waits : wait_max;
+      if (!passed)
+        failed_steps = {failed_steps, $sformatf(" %0d/%0.1f", start_cycle, release_times[r])};
+    end
+  $display("apb CONFIG after presetn while armed: %0d writes from pclk edges 0 to 4 after the release, %0d to %0d wait states",
+           step_count, wait_min, wait_max);
+  if (failed_steps != "")
+    $display("apb CONFIG after presetn failed at steps (edge/release ns):%s", failed_steps);
+
+  // the values in use are still those taken at arming
+  set_period(case_period);
+  expect_output(0, 1);
+  start_driver(0, 1);
+  wait_driver(case_period + 20000);
+  while (ready_edges - sop_ready_edges[0] < limit - 250)
+    @(negedge clk);
+  read_status(status);
+  if (status[GAP_LOST] || !status[ARMED])
+    fail($sformatf("STATUS 0x%03h 250 cycles before the limit of the CONFIG taken at arming", status));
+  while (ready_edges - sop_ready_edges[0] < limit + 150)
+    @(negedge clk);
+  read_status(status);
+  if (!status[GAP_LOST] || status[ARMED])
+    fail($sformatf("STATUS 0x%03h 150 cycles after the limit of the CONFIG taken at arming, expected gap_lost",
+                   status));
+  wait_output(20000);
+  clear_status();
 endtask
 
 // RESETS
