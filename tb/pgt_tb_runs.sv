@@ -1315,6 +1315,8 @@ task automatic run_tap();
   check_counters(case_symbols, case_fit_zero, case_index_errors);
   wait_status((1 << ARMED) | (1 << DRAINED), (1 << DRAINED), 40.0, "drain");
 
+  mbist_run_reset_sweep();
+
   // accepted run
   mbist_start();
   expect_status_bit(MBIST_BUSY, 1'b1, "STATUS.mbist_busy during MBIST");
@@ -1327,6 +1329,61 @@ task automatic run_tap();
   read_status(status);
   if (status[MBIST_BUSY] || status[MAP_LOADED] || status[GAINS_LOADED])
     fail($sformatf("STATUS 0x%03h after MBIST", status));
+endtask
+
+// MBIST_RUN AND RST_N
+// rst_n falls offset_ns after the rising tck edge that enters Update-DR of an MBIST_RUN scan of 1,
+// with the block disarmed and drained, and rises after the update. Whether or not the run started
+// before the reset, MBIST_STATUS must read 0 twenty tck cycles after the release.
+task automatic mbist_run_reset(input real offset_ns, input real width_ns, output bit passed);
+  logic [63:0] data_out;
+  logic [35:0] mbist;
+  int errors_before;
+
+  errors_before = errors;
+  tap_load(IR_MBIST_RUN);
+  fork
+    tap_data(1, 64'd1, data_out);
+    begin
+      @(tap_shift_end);
+      #(1.0 + TCK_PERIOD + offset_ns);
+      rst_n = 1'b0;
+      #(width_ns);
+      rst_n = 1'b1;
+    end
+  join
+  tap_idle(20);
+  mbist_status(mbist);
+  if (mbist !== 36'd0) begin
+    fail($sformatf("MBIST_RUN with rst_n asserted %0.1f ns from the tck edge into Update-DR for %0.1f ns: MBIST_STATUS 0x%09h after the reset, expected 0",
+                   offset_ns, width_ns, mbist));
+
+    // a run that started by itself is stopped, so the next step starts idle
+    #3.3;
+    rst_n = 1'b0;
+    #40.0;
+    rst_n = 1'b1;
+    tap_idle(20);
+  end
+  passed = errors == errors_before;
+endtask
+
+task automatic mbist_run_reset_sweep();
+  real widths [0:1];
+  bit passed;
+  string failed_steps;
+
+  widths = '{90.0, 400.0};
+  failed_steps = "";
+  foreach (widths[w])
+    for (int k = 0; k <= 14; k++) begin
+      mbist_run_reset(-40.0 + 10.0 * k, widths[w], passed);
+      if (!passed)
+        failed_steps = {failed_steps, $sformatf(" %0.0f/%0.0f", -40.0 + 10.0 * k, widths[w])};
+    end
+  $display("tap MBIST_RUN and rst_n: 30 pulses from 40 ns before to 100 ns after the edge into Update-DR");
+  if (failed_steps != "")
+    $display("tap MBIST_RUN and rst_n failed at steps (offset/width ns):%s", failed_steps);
 endtask
 
 // GAP

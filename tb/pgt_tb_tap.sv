@@ -46,6 +46,7 @@ bit          tap_request_instruction;
 int          tap_request_length;
 logic [63:0] tap_request_data;
 logic [63:0] tap_answer_data;
+event        tap_shift_end;       // 1 ns before the tck edge into Exit1, a period before the one into Update
 
 initial begin : tap_master
   forever begin
@@ -63,6 +64,7 @@ initial begin : tap_master
       tap_step(i == tap_request_length - 1, tap_request_data[i], tdo);
       tap_answer_data[i] = tdo;
     end
+    -> tap_shift_end;
     tap_step(1'b1, 1'b0, tdo);          // Update
     tap_step(1'b0, 1'b0, tdo);          // Run-Test/Idle
     tap_answered = 1'b1;
