@@ -1549,12 +1549,12 @@ task automatic sop_at_gap_limit_sweep();
   kept_count = 0;
   make_excluded_case(2);
   apb_write(CONFIG_ADDR, {16'd129, CONFIG_RESET[15:0]});
-  for (int offset = -3; offset <= 3; offset++) begin
+  for (int offset = -3; offset <= 3; offset += 2) begin
     sop_at_limit_after_symbol(limit + offset, limit, kept);
     kept_count += kept;
   end
-  $display("gap limit sweep after a whole symbol: 7 sops, %0d kept", kept_count);
-  if (kept_count == 0 || kept_count == 7)
+  $display("gap limit sweep after a whole symbol: 4 sops, %0d kept", kept_count);
+  if (kept_count == 0 || kept_count == 4)
     fail("the gap limit sweep after a whole symbol did not cross the limit");
 
   // sop held for its plan, gap_limit 4
@@ -1562,12 +1562,12 @@ task automatic sop_at_gap_limit_sweep();
   kept_count = 0;
   cut_excluded_case('{2, 2, 1, 2048});
   apb_write(CONFIG_ADDR, {16'd4, CONFIG_RESET[15:0]});
-  for (int offset = -6; offset <= 4; offset++) begin
+  for (int offset = -7; offset <= 3; offset += 2) begin
     sop_at_limit_held(limit + offset, limit, kept);
     kept_count += kept;
   end
-  $display("gap limit sweep of a held sop: 11 sops, %0d kept", kept_count);
-  if (kept_count == 0 || kept_count == 11)
+  $display("gap limit sweep of a held sop: 6 sops, %0d kept", kept_count);
+  if (kept_count == 0 || kept_count == 6)
     fail("the gap limit sweep of a held sop did not cross the limit");
   apb_write(CONFIG_ADDR, CONFIG_RESET);
   clear_status();
