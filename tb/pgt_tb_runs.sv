@@ -956,6 +956,114 @@ task automatic run_apb();
   $display("apb presetn sweep: 28 CTRL writes cut 5.57 to 19.07 ns after the enable edge");
   if (failed_offsets[0] != "")
     $display("apb presetn sweep of CTRL writes failed at offsets (ns):%s", failed_offsets[0]);
+
+  config_after_presetn_sweep();
+endtask
+
+// CONFIG AFTER PRESETN WHILE ARMED
+// presetn is released release_ns after a pclk edge, and a CONFIG write raises apb_psel 2 ns after
+// the start_cycle-th rising pclk edge from the release (0: the edge just before it). The write must
+// be refused, since the datapath stays armed, and CONFIG then reads its reset value.
+task automatic config_after_presetn(input int start_cycle, input real release_ns, output int waits,
+                                    output bit passed);
+  logic [31:0] data;
+  logic [31:0] status;
+  bit error;
+  bit aborted;
+  int errors_before;
+  string what;
+
+  errors_before = errors;
+  what = $sformatf("CONFIG write from pclk edge %0d after a presetn release %0.1f ns after an edge", start_cycle,
+                   release_ns);
+  @(posedge pclk);
+  #5.0;
+  presetn = 1'b0;
+  @(posedge pclk);
+  #3.0;
+  apb_check_latency = 1'b0;
+  fork
+    begin
+      @(posedge pclk);
+      #(release_ns);
+      presetn = 1'b1;
+    end
+    begin
+      repeat (start_cycle)
+        @(posedge pclk);
+      #3.0;
+      apb_transfer(1'b1, CONFIG_ADDR, 32'h0ABC_5A69, 4'hF, data, error, waits, aborted);
+    end
+  join
+  apb_check_latency = 1'b1;
+  if (aborted || !error)
+    fail($sformatf("%s while armed: pslverr %0b aborted %0b, expected pslverr", what, error, aborted));
+  apb_expect(CONFIG_ADDR, CONFIG_RESET, 32'hFFFF_FFFF, {"CONFIG after a ", what});
+  read_status(status);
+  if (!status[ARMED])
+    fail($sformatf("%s: STATUS 0x%03h, expected armed", what, status));
+  passed = errors == errors_before;
+endtask
+
+// The sweep runs armed with gap_limit 129, and one symbol after it must then be lost at 2,064 cycles,
+// as the copy taken at arming says, and not at the 4,096 of the reset value.
+task automatic config_after_presetn_sweep();
+  real release_times [0:2];
+  int limit;
+  int step_count;
+  int waits;
+  int wait_min;
+  int wait_max;
+  bit passed;
+  string failed_steps;
+  logic [31:0] status;
+
+  make_excluded_case(1);
+  load_map();
+  clear_status();
+  limit = 129 * 16;
+  apb_write(CONFIG_ADDR, {16'd129, CONFIG_RESET[15:0]});
+  arm(case_pattern);
+  release_times = '{0.6, 12.6, 21.2};
+  failed_steps = "";
+  step_count = 0;
+  wait_min = APB_WAIT_LIMIT;
+  wait_max = 0;
+  for (int start_cycle = 0; start_cycle <= 4; start_cycle++)
+    foreach (release_times[r]) begin
+      // psel must rise after the release
+      if (start_cycle == 0 && release_times[r] > 2.0)
+        continue;
+      config_after_presetn(start_cycle, release_times[r], waits, passed);
+      step_count++;
+      wait_min = waits < wait_min ? waits : wait_min;
+      wait_max = waits > wait_max ? waits : wait_max;
+      if (!passed)
+        failed_steps = {failed_steps, $sformatf(" %0d/%0.1f", start_cycle, release_times[r])};
+    end
+  $display("apb CONFIG after presetn while armed: %0d writes from pclk edges 0 to 4 after the release, %0d to %0d wait states",
+           step_count, wait_min, wait_max);
+  if (failed_steps != "")
+    $display("apb CONFIG after presetn failed at steps (edge/release ns):%s", failed_steps);
+
+  // the values in use are still those taken at arming
+  set_period(case_period);
+  expect_output(0, 1);
+  start_driver(0, 1);
+  wait_driver(case_period + 20000);
+  while (ready_edges - sop_ready_edges[0] < limit - 250)
+    @(negedge clk);
+  read_status(status);
+  if (status[GAP_LOST] || !status[ARMED])
+    fail($sformatf("STATUS 0x%03h 250 cycles before the limit of the CONFIG taken at arming", status));
+  while (ready_edges - sop_ready_edges[0] < limit + 150)
+    @(negedge clk);
+  read_status(status);
+  if (!status[GAP_LOST] || status[ARMED])
+    fail($sformatf("STATUS 0x%03h 150 cycles after the limit of the CONFIG taken at arming, expected gap_lost",
+                   status));
+  wait_output(20000);
+  clear_status();
 endtask
 
 // RESETS
@@ -1207,6 +1315,8 @@ task automatic run_tap();
   check_counters(case_symbols, case_fit_zero, case_index_errors);
   wait_status((1 << ARMED) | (1 << DRAINED), (1 << DRAINED), 40.0, "drain");
 
+  mbist_run_reset_sweep();
+
   // accepted run
   mbist_start();
   expect_status_bit(MBIST_BUSY, 1'b1, "STATUS.mbist_busy during MBIST");
@@ -1219,6 +1329,61 @@ task automatic run_tap();
   read_status(status);
   if (status[MBIST_BUSY] || status[MAP_LOADED] || status[GAINS_LOADED])
     fail($sformatf("STATUS 0x%03h after MBIST", status));
+endtask
+
+// MBIST_RUN AND RST_N
+// rst_n falls offset_ns after the rising tck edge that enters Update-DR of an MBIST_RUN scan of 1,
+// with the block disarmed and drained, and rises after the update. Whether or not the run started
+// before the reset, MBIST_STATUS must read 0 twenty tck cycles after the release.
+task automatic mbist_run_reset(input real offset_ns, input real width_ns, output bit passed);
+  logic [63:0] data_out;
+  logic [35:0] mbist;
+  int errors_before;
+
+  errors_before = errors;
+  tap_load(IR_MBIST_RUN);
+  fork
+    tap_data(1, 64'd1, data_out);
+    begin
+      @(tap_shift_end);
+      #(1.0 + TCK_PERIOD + offset_ns);
+      rst_n = 1'b0;
+      #(width_ns);
+      rst_n = 1'b1;
+    end
+  join
+  tap_idle(20);
+  mbist_status(mbist);
+  if (mbist !== 36'd0) begin
+    fail($sformatf("MBIST_RUN with rst_n asserted %0.1f ns from the tck edge into Update-DR for %0.1f ns: MBIST_STATUS 0x%09h after the reset, expected 0",
+                   offset_ns, width_ns, mbist));
+
+    // a run that started by itself is stopped, so the next step starts idle
+    #3.3;
+    rst_n = 1'b0;
+    #40.0;
+    rst_n = 1'b1;
+    tap_idle(20);
+  end
+  passed = errors == errors_before;
+endtask
+
+task automatic mbist_run_reset_sweep();
+  real widths [0:1];
+  bit passed;
+  string failed_steps;
+
+  widths = '{90.0, 400.0};
+  failed_steps = "";
+  foreach (widths[w])
+    for (int k = 0; k <= 14; k++) begin
+      mbist_run_reset(-40.0 + 10.0 * k, widths[w], passed);
+      if (!passed)
+        failed_steps = {failed_steps, $sformatf(" %0.0f/%0.0f", -40.0 + 10.0 * k, widths[w])};
+    end
+  $display("tap MBIST_RUN and rst_n: 30 pulses from 40 ns before to 100 ns after the edge into Update-DR");
+  if (failed_steps != "")
+    $display("tap MBIST_RUN and rst_n failed at steps (offset/width ns):%s", failed_steps);
 endtask
 
 // GAP
@@ -1272,6 +1437,140 @@ task automatic run_gap();
   apb_write(CTRL_ADDR, 32'd0);
   wait_output(20000);
   expect_clean_status("after re-arming");
+
+  sop_at_gap_limit_sweep();
+endtask
+
+// LOST-SYMBOL LIMIT AT A SOP
+// The count of rising clk edges with fft_ready high runs from the edge that took the previous sop
+// to the edge that takes the next. The specification fixes neither whether the edge that takes
+// beat 1 counts nor the edge at which the loss takes effect, so within two edges of the limit the
+// sop may be kept or dropped. Below that it must leave whole and be counted, and above it the loss
+// comes first and the sop is taken while disarmed and dropped.
+localparam int SOP_SWEEP_MARGIN = 2;
+
+task automatic judge_sop_at_limit(input string what, input int ready_count, input int limit, input bit kept,
+                                  input int beats_kept, input int beats_lost, input logic [31:0] symbols_kept,
+                                  input logic [31:0] symbols_before);
+  logic [31:0] status;
+  logic [31:0] symbols;
+
+  read_status(status);
+  apb_read(SYMBOLS_ADDR, symbols);
+  $display("%s: fft_ready count %0d at the sop, limit %0d: %0d dm_ beats, SYMBOLS %0d, STATUS 0x%03h",
+           what, ready_count, limit, monitor_next, symbols - symbols_before, status);
+  if (kept && ready_count > limit + SOP_SWEEP_MARGIN)
+    fail($sformatf("%s: sop taken with an fft_ready count of %0d, limit %0d, yet the symbol was kept", what,
+                   ready_count, limit));
+  if (!kept && ready_count < limit - SOP_SWEEP_MARGIN)
+    fail($sformatf("%s: sop taken with an fft_ready count of %0d, limit %0d, yet the symbol was dropped (%0d dm_ beats, SYMBOLS +%0d)",
+                   what, ready_count, limit, monitor_next, symbols - symbols_before));
+  if (monitor_next != (kept ? beats_kept : beats_lost))
+    fail($sformatf("%s: %0d dm_ beats, expected %0d", what, monitor_next, kept ? beats_kept : beats_lost));
+  if (symbols - symbols_before != (kept ? symbols_kept : symbols_kept - 1))
+    fail($sformatf("%s: SYMBOLS +%0d with %0d dm_ beats", what, symbols - symbols_before, monitor_next));
+  monitor_end = monitor_next;
+endtask
+
+// the next sop of the driver at the edge where the count since the sop of symbol reaches ready_target
+task automatic place_next_sop(input int symbol, input int ready_target);
+  @(posedge clk);
+  #0.1;
+  drive_next_start = cycle + ready_target - (ready_edges - sop_ready_edges[symbol]);
+endtask
+
+// Symbol A, then B after an idle gap. CTRL = 0 is written in B's beats, so that a kept B ends the
+// traffic without a second loss.
+task automatic sop_at_limit_after_symbol(input int ready_target, input int limit, output bit kept);
+  logic [31:0] symbols;
+
+  clear_status();
+  arm(case_pattern);
+  apb_read(SYMBOLS_ADDR, symbols);
+  drive_gap[0] = 1000000;
+  expect_output(0, 2);
+  start_driver(0, 2);
+  while (drive_symbol < 1)
+    @(negedge clk);
+  place_next_sop(0, ready_target);
+  while (beats_taken(1) < 100 && !drive_done)
+    @(negedge clk);
+  apb_write(CTRL_ADDR, 32'd0);
+  wait_driver(3000);
+  wait_status((1 << ARMED) | (1 << DRAINED), (1 << DRAINED), 40.0, "drain after the sop at the gap limit");
+  repeat (200)
+    @(negedge clk);
+  kept = monitor_next > BEATS_PER_SYMBOL;
+  judge_sop_at_limit("sop after a whole symbol", sop_ready_edges[1] - sop_ready_edges[0], limit, kept,
+                     2 * BEATS_PER_SYMBOL, BEATS_PER_SYMBOL, 2, symbols);
+endtask
+
+// Two-beat symbols W and X, each cut by the next sop, then the lone sop of B. X and B wait for the
+// plan after a cut, and B's beat 1 never comes, so fft_ready stays high while B's sop waits and the
+// count passes the limit before B can start. B was taken, so it must still leave, and its own loss
+// then ends it and the traffic.
+task automatic sop_at_limit_held(input int ready_target, input int limit, output bit kept);
+  logic [31:0] symbols;
+
+  clear_status();
+  arm(case_pattern);
+  apb_read(SYMBOLS_ADDR, symbols);
+  drive_gap[0] = 1000000;
+  drive_gap[1] = 1000000;
+  expect_output(0, 3);
+  start_driver(0, 3);
+  while (drive_symbol < 1)
+    @(negedge clk);
+  while (fft_ready !== 1'b1)
+    @(posedge clk);
+  place_next_sop(0, limit - 28);
+  while (drive_symbol < 2)
+    @(negedge clk);
+  while (fft_ready !== 1'b1)
+    @(posedge clk);
+  place_next_sop(1, ready_target);
+  wait_driver(3000);
+  wait_status((1 << ARMED) | (1 << DRAINED) | (1 << GAP_LOST), (1 << DRAINED) | (1 << GAP_LOST), 80.0,
+              "loss after the held sop at the gap limit");
+  repeat (200)
+    @(negedge clk);
+  kept = monitor_next > 2 * BEATS_PER_SYMBOL;
+  judge_sop_at_limit("sop held for its plan", sop_ready_edges[2] - sop_ready_edges[1], limit, kept,
+                     3 * BEATS_PER_SYMBOL, 2 * BEATS_PER_SYMBOL, 3, symbols);
+endtask
+
+task automatic sop_at_gap_limit_sweep();
+  int limit;
+  int kept_count;
+  bit kept;
+
+  // after a whole symbol, gap_limit 129
+  limit = 129 * 16;
+  kept_count = 0;
+  make_excluded_case(2);
+  apb_write(CONFIG_ADDR, {16'd129, CONFIG_RESET[15:0]});
+  for (int offset = -3; offset <= 3; offset += 2) begin
+    sop_at_limit_after_symbol(limit + offset, limit, kept);
+    kept_count += kept;
+  end
+  $display("gap limit sweep after a whole symbol: 4 sops, %0d kept", kept_count);
+  if (kept_count == 0 || kept_count == 4)
+    fail("the gap limit sweep after a whole symbol did not cross the limit");
+
+  // sop held for its plan, gap_limit 4
+  limit = 4 * 16;
+  kept_count = 0;
+  cut_excluded_case('{2, 2, 1, 2048});
+  apb_write(CONFIG_ADDR, {16'd4, CONFIG_RESET[15:0]});
+  for (int offset = -7; offset <= 3; offset += 2) begin
+    sop_at_limit_held(limit + offset, limit, kept);
+    kept_count += kept;
+  end
+  $display("gap limit sweep of a held sop: 6 sops, %0d kept", kept_count);
+  if (kept_count == 0 || kept_count == 6)
+    fail("the gap limit sweep of a held sop did not cross the limit");
+  apb_write(CONFIG_ADDR, CONFIG_RESET);
+  clear_status();
 endtask
 
 // MODES
