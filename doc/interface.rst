@@ -77,7 +77,9 @@ after a cut-short symbol, while the input map stream restarts (at most 16
 cycles) and until the next symbol's plan is ready (at most 313 cycles after
 the cut symbol's ``fft_sop``). The 313 cycles are counted from the edge
 that took that ``fft_sop`` beat, or from the end of any wait of that beat,
-and output back-pressure can delay the plan further. While the datapath is disarmed
+and output back-pressure can delay the plan further. The input holds two
+beats, so a symbol that waits for its plan has its ``fft_sop`` beat and the
+beat after it taken before ``fft_ready`` falls. While the datapath is disarmed
 ``fft_ready`` is 1 and beats are dropped.
 
 Demapper link
@@ -109,7 +111,7 @@ answer in the access phase with no wait state. An access that needs the clk
 domain holds ``apb_pready`` low until its handshake returns: 4 to 8 pclk
 cycles for registers, 5 to 10 for the map and the gains (clk at 120 MHz,
 pclk at 40 MHz). An access that starts right after ``presetn`` rises waits
-with ``apb_pready`` low, up to three pclk cycles, until the slave has the clk
+with ``apb_pready`` low, up to four pclk cycles, until the slave has the clk
 side's status again, and is then served, so ``ID`` and ``CONFIG`` can then
 have wait states. An access to the clk domain can wait longer, until one
 that ``presetn`` cut has completed there. ``apb_paddr[1:0]`` is ignored: an

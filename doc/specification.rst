@@ -204,8 +204,9 @@ and a sequential divider, since it has a whole symbol to finish.
 
 The plan for the next symbol (offset p + 1) is worked out while the current
 symbol streams in. After arming, the plan for the first symbol is worked out
-first, and ``fft_ready`` stays low at that symbol's first beat until it is
-ready (at most 2,200 cycles after arming).
+first. That symbol's ``fft_sop`` beat and the beat after it are taken, and
+``fft_ready`` then stays low until the plan is ready (at most 2,200 cycles
+after arming).
 
 Least-squares fit (top)
 ~~~~~~~~~~~~~~~~~~~~~~~
