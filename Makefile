@@ -126,7 +126,7 @@ lane_settings_cts = $(LANE_CLOSE_SETTINGS) $(LANE_FAST_LIBS)
 lane_settings_route = $(LANE_CLOSE_SETTINGS) $(LANE_FAST_LIBS)
 lane_settings_eco = $(LANE_CLOSE_SETTINGS) $(LANE_FAST_LIBS) $(ECO_MARGINS)
 lane_settings_final = $(LANE_CLOSE_SETTINGS) $(LANE_FAST_LIBS)
-FLOW_COMMON := flow/common/open.tcl flow/common/tracks.tcl flow/common/scan_cells.tcl
+FLOW_COMMON := flow/common/open.tcl flow/common/channels.tcl flow/common/tracks.tcl flow/common/scan_cells.tcl
 
 # Clock tree, routing and finish of the lane
 # Every stage from the tree on is timed in three modes at the slow and the fast corner. bist has the
@@ -245,7 +245,7 @@ TOP_TOP_LAYER   := TopMetal1
 # global-routing reserves than the lane, whose detailed route they speed up (runs/congestion.rst).
 TOP_LAYOUT_SETTINGS := CORE_MARGIN=4.0 SPINE_WIDTH=$(TOP_SPINE_WIDTH) CHANNEL_HEIGHT=$(TOP_CHANNEL) MACRO_PLACE_HALO="$(TOP_HALO)" \
   PIN_LAYERS_H="Metal3 Metal5" PIN_LAYERS_V="Metal2 Metal4" \
-  LANE_MASTER=pgt_lane MAP_MACRO=$(MAP_SRAM) CLOCK_PORT=clk \
+  LANE_MASTER=pgt_lane MAP_MACRO=$(MAP_SRAM) CLOCK_PORT=clk CHANNEL_PORTS="fft_* dm_*" \
   SOUTH_PORTS="apb_* tap_* scan_* pclk tck rst_n presetn trst_n test_mode test_se" \
   MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=$(TOP_TOP_LAYER) PLACE_DENSITY=0.60 \
   ROUTE_RESERVE_METAL2=0.25 ROUTE_RESERVE_METAL3=0.25 ROUTE_RESERVE_UPPER=0.1 \

@@ -62,7 +62,7 @@ write_stage_timing tree_timing
 repair_design
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin [flow_env HOLD_SLACK_MARGIN 0.1] -max_buffer_percent [flow_env HOLD_BUFFER_PERCENT 10]
-detailed_placement
+legalize_clear_of_channels
 check_placement -verbose
 
 # REPORTS

@@ -31,7 +31,7 @@ repair_design
 if {[flow_env PLACE_REPAIR_TIMING 1]} {
   repair_timing -setup -skip_last_gasp
 }
-detailed_placement
+legalize_clear_of_channels
 check_placement -verbose
 
 # REPORTS

@@ -90,6 +90,7 @@ set_routing_reserves
 global_route -start_incremental
 layout_repair_in_place -setup -setup_margin $setup_target -skip_last_gasp
 layout_repair_in_place -hold -hold_margin $hold_target -max_buffer_percent [flow_env HOLD_BUFFER_PERCENT 10]
+move_out_of_channels
 
 set locked {}
 set changed_cells {}
@@ -105,7 +106,7 @@ foreach inst [$block getInsts] {
     lappend changed_cells $inst
   }
 }
-detailed_placement
+legalize_clear_of_channels
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

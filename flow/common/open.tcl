@@ -1,5 +1,6 @@
 # Commands that only the layout tool has, wrapped by name
 source $::env(LAYOUT_HOOKS)
+source $::env(FLOW_DIR)/common/channels.tcl
 
 # LIBRARIES AND DESIGN
 

@@ -20,7 +20,7 @@ write_stage_timing global_route_timing
 repair_design
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent [flow_env HOLD_BUFFER_PERCENT 10]
-detailed_placement
+legalize_clear_of_channels
 global_route -start_incremental
 tee -variable incremental_messages {global_route -end_incremental}
 
@@ -32,7 +32,7 @@ if {[regexp {exceed the adjusted capacity by (\d+) tracks} $incremental_messages
 
 # ANTENNAS
 tee -variable antenna_messages [list repair_antennas $diode -ratio_margin [flow_env ANTENNA_MARGIN 10]]
-detailed_placement
+legalize_clear_of_channels
 check_placement -verbose
 
 # The overflow that detailed routing starts from is the last that the global router reported.

@@ -128,6 +128,11 @@ module power_tb;
   `include "pgt_tb_apb.sv"
   `include "pgt_tb_stream.sv"
 
+  // The stream's demapper pattern chosen by a run (the bench's RxMER runs) is never used here
+  function automatic bit mer_ready();
+    return 1'b1;
+  endfunction
+
   // ROOT GATES
   // Rising edges of the five root gate outputs in the netlist, lanes 0 to 3 and the top
   wire [4:0] root_clock = {dut.\u_clock_ctrl.u_top_gate.u_cell .GCLK,
