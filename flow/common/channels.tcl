@@ -135,11 +135,17 @@ proc move_out_of_channels {} {
   return $kept
 }
 
-# Legalization with the channels held: hard copies of their blockages, and the cells that stay in
-# them locked, for this one legalization
+# Legalization with the channels held. Repeaters that a repair has just added are legalized where
+# they are first; then cells that the legalizer left in a channel move out again and are legalized
+# with hard copies of the blockages, and with the cells that stay in the channels locked.
 proc legalize_clear_of_channels {args} {
   set block [ord::get_db_block]
+  move_out_of_channels
+  detailed_placement {*}$args
   set kept [move_out_of_channels]
+  if {[llength [channel_boxes]] == 0} {
+    return
+  }
   set hard {}
   foreach box [channel_boxes] {
     lappend hard [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]

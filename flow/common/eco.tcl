@@ -90,6 +90,21 @@ set_routing_reserves
 global_route -start_incremental
 layout_repair_in_place -setup -setup_margin $setup_target -skip_last_gasp
 layout_repair_in_place -hold -hold_margin $hold_target -max_buffer_percent [flow_env HOLD_BUFFER_PERCENT 10]
+
+# Cells marked do-not-touch (a spare level's routed cells) keep their place. The repair can shift
+# such a cell a site to fit a buffer beside it, so each such move is undone before legalization.
+set restored 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst isDoNotTouch] && [dict exists $cells_before $name]} {
+    lassign [dict get $cells_before $name] master x y
+    if {[$inst getOrigin] ne [list $x $y]} {
+      $inst setOrigin $x $y
+      incr restored
+    }
+  }
+}
+puts "ECO: $restored do-not-touch cells set back where they were"
 move_out_of_channels
 
 set locked {}
