@@ -444,9 +444,10 @@ proc flop_distance {a b} {
   return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 
-# Shares go one at a time to the shortest chain. A segment takes its share as one run in
-# nearest-neighbour order, entered just before the segment's flop nearest to the run, so that its
-# tail and lockup latch stay as they were.
+# Shares go one at a time to the shortest chain. Each spare flop then enters a segment with share
+# left just before that segment's flop nearest to it, nearest pairs first, so that both of its scan
+# wires stay short; a run of spares through one segment left hops of millimetres between clusters,
+# beyond what a spare flop drives. Tails and lockup latches stay as they were.
 proc stitch_flops {segments lane_segments lane_count flops} {
   set block [ord::get_db_block]
   set chain_count [llength $segments]
@@ -462,59 +463,64 @@ proc stitch_flops {segments lane_segments lane_count flops} {
     lset shares $shortest [expr {[lindex $shares $shortest] + 1}]
   }
 
-  set waiting $flops
+  # the nearest flop of each segment to each spare
+  set nearest [dict create]
   for {set i 0} {$i < $chain_count} {incr i} {
-    set share [lindex $shares $i]
-    if {$share == 0} {
-      continue
-    }
-    set segment [lindex $segments $i]
-    set members [lmap name [dict get $segment cells] {$block findInst $name}]
-
-    set best_distance 1e30
-    foreach member $members {
-      foreach flop $waiting {
+    set members [lmap name [dict get [lindex $segments $i] cells] {$block findInst $name}]
+    foreach flop $flops {
+      set best_distance 1e30
+      foreach member $members {
         set d [flop_distance $member $flop]
         if {$d < $best_distance} {
           set best_distance $d
-          set entry $member
-          set first $flop
+          set best $member
         }
       }
+      dict set nearest [$flop getName] $i [list $best $best_distance]
     }
-    set run [list $first]
-    set waiting [lsearch -all -inline -not -exact $waiting $first]
-    while {[llength $run] < $share} {
-      set best_distance 1e30
-      foreach flop $waiting {
-        set d [flop_distance [lindex $run end] $flop]
+  }
+
+  set left $shares
+  set waiting $flops
+  set longest 0
+  while {[llength $waiting] > 0} {
+    set best_distance 1e30
+    foreach flop $waiting {
+      for {set i 0} {$i < $chain_count} {incr i} {
+        if {[lindex $left $i] == 0} {
+          continue
+        }
+        lassign [dict get $nearest [$flop getName] $i] member d
         if {$d < $best_distance} {
           set best_distance $d
-          set next $flop
+          set chosen $flop
+          set entry $member
+          set chain $i
         }
       }
-      lappend run $next
-      set waiting [lsearch -all -inline -not -exact $waiting $next]
     }
+    set longest [expr {max($longest, $best_distance)}]
 
-    # What fed the entry flop feeds the run, and the run feeds the entry flop.
+    # What fed the entry flop feeds the spare, and the spare feeds the entry flop.
     set entry_scan [scan_data_iterm $entry]
     set previous [$entry_scan getNet]
-    foreach flop $run {
-      [scan_data_iterm $flop] connect $previous
-      set q [$flop findITerm Q]
-      if {[$q getNet] eq "NULL"} {
-        $q connect [odb::dbNet_create $block "[$flop getName]_Q"]
-      }
-      set previous [$q getNet]
+    [scan_data_iterm $chosen] connect $previous
+    set q [$chosen findITerm Q]
+    if {[$q getNet] eq "NULL"} {
+      $q connect [odb::dbNet_create $block "[$chosen getName]_Q"]
     }
     $entry_scan disconnect
-    $entry_scan connect $previous
+    $entry_scan connect [$q getNet]
 
-    set position [lsearch -exact $members $entry]
-    dict set segment cells [linsert [dict get $segment cells] $position {*}[lmap flop $run {$flop getName}]]
-    lset segments $i $segment
+    set segment [lindex $segments $chain]
+    set cells [dict get $segment cells]
+    set position [lsearch -exact $cells [$entry getName]]
+    dict set segment cells [linsert $cells $position [$chosen getName]]
+    lset segments $chain $segment
+    lset left $chain [expr {[lindex $left $chain] - 1}]
+    set waiting [lsearch -all -inline -not -exact $waiting $chosen]
   }
+  puts [format "spare scan: every spare flop within %.1f um of the segment flop it enters before" [dbu $longest]]
   if {[llength $waiting] > 0} {
     error "[llength $waiting] spare flops were not stitched"
   }
