@@ -869,19 +869,19 @@ A spare's inputs are held by the cluster's tie cells, at most seven inputs
 a tie cell, low except the flops' reset pins, which are held high. Outputs
 stay open. Each spare flop has its scan input and scan enable on the
 level's chains like every other scan flop, so that a flop taken into use
-keeps its clock and scan. The eight chains of a level stay within 5% of
-each other. A spare flop's enable joins the nearest net of the scan-enable
+keeps its clock and scan. A spare flop enters a segment just before that
+segment's flop nearest to it, so that both of its scan wires stay short,
+and the shares keep the eight chains of a level within 5% of each other. A spare flop's enable joins the nearest net of the scan-enable
 tree with fewer than eight loads. Its clock pin joins the nearest leaf of
 the level's own tree (from the lane's clk port, at the top from the top
 group's root gate) that drives only flop clock pins, is reached from the
 root through buffers only, so that no fine-grain gate stands above it, and
 has fewer than eight sinks. Where no such leaf lies within 150 um of the
 flop, the cluster gets a leaf buffer of its own (``sg13g2_buf_8``) on the
-nearest net of that tree with room, placed at the net's pin nearest to the
-cluster, so that the long wire is the spare leaf's own and the released
-registers' clock barely moves. Such a flop's clock arrives earlier than
-the registers' by the tree levels below that net, which hold repair covers
-on the scan path and a metal-only change must allow for. Each spare flop's
+nearest such leaf with room, placed at the leaf's pin nearest to the
+cluster, so that the long wire is the spare leaf's own and the registers'
+clock barely moves. Such a flop is clocked one buffer after the registers
+of that leaf, which a metal-only change must allow for. Each spare flop's
 leaf is listed in the spare-cell view of the hand-off.
 
 Spares are marked do-not-touch, so no repair resizes or uses them. A
