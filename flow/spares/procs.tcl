@@ -143,18 +143,27 @@ proc is_register_leaf {net} {
   return [expr {$sinks > 0}]
 }
 
-# A leaf buffer for a cluster's flops, on the nearest register leaf of the level's tree that has
-# room, so that the spare flops are clocked one buffer after registers. A net that clocks SRAMs or
-# feeds further buffers arrives up to 0.7 ns earlier, which breaks the skew at port registers. The
-# buffer stands at that net's pin nearest to the cluster, so that the long wire is the spare leaf's
-# own and the registers' latency barely moves.
+# A leaf buffer for a cluster's flops, on the nearest net of the level's tree that has room and
+# clocks no SRAM. The tree builder clocks the SRAMs about 0.7 ns ahead of the registers, and a spare
+# flop behind an SRAM's leaf broke the skew at the lane's port registers. The buffer stands at that
+# net's pin nearest to the cluster, so that the long wire is the spare leaf's own and the
+# registers' latency barely moves.
+proc clocks_macro {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc add_leaf_buffer {cluster tree x y} {
   set block [ord::get_db_block]
   set best ""
   set best_pin ""
   set best_distance 1e30
   foreach net $tree {
-    if {![is_register_leaf $net] || [sink_count $net] >= $::fanout_limit} {
+    if {[driver_of $net] eq "" || [sink_count $net] >= $::fanout_limit || [llength [$net getBTerms]] > 0 || [clocks_macro $net]} {
       continue
     }
     foreach iterm [$net getITerms] {
@@ -168,7 +177,7 @@ proc add_leaf_buffer {cluster tree x y} {
     }
   }
   if {$best eq ""} {
-    error "no register leaf has room for the leaf buffer of cluster $cluster"
+    error "no clock tree net without SRAMs has room for the leaf buffer of cluster $cluster"
   }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [flow_env SPARE_LEAF_BUFFER sg13g2_buf_8]] spare_${cluster}_clkbuf]
   set out [odb::dbNet_create $block spare_${cluster}_clk]
