@@ -143,11 +143,13 @@ proc is_register_leaf {net} {
   return [expr {$sinks > 0}]
 }
 
-# A leaf buffer for a cluster's flops, on the nearest net of the level's tree that has room and
-# clocks no SRAM. The tree builder clocks the SRAMs about 0.7 ns ahead of the registers, and a spare
-# flop behind an SRAM's leaf broke the skew at the lane's port registers. The buffer stands at that
-# net's pin nearest to the cluster, so that the long wire is the spare leaf's own and the
-# registers' latency barely moves.
+# A leaf buffer for a cluster's flops, on the nearest net of the tree's last level that has room
+# (a net that drives no buffer and no SRAM), so that the spare flops are clocked one buffer after
+# the registers on it. Where none lies within SPARE_BUFFER_REACH, as in much of the spine, it goes
+# on the nearest net with room that clocks no SRAM. The tree builder clocks the SRAMs about 0.7 ns
+# ahead of the registers, and spare flops on nets near the lane's root broke the skew at its port
+# registers. The buffer stands at that net's pin nearest to the cluster, so that the long wire is the
+# spare leaf's own and the registers' latency barely moves.
 proc clocks_macro {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
@@ -157,13 +159,24 @@ proc clocks_macro {net} {
   return 0
 }
 
-proc add_leaf_buffer {cluster tree x y} {
-  set block [ord::get_db_block]
+proc drives_buffer {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ([is_buffer [$iterm getInst]] || [is_inverter [$iterm getInst]])} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc nearest_tree_pin {tree x y last_level} {
   set best ""
   set best_pin ""
   set best_distance 1e30
   foreach net $tree {
     if {[driver_of $net] eq "" || [sink_count $net] >= $::fanout_limit || [llength [$net getBTerms]] > 0 || [clocks_macro $net]} {
+      continue
+    }
+    if {$last_level && [drives_buffer $net]} {
       continue
     }
     foreach iterm [$net getITerms] {
@@ -175,6 +188,15 @@ proc add_leaf_buffer {cluster tree x y} {
         set best_distance $distance
       }
     }
+  }
+  return [list $best $best_pin $best_distance]
+}
+
+proc add_leaf_buffer {cluster tree x y} {
+  set block [ord::get_db_block]
+  lassign [nearest_tree_pin $tree $x $y 1] best best_pin best_distance
+  if {$best eq "" || $best_distance > [um [flow_env SPARE_BUFFER_REACH 300]]} {
+    lassign [nearest_tree_pin $tree $x $y 0] best best_pin best_distance
   }
   if {$best eq ""} {
     error "no clock tree net without SRAMs has room for the leaf buffer of cluster $cluster"
