@@ -475,10 +475,43 @@ proc flop_distance {a b} {
   return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 
-# Shares go one at a time to the shortest chain. Each spare flop then enters a segment with share
-# left just before that segment's flop nearest to it, nearest pairs first, so that both of its scan
-# wires stay short; a run of spares through one segment left hops of millimetres between clusters,
-# beyond what a spare flop drives. Tails and lockup latches stay as they were.
+# Shares go one at a time to the shortest chain. Each spare flop then enters a segment just before
+# that segment's flop nearest to it, so that both of its scan wires stay short. The flops are shared
+# out among the segments so that the longest such distance is as short as the shares allow: the
+# smallest distance for which every flop finds a segment with share left within it, by augmenting
+# paths. A run of spares through one segment, or nearest pairs first, left hops of millimetres.
+proc spare_augment {flop limit} {
+  foreach chain [dict keys [dict get $::spare_nearest $flop]] {
+    if {[lindex [dict get $::spare_nearest $flop $chain] 1] > $limit || [dict exists $::spare_seen $chain]} {
+      continue
+    }
+    dict set ::spare_seen $chain 1
+    set holders [lmap {name held} $::spare_chain_of {expr {$held == $chain ? $name : [continue]}}]
+    if {[llength $holders] < [lindex $::spare_shares $chain]} {
+      dict set ::spare_chain_of $flop $chain
+      return 1
+    }
+    foreach other $holders {
+      if {[spare_augment $other $limit]} {
+        dict set ::spare_chain_of $flop $chain
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc spare_assign {names limit} {
+  set ::spare_chain_of [dict create]
+  foreach name $names {
+    set ::spare_seen [dict create]
+    if {![spare_augment $name $limit]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc stitch_flops {segments lane_segments lane_count flops} {
   set block [ord::get_db_block]
   set chain_count [llength $segments]
@@ -495,7 +528,8 @@ proc stitch_flops {segments lane_segments lane_count flops} {
   }
 
   # the nearest flop of each segment to each spare
-  set nearest [dict create]
+  set ::spare_nearest [dict create]
+  set distances {}
   for {set i 0} {$i < $chain_count} {incr i} {
     set members [lmap name [dict get [lindex $segments $i] cells] {$block findInst $name}]
     foreach flop $flops {
@@ -507,38 +541,43 @@ proc stitch_flops {segments lane_segments lane_count flops} {
           set best $member
         }
       }
-      dict set nearest [$flop getName] $i [list $best $best_distance]
+      dict set ::spare_nearest [$flop getName] $i [list $best $best_distance]
+      lappend distances $best_distance
     }
   }
 
-  set left $shares
-  set waiting $flops
-  set longest 0
-  while {[llength $waiting] > 0} {
-    set best_distance 1e30
-    foreach flop $waiting {
-      for {set i 0} {$i < $chain_count} {incr i} {
-        if {[lindex $left $i] == 0} {
-          continue
-        }
-        lassign [dict get $nearest [$flop getName] $i] member d
-        if {$d < $best_distance} {
-          set best_distance $d
-          set chosen $flop
-          set entry $member
-          set chain $i
-        }
-      }
+  # the smallest longest distance at which every flop has a segment
+  set ::spare_shares $shares
+  set names [lmap flop $flops {$flop getName}]
+  set distances [lsort -real -unique $distances]
+  set low 0
+  set high [expr {[llength $distances] - 1}]
+  if {![spare_assign $names [lindex $distances $high]]} {
+    error "the spare flops cannot be shared out among the segments"
+  }
+  while {$low < $high} {
+    set middle [expr {($low + $high) / 2}]
+    if {[spare_assign $names [lindex $distances $middle]]} {
+      set high $middle
+    } else {
+      set low [expr {$middle + 1}]
     }
-    set longest [expr {max($longest, $best_distance)}]
+  }
+  set longest [lindex $distances $low]
+  spare_assign $names $longest
+
+  set waiting {}
+  foreach flop $flops {
+    set chain [dict get $::spare_chain_of [$flop getName]]
+    set entry [lindex [dict get $::spare_nearest [$flop getName] $chain] 0]
 
     # What fed the entry flop feeds the spare, and the spare feeds the entry flop.
     set entry_scan [scan_data_iterm $entry]
     set previous [$entry_scan getNet]
-    [scan_data_iterm $chosen] connect $previous
-    set q [$chosen findITerm Q]
+    [scan_data_iterm $flop] connect $previous
+    set q [$flop findITerm Q]
     if {[$q getNet] eq "NULL"} {
-      $q connect [odb::dbNet_create $block "[$chosen getName]_Q"]
+      $q connect [odb::dbNet_create $block "[$flop getName]_Q"]
     }
     $entry_scan disconnect
     $entry_scan connect [$q getNet]
@@ -546,10 +585,8 @@ proc stitch_flops {segments lane_segments lane_count flops} {
     set segment [lindex $segments $chain]
     set cells [dict get $segment cells]
     set position [lsearch -exact $cells [$entry getName]]
-    dict set segment cells [linsert $cells $position [$chosen getName]]
+    dict set segment cells [linsert $cells $position [$flop getName]]
     lset segments $chain $segment
-    lset left $chain [expr {[lindex $left $chain] - 1}]
-    set waiting [lsearch -all -inline -not -exact $waiting $chosen]
   }
   puts [format "spare scan: every spare flop within %.1f um of the segment flop it enters before" [dbu $longest]]
   if {[llength $waiting] > 0} {
