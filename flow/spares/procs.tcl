@@ -143,25 +143,16 @@ proc is_register_leaf {net} {
   return [expr {$sinks > 0}]
 }
 
-# A leaf buffer for a cluster's flops, on the nearest net of the tree's last level that has room
-# (a net that drives no buffer and no SRAM), so that the spare flops are clocked one buffer after
-# the registers on it. Where none lies within SPARE_BUFFER_REACH, as in much of the spine, it goes
-# on the nearest net with room that clocks no SRAM. The tree builder clocks the SRAMs about 0.7 ns
-# ahead of the registers, and spare flops on nets near the lane's root broke the skew at its port
+# A leaf buffer for a cluster's flops, on the nearest register leaf that has room, so that the spare
+# flops are clocked one buffer after the registers on it. Where none lies within SPARE_BUFFER_REACH,
+# as in much of the spine, it goes on the nearest net with room that clocks no SRAM. The tree
+# builder clocks the SRAMs about 0.7 ns ahead of the registers, and clock gates one level ahead of
+# theirs, and spare flops on nets that drive buffers or gates broke the skew at the lane's port
 # registers. The buffer stands at that net's pin nearest to the cluster, so that the long wire is the
 # spare leaf's own and the registers' latency barely moves.
 proc clocks_macro {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-proc drives_buffer {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ([is_buffer [$iterm getInst]] || [is_inverter [$iterm getInst]])} {
       return 1
     }
   }
@@ -176,7 +167,7 @@ proc nearest_tree_pin {tree x y last_level} {
     if {[driver_of $net] eq "" || [sink_count $net] >= $::fanout_limit || [llength [$net getBTerms]] > 0 || [clocks_macro $net]} {
       continue
     }
-    if {$last_level && [drives_buffer $net]} {
+    if {$last_level && ![is_register_leaf $net]} {
       continue
     }
     foreach iterm [$net getITerms] {
