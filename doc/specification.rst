@@ -878,7 +878,8 @@ group's root gate) that drives only flop clock pins, is reached from the
 root through buffers only, so that no fine-grain gate stands above it, and
 has fewer than eight sinks. Where no such leaf lies within 150 um of the
 flop, the cluster gets a leaf buffer of its own (``sg13g2_buf_8``) on the
-nearest such register leaf with room within 300 um, or else on the
+nearest such register leaf with room (in the lane anywhere, at the top
+within 300 um), or else on the
 nearest net of that tree with room that clocks no SRAM (the SRAMs are
 clocked about 0.7 ns ahead of the registers), placed at the net's pin
 nearest to the cluster, so that the long wire is the spare leaf's own and

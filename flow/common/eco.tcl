@@ -57,13 +57,6 @@ extract_parasitics -for_timing -ext_model_file $rules
 puts [format "ECO targets: setup %.3f ns, hold %.3f ns" $setup_target $hold_target]
 lassign [report_scenes before $setup_target $hold_target] misses worst_setup worst_hold
 
-if {$misses == 0} {
-  write_stage_timing eco_timing
-  copy_routed_database $results
-  puts [format "ECO: nothing to fix, worst setup %.3f ns, worst hold %.3f ns; eco.odb is a copy of route.odb" \
-    $worst_setup $worst_hold]
-  exit
-}
 
 # CELLS AND NETS BEFORE
 # Cells are known by master and origin, nets by the pins that they join.
@@ -88,6 +81,13 @@ layout_skip_noise_repair
 layout_keep_port_buffers
 set_routing_reserves
 global_route -start_incremental
+
+# Slew and load on extracted wires. Sign-off extracts its own wires, with the slow corner's
+# capacitance 12% above nominal, so this repair keeps ECO_ELECTRICAL_MARGIN percent of each limit in
+# hand. The repairs before routing read estimated wires only: on a trial top a net from one inverter
+# to the four lanes' test_mode pins passed them and read 2.8 ns of slew at sign-off against 2.5.
+set electrical_margin [flow_env ECO_ELECTRICAL_MARGIN 15]
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 layout_repair_in_place -setup -setup_margin $setup_target -skip_last_gasp
 layout_repair_in_place -hold -hold_margin $hold_target -max_buffer_percent [flow_env HOLD_BUFFER_PERCENT 10]
 
