@@ -245,7 +245,7 @@ TOP_TOP_LAYER   := TopMetal1
 # global-routing reserves than the lane, whose detailed route they speed up (runs/congestion.rst).
 TOP_LAYOUT_SETTINGS := CORE_MARGIN=4.0 SPINE_WIDTH=$(TOP_SPINE_WIDTH) CHANNEL_HEIGHT=$(TOP_CHANNEL) MACRO_PLACE_HALO="$(TOP_HALO)" \
   PIN_LAYERS_H="Metal3 Metal5" PIN_LAYERS_V="Metal2 Metal4" \
-  LANE_MASTER=pgt_lane MAP_MACRO=$(MAP_SRAM) CLOCK_PORT=clk CHANNEL_PORTS="fft_* dm_*" \
+  LANE_MASTER=pgt_lane MAP_MACRO=$(MAP_SRAM) CLOCK_PORT=clk CHANNEL_PORTS="fft_* dm_*" MAX_WIRE_LENGTH=1000 \
   SOUTH_PORTS="apb_* tap_* scan_* pclk tck rst_n presetn trst_n test_mode test_se" \
   MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=$(TOP_TOP_LAYER) PLACE_DENSITY=0.60 \
   ROUTE_RESERVE_METAL2=0.25 ROUTE_RESERVE_METAL3=0.25 ROUTE_RESERVE_UPPER=0.1 \

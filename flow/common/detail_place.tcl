@@ -27,7 +27,10 @@ write_timing global_timing
 if {[flow_env OUTPUT_BUFFER] ne ""} {
   buffer_ports -outputs -buffer_cell $::env(OUTPUT_BUFFER)
 }
-repair_design
+# MAX_WIRE_LENGTH cuts long nets whatever their slew reads. A net that case analysis holds constant
+# in every mode, such as the top's test_mode to the four lanes, has its slew left out of the timer
+# here, while sign-off reads it (2.8 ns against 2.5 on a trial top).
+repair_design -max_wire_length [flow_env MAX_WIRE_LENGTH 0]
 if {[flow_env PLACE_REPAIR_TIMING 1]} {
   repair_timing -setup -skip_last_gasp
 }

@@ -84,8 +84,7 @@ global_route -start_incremental
 
 # Slew and load on extracted wires. Sign-off extracts its own wires, with the slow corner's
 # capacitance 12% above nominal, so this repair keeps ECO_ELECTRICAL_MARGIN percent of each limit in
-# hand. The repairs before routing read estimated wires only: on a trial top a net from one inverter
-# to the four lanes' test_mode pins passed them and read 2.8 ns of slew at sign-off against 2.5.
+# hand.
 set electrical_margin [flow_env ECO_ELECTRICAL_MARGIN 15]
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 layout_repair_in_place -setup -setup_margin $setup_target -skip_last_gasp
