@@ -46,8 +46,6 @@ file                                  contents
 ``spares/spare_view_{level}.txt``     every spare cell of the level: name, kind, master,
                                       place, cluster, clock net and leaf driver of the
                                       flops, free or used
-``masks/changed_masks.txt``           the GDS layers in which the metal top differs from
-                                      the spare top
 ``logs/``                             logs of the extraction and timing sessions
 ``MANIFEST.txt``                      sha256 of every file, the commit and the make target
                                       that made it
@@ -72,11 +70,8 @@ netlist, the top with the lane netlist in each lane instance, and name pins
 inside the lanes. The rule fails if a written file holds an environment
 variable, a Tcl procedure or a path of the build machine.
 
-From release 1.2 the hand-off is the metal top (the spare top of release 1.2
-with ``STATUS.mer_ready`` made by rewiring spares) with the spare lane. Its
-base layers and Metal5 to TopMetal2 with their vias are those of the spare
-top; only Metal1 to Metal4 and Via1 to Via3 differ, as
-``masks/changed_masks.txt`` lists.
+The hand-off is the spare top with the spare lane: each level laid out from
+the RTL, with spare cells put in place of filler after routing.
 
 Spare cells and metal-only changes
 ----------------------------------
@@ -89,10 +84,11 @@ by their own tie cells. A later fix can take them by rewiring Metal1 to
 Metal4 only. The spare-cell views list what is free. A spare flop keeps
 its place in the chains and its clock leaf, so it can be taken without a
 scan or clock change; the view names its leaf, and a flop on a spare leaf
-buffer is clocked earlier than the registers, which a change must allow
-for in hold. The stage that made the change of release 1.2
-(``flow/metal``, ``runs/metal.rst``) holds every other net's wires and
-can serve the next one.
+buffer that hangs on a net above the registers' leaves is clocked earlier
+than the registers, which a change must allow for in hold. The stage that
+made the metal-only change of release 1.2 (``flow/metal``, ``runs/metal.rst``,
+run at commit 6d1b3b3) holds every other net's wires and can serve as the
+start of the next one.
 
 Outline and pins
 ----------------
