@@ -434,7 +434,7 @@ RESET_PORTS = ("rst_n", "presetn", "trst_n")
 
 
 class MerReady:
-    """STATUS.mer_ready from release 1.2, one clk edge at a time."""
+    """STATUS.mer_ready, one clk edge at a time."""
 
     def __init__(self):
         self.flag = 0
