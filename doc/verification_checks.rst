@@ -31,7 +31,7 @@ variable           default             meaning
 ``CHECKS_BUILD``   ``build/checks``    results
 ``CHECK_RTL``      empty               RTL files under check, the list of
                                        ``design.json`` when empty
-``RESET_X_FLAGS``  empty               ``--read-rxmer`` for the top of release 1.1
+``RESET_X_FLAGS``  ``--read-rxmer``    also reads the RxMER registers after reset
 =================  ==================  ==============================================
 
 The bench files that the stagger check takes from ``rtl/`` (the clock
