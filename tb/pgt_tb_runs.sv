@@ -1731,6 +1731,24 @@ localparam int FIT_PILOTS = 2;
 int     fit_pilot_bin [0:FIT_PILOTS-1];
 longint fit_gain [0:FIT_PILOTS-1][0:1];     // re, im
 
+// Data bins that the clamped ramps turn by phi over the whole range that a and b can reach. Each map
+// word holds four of them, one in each lane, with codes 1 to 12 in turn. Their inputs and gains lie
+// within +-16000 on each axis, so Z stays below full scale and a step of cos or sin mostly shows in Z.
+localparam int FIT_DATA_WORDS = 64;
+localparam int FIT_DATA = 4 * FIT_DATA_WORDS;
+bit     fit_data_on = 1'b0;
+longint fit_data_gain [0:FIT_DATA-1][0:1];  // re, im
+int     fit_phi_low;
+int     fit_phi_high;
+
+function automatic int fit_data_bin(int d);
+  return 64 * (d / 4) + 17 + d % 4;
+endfunction
+
+function automatic int fit_data_code(int d);
+  return 1 + d % 12;
+endfunction
+
 function automatic longint round_shift(longint x, int n);
   return (x + (longint'(1) <<< (n - 1))) >>> n;
 endfunction
@@ -1745,6 +1763,12 @@ endfunction
 
 function automatic bit pilot_negative(int k);
   return ^(12'(k) & 12'hA53);
+endfunction
+
+function automatic longint slice_level(longint z, int bits);
+  if (bits == 0)
+    return 0;
+  return ((clamp_to(z, -16384, 16383) >>> (15 - bits)) <<< (15 - bits)) + (longint'(1) <<< (14 - bits));
 endfunction
 
 // a quarter turn by the sign of z, then 20 steps at 2^-22 rad with eight guard bits
@@ -1936,6 +1960,53 @@ task automatic fit_symbol(input int symbol, input longint y [0:FIT_PILOTS-1][0:1
     fit_gain[p][0] = saturate(turned_r + round_shift(er * y[p][0] + ei * y[p][1], 16 + mu), 16);
     fit_gain[p][1] = saturate(turned_i + round_shift(ei * y[p][0] - er * y[p][1], 16 + mu), 16);
   end
+
+  // data bins
+  for (int d = 0; fit_data_on && d < FIT_DATA; d++) begin
+    int k;
+    int code;
+    int half;
+    longint phi;
+    longint yr;
+    longint yi;
+    longint gr;
+    longint gi;
+    longint cosine;
+    longint sine;
+    longint turned_r;
+    longint turned_i;
+    longint zr;
+    longint zi;
+    longint er;
+    longint ei;
+    k = fit_data_bin(d);
+    code = fit_data_code(d);
+    half = k % 2;
+    yr = longint'($urandom_range(32000)) - 16000;
+    yi = longint'($urandom_range(32000)) - 16000;
+    beat_words[beat_first + k / 2][32 * half +: 32] = {16'(yi), 16'(yr)};
+    if (k / 2 >= symbol_beat_count[symbol])
+      continue;
+    phi = (a * 2048 + b * (k - 2048)) >>> 11;
+    if (phi < fit_phi_low)
+      fit_phi_low = phi;
+    if (phi > fit_phi_high)
+      fit_phi_high = phi;
+    gr = fit_data_gain[d][0];
+    gi = fit_data_gain[d][1];
+    cordic(phi, cosine, sine);
+    turned_r = saturate(round_shift(gr * cosine + gi * sine, 14), 16);
+    turned_i = saturate(round_shift(gi * cosine - gr * sine, 14), 16);
+    zr = saturate(round_shift(yr * turned_r - yi * turned_i, 14), 16);
+    zi = saturate(round_shift(yr * turned_i + yi * turned_r, 14), 16);
+    er = saturate(slice_level(zr, (code + 1) / 2) - zr, 16);
+    ei = saturate(slice_level(zi, code / 2) - zi, 16);
+    expect_words[first + k / 2][40 + 32 * half +: 32] = {16'(zi), 16'(zr)};
+    expect_words[first + k / 2][8 + 16 * half +: 16] = {8'(saturate(ei >>> 4, 8)), 8'(saturate(er >>> 4, 8))};
+    expect_words[first + k / 2][4 * half +: 4] = 4'(code);
+    fit_data_gain[d][0] = saturate(turned_r + round_shift(er * yr + ei * yi, 16 + mu), 16);
+    fit_data_gain[d][1] = saturate(turned_i + round_shift(ei * yr - er * yi, 16 + mu), 16);
+  end
 endtask
 
 function automatic logic [15:0] pilot_address(int k, bit gain);
@@ -1977,6 +2048,33 @@ task automatic fit_check_gains(input string what);
                what);
 endtask
 
+// map words and gains of the data bins; fit_data_clear takes them out of the map again
+task automatic fit_data_load();
+  for (int w = 0; w < FIT_DATA_WORDS; w++) begin
+    logic [31:0] word;
+    word = 32'd0;
+    for (int d = 4 * w; d < 4 * w + 4; d++)
+      word[4 * (fit_data_bin(d) % 8) +: 4] = 4'(fit_data_code(d));
+    apb_write(pilot_address(fit_data_bin(4 * w), 1'b0), word);
+  end
+  for (int d = 0; d < FIT_DATA; d++) begin
+    fit_data_gain[d] = '{longint'($urandom_range(32000)) - 16000, longint'($urandom_range(32000)) - 16000};
+    apb_write(pilot_address(fit_data_bin(d), 1'b1), {16'(fit_data_gain[d][1]), 16'(fit_data_gain[d][0])});
+  end
+  fit_phi_low = 32767;
+  fit_phi_high = -32768;
+  fit_data_on = 1'b1;
+endtask
+
+task automatic fit_data_clear(input string what);
+  for (int d = 0; d < FIT_DATA; d++)
+    apb_expect(pilot_address(fit_data_bin(d), 1'b1), {16'(fit_data_gain[d][1]), 16'(fit_data_gain[d][0])},
+               32'hFFFF_FFFF, what);
+  for (int w = 0; w < FIT_DATA_WORDS; w++)
+    apb_write(pilot_address(fit_data_bin(4 * w), 1'b0), 32'd0);
+  fit_data_on = 1'b0;
+endtask
+
 task automatic run_fit();
   longint y [0:FIT_PILOTS-1][0:1];
   int mu;
@@ -2007,16 +2105,24 @@ task automatic run_fit();
   fit_traffic(0, 1);
   fit_check_gains("gain of a pilot after an update past full scale");
 
-  // phase errors at their limits, -8192 at kc = 101 and 8191 at kc = 1550 (both pilots are -1)
+  // Phase errors at their limits, -8192 at kc = 101 and 8191 at kc = 1550 (both pilots are -1).
+  // The two clamped ramps turn the data bins by phi from -24,440 to 24,439, close to the whole
+  // range of +-24,575 that a and b can reach, so every CORDIC step is taken both ways at many
+  // angles and checked bit for bit.
   fit_pilots(2149, 3598, '{32'h0000_2000, 32'h0000_2000});
+  fit_data_load();
   y = '{'{0, 32767}, '{0, -32767}};
   fit_symbol(1, y, mu);
   for (int p = 0; p < FIT_PILOTS; p++)
     y[p][1] = -y[p][1];
   fit_symbol(2, y, mu);
+  $display("fit data bins: %0d of them turned by phi from %0d to %0d", 2 * FIT_DATA, fit_phi_low, fit_phi_high);
+  if (fit_phi_low > -24000 || fit_phi_high < 24000)
+    fail("the clamped ramps do not turn the data bins over the range of phi");
   fit_traffic(1, 3);
   check_counters(3, 1, 0);
   fit_check_gains("gain of a pilot after the clamped ramps");
+  fit_data_clear("gain of a data bin after the clamped ramps");
 
   // Pilots at bins 0 and 1 give zero ramps again, now in back-to-back symbols. Lanes 2 and 3 have
   // no pilot, so every ramp follows the end mark, and bin 0 of the next symbol must wait in lane 0
