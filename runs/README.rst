@@ -70,6 +70,17 @@ signoff-10   metal  whole run    +0.124   0        +0.105  --        0 [2]  673,
 drc-flat-1   metal  flat DRC     --       --       --      --        [5]    --           drc_extra_top.rst
 drc-extra-5  metal  DRC, extra   --       --       --      --        0 [6]  --           drc_extra_top.rst
 drc-flat-2   metal  flat DRC     --       --       --      --        [5]    --           drc_extra_top.rst
+mend-2       lane   routed       +0.521   0        +0.105  0         0      660,480      mend.rst
+mend-2       top    routed       +0.554   0        +0.138  --        0      658,778      mend.rst
+mend-3       slane  subset       +0.536   0        +0.098  --        --     672,000      mend.rst
+mend-3       stop   subset       +0.572   0        +0.035  --        --     676,280      mend.rst
+mend-8       slane  subset       +0.549   0        +0.098  --        --     672,280      mend.rst
+mend-9       stop   subset       +0.276   0        +0.071  --        --     676,590      mend.rst
+signoff-11   lane   routed       +0.521   0        +0.105  0         0      660,480      signoff.rst
+signoff-11   top    routed       +0.251   0        +0.148  2 [3]     0      657,989      signoff.rst
+signoff-11   slane  whole run    +0.551   0        +0.097  --        0 [2]  672,402      signoff.rst
+signoff-11   stop   whole run    +0.276   0        +0.071  --        0 [2]  676,588      signoff.rst
+drc-flat-3   stop   flat DRC     --       --       --      --        [5]    --           drc_extra_top.rst
 ===========  =====  ===========  =======  =======  ======  ========  =====  ===========  =================================
 
 [1] includes the map SRAM; the lanes are black boxes at this level.
@@ -90,8 +101,11 @@ no other.
 run of signoff-10, under sign-off 1.6d.
 
 Run signoff-10 is signoff-9 repeated under sign-off 1.6d, with the same
-record. The worst setup and hold paths of signoff-7 and signoff-9 at each level are
+record. The mend trials and signoff-11 lay out the mended RTL; their lane
+and top rows give the flow's own final figures (setup at slow, hold at
+fast), the spare rows sign-off's; a subset is a sign-off run without the
+bench, coverage, mutants, DRC and LVS. The worst setup and hold paths of signoff-7 and signoff-9 at each level are
 named in ``worst_paths.rst``. In release 1.2, slane is the spare lane, stop
 the spare top and metal the metal top (``spares.rst``, ``metal.rst``).
 
-Layout pictures: ``lane_placed.png`` and ``top_placed.png`` (run place-2), ``lane_routed.png`` and ``top_routed.png`` (run signoff-5, commit 07228fe), ``top_congestion_before.png`` (route-4) and ``top_congestion_after.png`` (gr-16), ``spare_lane.png`` (spare-1, unchanged since), ``spare_top.png`` (spare-2) and ``metal_top.png`` (metal-3).
+Layout pictures: ``lane_placed.png`` and ``top_placed.png`` (run place-2), ``lane_routed.png`` and ``top_routed.png`` (run signoff-11), ``top_congestion_before.png`` (route-4) and ``top_congestion_after.png`` (gr-16), ``spare_lane.png`` and ``spare_top.png`` (run signoff-11) and ``metal_top.png`` (metal-3).

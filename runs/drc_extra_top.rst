@@ -212,3 +212,20 @@ again flat. Its main rules' parts found no marker except 4,096
 sign-off command takes as the kit's black box; extra parts 1, 2 and 5
 finished with no marker. The kernel stopped part 0 for memory at 17.7 GB,
 and the run was stopped at 03:11 for drc-extra-3, so it gives no verdict.
+
+Run drc-flat-3 (the spare top of signoff-11)
+--------------------------------------------
+
+``make drc-flat-top THREADS=3`` in a clean clone of e7f014c whose build
+folder held only copies of signoff-11's routed spare top and spare lane
+(no sign-off run), on 2026-12-23 from 01:24 to 01:53 (29 minutes)::
+
+  FAIL  drc          3 of 4 items passed, 1757 s
+          fail rule/metal1_pin_Offgrid: 4096 of '3.1 metal1_pin_Offgrid: ...'
+
+``make check-drc-extra-markers`` with ``DRC_EXTRA_OUT`` on that run put
+every one of the 4,096 markers at an off-grid vertex of the kit's own
+``RM_IHPSG13_1P_512x32_c2_bm_bist``, and its test, with one marker moved
+1 um, failed as expected. The layout laid out from the mended RTL so shows
+the same markers as release 1.2, and nothing else under the main rules.
+The flat run with the extra rules was not repeated on this layout.

@@ -17,18 +17,18 @@ pgt_lane,wire_length_um,1.88426e+06
 pgt_lane_spares,bench_clear_cycles,2047
 pgt_lane_spares,bench_sustained_from_ns,1.13877e+06
 pgt_lane_spares,bench_sustained_to_ns,1.30214e+06
-pgt_lane_spares,cell_area_um2,628223
+pgt_lane_spares,cell_area_um2,672402
 pgt_lane_spares,core_area_um2,1.13424e+06
 pgt_lane_spares,die_area_um2,1.63447e+06
 pgt_lane_spares,excepted_endpoints,0
 pgt_lane_spares,exceptions,5
-pgt_lane_spares,hold_slack_ns,0.091942
+pgt_lane_spares,hold_slack_ns,0.097393
 pgt_lane_spares,period_ns,8.333
-pgt_lane_spares,power_mw,30.3407
-pgt_lane_spares,setup_slack_ns,0.283579
-pgt_lane_spares,synth_cells,28946
-pgt_lane_spares,timed_endpoints,69852
-pgt_lane_spares,wire_length_um,1.91217e+06
+pgt_lane_spares,power_mw,30.693
+pgt_lane_spares,setup_slack_ns,0.550746
+pgt_lane_spares,synth_cells,32993
+pgt_lane_spares,timed_endpoints,70169
+pgt_lane_spares,wire_length_um,1.87792e+06
 pgt_top,bench_clear_cycles,2047
 pgt_top,bench_sustained_from_ns,1.13877e+06
 pgt_top,bench_sustained_to_ns,1.30214e+06
@@ -83,17 +83,17 @@ pgt_top_rxmer,wire_length_um,3.05047e+06
 pgt_top_spares,bench_clear_cycles,2047
 pgt_top_spares,bench_sustained_from_ns,1.13877e+06
 pgt_top_spares,bench_sustained_to_ns,1.30214e+06
-pgt_top_spares,cell_area_um2,673874
+pgt_top_spares,cell_area_um2,676588
 pgt_top_spares,core_area_um2,7.80759e+06
 pgt_top_spares,die_area_um2,7.87353e+06
-pgt_top_spares,excepted_endpoints,20932
-pgt_top_spares,exceptions,16
-pgt_top_spares,hold_slack_ns,0.104585
+pgt_top_spares,excepted_endpoints,21036
+pgt_top_spares,exceptions,17
+pgt_top_spares,hold_slack_ns,0.071253
 pgt_top_spares,max_delays_ns,8.333
 pgt_top_spares,multicycles,9
 pgt_top_spares,period_ns,8.333
-pgt_top_spares,power_mw,142.471
-pgt_top_spares,setup_slack_ns,0.124949
-pgt_top_spares,synth_cells,35381
-pgt_top_spares,timed_endpoints,64829
-pgt_top_spares,wire_length_um,3.09552e+06
+pgt_top_spares,power_mw,143.422
+pgt_top_spares,setup_slack_ns,0.27621
+pgt_top_spares,synth_cells,35358
+pgt_top_spares,timed_endpoints,65203
+pgt_top_spares,wire_length_um,3.13212e+06

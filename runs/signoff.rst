@@ -692,3 +692,50 @@ written (``final.gds`` of the metal top: 2026-12-22 00:56:58).
 The same build then served runs drc-extra-5 and, with its routed top and
 lane linked into a folder of their own, drc-flat-2
 (``runs/drc_extra_top.rst``).
+
+Mended RTL: run signoff-11
+--------------------------
+
+``make signoff THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_RUN=signoff-11`` in a clean
+clone of 8c7c8fe, with the build folder a fresh empty link and HOME empty,
+on 2026-12-23 from 01:08 to 02:19 (71 minutes). It built the lane and the
+top from the mended RTL, which carries the RxMER summary and
+``STATUS.mer_ready``, then the spare lane and the spare top, the hand-off
+(52 files and the manifest), the two whole runs and the own checks
+(``runs/mend.rst`` has the trials before it). Lines from the two runs::
+
+  PASS  mutants      2 of 2 items passed, 1263 s
+  PASS  goals        6 of 6 items passed, 0 s
+  SIGNOFF PASS pgt_lane_spares: 30 passed; not applicable: rebuilt, levels, faults, record
+  PASS  frozen       5 of 5 items passed, 123 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        7 of 7 items passed, 0 s
+  SIGNOFF PASS pgt_top_spares: 31 passed; not applicable: rebuilt, faults, record
+
+make exited 2, on one own check: the floorplan check of the spare lane,
+``FAIL utilization 58.05% is not within 5.0% of 53.0%`` (``signoff/pending``,
+``lane_utilization``). Every other own check passed.
+
+=================================  ==================  ==================
+figure                             spare lane          spare top
+=================================  ==================  ==================
+sign-off setup / hold slack        +0.551 / +0.097 ns  +0.276 / +0.071 ns
+synthesized cells (all / logic)    32,993 / 31,895     35,358 / 34,402
+cells added, moved, removed        821, 0, 0           1,337, 0, 0
+nets rerouted                      705                 1,883
+cell area                          672,402 um2         676,588 um2
+power, sustained workload          30.69 mW            143.42 mW
+IR drop (sign-off)                 0.094%              0.792%
+coverage (lines, branches)         98.55%, 97.41%      99.11%, 98.57%
+mutants (all, control)             26 of 30, 17 of 20  27 of 30, 16 of 20
+=================================  ==================  ==================
+
+Own checks of the same run: flat timing setup +0.298 ns and hold +0.042 ns
+(every mode, spare top with its lanes); stagger launches at least 6.434 ns
+apart over 8 chains of 3,201 to 3,202 flops; hold buffers 0.93% (lane) and
+2.61% (top); idle power 7.22% of full load (estimate, typ); IR drop at 1.25
+times the power 0.861% at the top and 0.956% in total (workload, VDD;
+estimate, typ); spare spread worst 199.1 um (lane) and 176.6 um (top); the
+channels hold 322 link repeaters and 3 link diodes and no other cell; MBIST
+with a stuck bit in each of the 17 SRAMs; scan shift through the 8 chains.
+Mutant survivors and their answers are in ``tb/README.rst``.
