@@ -12,12 +12,55 @@ with a staggered shift, and MBIST from a TAP.
 
 ![Routed top: four lanes beside the 400 um spine](runs/top_routed.png)
 
-From release 1.1 the top also sums the slicer error of one QAM order over
-every symbol (`MER_CTRL`, `MER_SUM`, `MER_BINS`), so that the meter's host
-can show the channel's RxMER. That change is an ECO on the released top's
-routed database. Release 1.2 adds spare cells to both levels and, by a
-metal-only change on them, `STATUS.mer_ready`, which tells the host that a
-new result is there.
+The top also sums the slicer error of one QAM order over every symbol
+(`MER_CTRL`, `MER_SUM`, `MER_BINS`, and `STATUS.mer_ready` when a new result
+is there), so that the meter's host can show the channel's RxMER, and both
+levels carry spare cells for metal-only changes. Releases 1.1 and 1.2 added
+the RxMER summary and `mer_ready` by an ECO and a metal-only change on the
+released databases; the RTL now carries both, and both levels are laid out
+from it. The flow and tools are described in `tools/README.rst`.
+
+## Mended design (after release 1.2)
+
+Six faults of release 1.2 are mended in the RTL, each with a test that
+fails on the released RTL and passes on the mended one:
+
+| fault | mend | test |
+|---|---|---|
+| a disarm dropped a symbol whose `fft_sop` was already taken | a held sop sets the pending disarm, and the symbol leaves whole; a held sop also stops the lost-symbol event | bench apb run (disarm after arming and after a cut symbol), gap run (sop around the limit) |
+| the 14-step CORDIC drifted the stored gains on a static channel until 4096-QAM bins were sliced wrong | a quarter turn and 20 steps at 2^-22 rad with eight guard bits: (16384, 0) at phi = 0, worst error 0.548 LSB (specification, Derotator) | model checks `test_cordic_accuracy`, `test_cordic_small_angles`, `test_static_channel` (600 symbols in `make model-long`); bench fit run over phi of -24,440 to 24,439 |
+| a reset of one side cleared the data of the APB crossing (OKAY with data 0, or a cut write taken as another access) | request data and answer are not reset by the other side's reset, the pclk side trusts an answer only while its request stands, the MBIST request and `CONFIG` after `presetn` are held the same way | bench apb run (rst_n sweep of STATUS reads and MER_CTRL writes, presetn cuts of a CTRL write, CONFIG after presetn), tap run (rst_n around MBIST_RUN) |
+| the lane took map words in reset | `mapq_ready` resets to 0 | lane-alone bench (`make bench-lane-alone`) |
+| at MULTS = 8 a lane cleared 1.59 cycles a bin | a queued gain write waits behind reads unless its queue is full: 1.499 cycles a bin | lane-alone bench at MULTS 5 to 8 |
+| the raw `test_se` started the stagger guard | `test_se` passes a two-stage synchronizer first, and every scan enable follows it (specification, Full scan and stagger; integration notes) | stagger check's raw-port and latency rules; bench modes run |
+
+Both levels were then laid out from the mended RTL, and the spare stage runs
+on the new routed lane and top. Trials mend-1 to mend-9 found faults of the
+flow that the old ECO-based starts had hidden (a net that the views'
+extractor read in pieces, cells at the channel mouths, spare flops clocked
+early and stitched with long hops, an unbuffered constant net), each mended
+in the flow (`runs/mend.rst`).
+
+- Run signoff-11, `make signoff THREADS=4 SIGNOFF_JOBS=8` in a clean clone
+  of 8c7c8fe with an empty build folder and an empty HOME (71 minutes), gave
+  `SIGNOFF PASS pgt_lane_spares` (30 checks) and `SIGNOFF PASS
+  pgt_top_spares` (31 checks, frozen 5 of 5, goals 7 of 7), built the
+  hand-off (52 files and a manifest), and every own check passed but one:
+  the spare lane's utilization is 58.05% against 53 +- 5 (`signoff/pending`,
+  `lane_utilization`), since the mended CORDIC adds 4,000 cells and the die
+  is held by its limit. make therefore exited 2 (`runs/signoff.rst`).
+- Run drc-flat-3 read the new spare top flat with the main rules: the same
+  4,096 `metal1_pin_Offgrid` markers in the kit's own SRAM as in release
+  1.2, and nothing else (`runs/drc_extra_top.rst`; the `tool:` row stays).
+- After signoff-11, the bench's fit run got 256 data bins over nearly the
+  whole range of phi (commit 69eeea0) and the mutant answers were updated;
+  the landing checks run that bench, not the whole sign-off.
+- No release has been cut from the mended design; release 1.2 stays commit
+  8b11072.
+- The ECO of release 1.1 and the metal-only change of release 1.2 (`eco/`,
+  `eco.mk`, `metal.mk`, `flow/eco/`, `flow/metal/`,
+  `signoff/pgt_top_rxmer*.toml`, `signoff/pgt_top_metal.toml`) stay in the
+  tree outside the build and CI; they run at commit 6d1b3b3.
 
 ## Release 1.2
 
@@ -246,36 +289,37 @@ in `runs/releases.rst`; nothing depends on a tag.
 
 ## Targets and results
 
-Every figure below comes from run signoff-5 on commit 07228fe unless the
-last column names another run; "sign-off" means the installed `signoff`
-command.
+Every figure below comes from run signoff-11 on commit 8c7c8fe (the mended
+RTL, spare lane and spare top) unless the last column names another run;
+"sign-off" means the installed `signoff` command.
 
 | target | limit | result | source |
 |---|---|---|---|
-| core clock, every mode, slow and fast | 8.333 ns, 5% OCV, 250 ps | lane setup +0.464 ns, hold +0.095 ns; released top +0.644 ns, +0.142 ns; ECO top +0.154 ns, +0.126 ns | sign-off slack, signoff-7; worst paths in `runs/worst_paths.rst` |
-| flat timing across the hierarchy | no negative slack | ECO top with the four lanes: setup +0.118 ns (func and capture, slow), hold +0.027 ns (func, fast), every mode | `make eco-checks`, signoff-7 |
+| core clock, every mode, slow and fast | 8.333 ns, 5% OCV, 250 ps | spare lane setup +0.551 ns, hold +0.097 ns; spare top +0.276 ns, +0.071 ns | sign-off slack |
+| flat timing across the hierarchy | no negative slack | spare top with the four spare lanes: setup +0.298 ns, hold +0.042 ns, every mode | `make spare-top-checks` |
 | symbol clear time (`bench_clear_cycles`) | 2,508 cycles | 2,047 | sign-off bench, goal |
+| lane throughput, MULTS 5 to 8 | 12 / MULTS cycles a bin | 2.400, 2.000, 1.714, 1.499 | `make bench-lane-alone` |
 | fit latency at the ports | 20 cycles inside: L_IN 1 + 20 + L_OUT 23 + offset | 98 of 99 cycles (workload), 99 of 100 (drift), every symbol | bench `+test=workload`, `+test=drift` |
-| bit-exact output | model | every beat of eleven runs, RTL and netlists | sign-off bench, gatesim |
-| lane cells (MULTS = 6) | first estimate 17,000; corrected plan (specification, Size) 28,946 synthesized, 34,993 routed; size check at most 51,000 without buffers and ties | 28,946 synthesized (27,996 without buffers and ties), 34,993 routed | signoff-6, size check and DEF |
-| top cells (lanes as blocks), release 1.1 | first estimate 12,000; corrected plan 35,381 synthesized, 42,673 routed; size check at most 36,000 without buffers and ties | 35,381 synthesized (34,392 without buffers and ties), 42,676 routed (signoff-7) | signoff-6 and signoff-7, size check and DEF |
-| cells of the block, four lanes and the top | first estimate 80,000 placed; corrected plan 182,645 routed | 168,167 placed (with the released top's placement), 182,645 routed | signoff-6 DEF |
+| bit-exact output | model | every beat of twelve runs, RTL and netlists | sign-off bench, gatesim |
+| lane cells (MULTS = 6) | first estimate 17,000; size check at most 51,000 without buffers and ties | 32,993 synthesized (31,895 without buffers and ties), 39,490 routed without fill | size check and DEF |
+| top cells (lanes as blocks) | first estimate 12,000; size check at most 36,000 without buffers and ties | 35,358 synthesized (34,402 without buffers and ties), 42,541 routed | size check and DEF |
+| cells of the block, four lanes and the top | first estimate 80,000 placed | 186,274 placed, 200,501 routed (205,122 with spares) | DEF |
 | die area | lane 1,634,500 um2, top 7,873,600 um2 | 1,634,472 um2 and 7,873,529 um2 | sign-off goals |
-| lane utilization after routing | 53% | 53.2% | routing stage |
-| global-route overflow | none | lane 0; top 1 track at the first global route, 0 when detailed routing starts | routing stage, `runs/congestion.rst` |
-| plain channels | at most 50 um | 49.14 um | floorplan check |
+| lane utilization after routing | 53% | 57.02%, 58.05% with spares: not met (`signoff/pending`) | routing stage, floorplan check |
+| global-route overflow | none | lane 0; top 2 tracks, reported after incremental routing; 0 router violations | routing stage |
+| plain channels | at most 50 um | 49.14 um; 322 link repeaters and 3 link diodes, no other cell | floorplan check |
 | top supply taps | six per rail on TopMetal2 | six per rail | floorplan check |
-| chains | 8, lengths within 5% | ECO top: 8 chains of 3,138 to 3,139 flops (0.03%) | `make eco-checks`, signoff-7 |
-| stagger launch separation | at least 6 ns | ECO top: 7.308 ns (worst pair and corner) | `make eco-checks`, signoff-7 |
-| hold buffers | under 10% of cell area | lane 0.66%, ECO top 1.52% | `make eco-checks`, signoff-7 |
-| scan shift, MBIST on routed netlists | every bit, all 17 SRAMs | pass (ECO top and lane) | `make eco-checks`, signoff-7 |
-| four-state reset | no unknown control output | pass (patched RTL) | `make eco-checks`, signoff-7 |
-| mutants (all, control) | 26 of 30, 14 of 20 | ECO top 27 and 15; released top 28 and 15; lane 26 and 18. Over every recorded run: lane 26 to 27 and 17 to 18, released top 27 to 28 and 15, ECO top 27 and 15 (Open items) | sign-off mutants, signoff-7; range from `runs/mutants_repeat.rst` |
-| coverage (lines, branches) | 90%, 90% | ECO top 98.95%, 98.43%; released top 98.9%, 98.4%; lane 98.1%, 96.7% | sign-off coverage, signoff-7 |
-| DRC, LVS, antenna, routing | clean | clean at all three levels with the kit's deck (signoff-7). The lane's whole runs include the kit's extra rules; the tops' whole runs and the release bars leave them out (over 10,000 cells). The ECO top's DRC with the extra rules, lanes as black boxes on their own passing run: PASS (drc-extra-3). The metal top's merged GDS read flat with the extra rules: no marker of the extra rules; 4,096 `metal1_pin_Offgrid` markers, all in the kit's own SRAM layout inside the lanes (drc-extra-4; the same markers with the main rules under sign-off 1.6d, drc-flat-2; open as a `tool:` row, `runs/drc_extra_top.rst`). The metal top's DRC with the extra rules, lanes as black boxes on their passing run: PASS (drc-extra-5, sign-off 1.6d). Antenna rules read stage by stage on the merged GDS: no marker (antenna-strict-1, `runs/antenna_strict.rst`) | sign-off; `make drc-extra-top`, `make drc-flat-top`, `make check-drc-extra-markers`, `make check-antenna-strict` |
-| static IR drop (sign-off, sustained workload) | 0.8% a level | lane 0.094%, released top 0.730%, ECO top 0.746% | sign-off ir, signoff-7 |
-| static IR drop, 1.25 times power | 1% a level, 2% in total | ECO top, workload: top 0.808%, lane 0.091%, total 0.896%; shift: top 0.567%, total 0.605% | `make eco-checks`, signoff-7 (estimate, typ) |
-| idle power | 15% of full load | ECO top: 6.80% (7.395 of 108.676 mW) | `make eco-checks`, signoff-7 (estimate, typ) |
+| chains | 8, lengths within 5% | 8 chains of 3,201 to 3,202 flops (0.03%) | `make spare-top-checks` |
+| stagger launch separation | at least 6 ns | 6.434 ns (worst pair and corner) | `make spare-top-checks` |
+| hold buffers | under 10% of cell area | lane 0.93%, top 2.61% | `make spare-top-checks` |
+| scan shift, MBIST on routed netlists | every bit, all 17 SRAMs | pass, with a stuck bit in each SRAM | `make spare-top-checks` |
+| four-state reset | no unknown control output | pass | `make spare-top-checks` |
+| mutants (all, control) | 26 of 30, 14 of 20 | spare lane 26 and 17; spare top 27 and 16 | sign-off mutants |
+| coverage (lines, branches) | 90%, 90% | spare lane 98.55%, 97.41%; spare top 99.11%, 98.57% | sign-off coverage |
+| DRC, LVS, antenna, routing | clean | clean at both levels with the kit's deck; the lane's run includes the extra rules, the top's leaves them out (over 10,000 cells). The spare top read flat with the main rules: 4,096 `metal1_pin_Offgrid` markers, all in the kit's own SRAM layout (drc-flat-3; open as a `tool:` row) | sign-off; `make drc-flat-top`, `make check-drc-extra-markers` |
+| static IR drop (sign-off, sustained workload) | 0.8% a level | lane 0.094%, top 0.792% | sign-off ir |
+| static IR drop, 1.25 times power | 1% a level, 2% in total | workload: top 0.861%, total 0.956%; shift: top 0.608%, total 0.647% | `make spare-top-checks` (estimate, typ) |
+| idle power | 15% of full load | 7.22% (8.198 of 113.577 mW) | `make spare-top-checks` (estimate, typ) |
 
 ## Layout of the repository
 
@@ -324,46 +368,39 @@ it needs. The RTL is frozen from commit 7d7ea35: the lane outline is fixed
 at 1150 x 1421.28 um and the top at 2708.64 x 2906.82 um, and a later RTL
 change needs a reason from a report, a review or a failing test. One such
 change followed: commit fd90d64 clears the APB request at the assertion of
-a core reset (design review R6, after the bench run apb failed).
+a core reset (design review R6, after the bench run apb failed). The RTL
+then took in the RxMER summary and `mer_ready` (commit ab89780) and the six
+mends of the faults in "Mended design" above, each with its failing test;
+the outlines stayed as frozen.
 
 ## Open items
 
+- `lane_utilization` in `signoff/pending`: the lane's utilization after
+  routing is 57.02% (58.05% with spares) against the specification's 53%.
+  The mended CORDIC adds 4,000 cells, and the lane's die cannot grow past
+  the limit file's `die_area_um2` (1,634,500 um2, set at RTL freeze for 53%
+  of the RTL before the mends), so the floorplan check of the spare lane
+  fails (53 +- 5) and `make signoff` exits 2. Both limits stay as they are.
 - `tool:` row in `signoff/pending`: read flat (no passing lane run found),
   the merged top GDS has the kit's SRAMs inside the lanes checked as drawn,
   while the sign-off command takes the kit's macros as black boxes where
-  they stand in the top. Run drc-extra-4 (release 1.2's hand-off GDS, flat,
-  extra rules, alone on the machine, every part finished) failed only on
-  `metal1_pin_Offgrid`, whose 4,096 markers are the off-grid Metal1 pin
-  vertices of the kit's `RM_IHPSG13_1P_512x32_c2_bm_bist` at its 8 places.
-  `make check-drc-extra-markers` stands in for the verdict of the flat
-  reading. Tried again under sign-off 1.6d: the flat reading with the main
-  rules (drc-flat-2) gives the same 4,096 markers, and the top read with
-  its lanes as black boxes passes with the extra rules (drc-extra-5); the
-  flat run with the extra rules (3 h 28 min) was not repeated under 1.6d
-  nor with the row in place (`runs/drc_extra_top.rst`). The whole runs
-  check the tops with the kit's main rules, with the lanes as black boxes on
-  their own passing runs, which include the extra rules. The kit's density
-  rules were not run: the block carries no metal fill, which is left
-  to chip assembly (`doc/integration.rst`, Metal fill and density).
-- Three mutant proofs (lane 10 and 109, top 13) finish inside the sign-off
-  command's fixed CPU limits only on a lightly loaded machine, so the
-  counts move from run to run. Over the recorded runs the lane gave 26 to
-  27 of 30 and 17 to 18 of 20 (27 only in mut_lane_2 and release-1, 17 in
-  five runs, among them the clean-checkout run of main at 6948dcd with
-  survivor 109), the released top 27 to 28 of 30 (27 only in a whole run
-  whose folder was not kept) and 15 of 20, and the ECO top 27 of 30 and 15
-  of 20 in every run (signoff-6, signoff-6e, signoff-7, release-2 and the
-  run at 6948dcd). Every level meets its bars at the low end. None of the
-  three mutants can change an output (`tb/README.rst`;
-  `runs/mutants_repeat.rst`, Recorded counts, lists every run).
-- The released top's placed utilization is 50.4%, below the flow's own
-  band of 53 to 60% that the floorplan check applies to a placed DEF; after
-  routing it is 55% (ECO top 55.2%). The requirements set no utilization
-  for the top.
-
+  they stand in the top. Every flat run (drc-extra-4 with the extra rules
+  and drc-flat-2 on release 1.2, drc-flat-3 on the mended spare top) failed
+  only on `metal1_pin_Offgrid`, whose 4,096 markers are the off-grid Metal1
+  pin vertices of the kit's `RM_IHPSG13_1P_512x32_c2_bm_bist` at its 8
+  places. `make check-drc-extra-markers` stands in for the verdict of the
+  flat reading. The flat run with the extra rules (3 h 28 min) was not
+  repeated on the mended layout (`runs/drc_extra_top.rst`). The kit's
+  density rules were not run: the block carries no metal fill, which is
+  left to chip assembly (`doc/integration.rst`, Metal fill and density).
+- Mutant counts move from run to run, since some proofs finish inside the
+  sign-off command's fixed CPU limits only on a lightly loaded machine
+  (`runs/mutants_repeat.rst`). In signoff-11 the spare lane caught 26 of 30
+  and 17 of 20 and the spare top 27 of 30 and 16 of 20, both at or above
+  their bars. The survivors and their answers are in `tb/README.rst`; top
+  survivor 106 (the second entry of a gain write queue) has no answer on
+  the mended gain store yet.
 - Power and IR drop rest on the typical corner and on activity without cell
   delays, so they are estimates. No crosstalk or dynamic IR analysis was
   run.
-- Top mutant 108 (a shorter hold after an APB access cut by `rst_n`)
-  survives, because it changes only timing that the interface leaves free
-  (`tb/README.rst`, Mutant survivors).
+- No release has been cut from the mended design.
