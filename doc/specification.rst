@@ -48,51 +48,39 @@ to 6 (the multiplier count that gives the smallest lane, runs/
 first_synthesis.rst) the design stands well above them, so the plan is
 corrected to the counts below. Nothing was padded or cut to reach them.
 
-=====================================  ======  ======  ======  =======
-count                                  lane    top     ECO     block
-=====================================  ======  ======  ======  =======
-first estimate                         17,000  12,000  --      80,000
-synthesized, all cells                 28,946  34,359  35,381  --
-synthesized, buffers and ties aside    27,996  33,397  34,392  --
-placed, after detailed placement       32,554  37,951  --      168,167
-routed, without fill                   34,993  41,005  42,673  182,645
-spares and their ties (release 1.2)    756     --      1,011   4,035
-=====================================  ======  ======  ======  =======
+=====================================  ======  ======  =======
+count                                  lane    top     block
+=====================================  ======  ======  =======
+first estimate                         17,000  12,000  80,000
+synthesized, all cells                 32,993  35,358  --
+synthesized, buffers and ties aside    31,895  34,402  --
+placed, after detailed placement       36,798  39,082  186,274
+routed, without fill                   39,490  42,541  200,501
+spares, their ties and leaf buffers    821     1,337   4,621
+=====================================  ======  ======  =======
 
-"Top" is the released top and "ECO" the top of release 1.1, the released
-top's routed database with the RxMER summary taken in (``runs/eco.rst``),
-which has no placement stage of its own. The block is four lanes and the
-top of release 1.1, and its placed count takes the released top's. All counts come from run signoff-6 (``make signoff``
-from a clean clone), the synthesized ones from the size check and the
-others from the DEF files with macros and fill cells left out.
+The block is four lanes and the top. All counts come from run signoff-11
+(``make signoff`` from a clean clone), the synthesized ones from the size
+check and the others from the DEF files with macros and fill cells left
+out. The last row counts what the spare stage adds to each level (its
+``cells_added``), apart from every other row.
 
 * The lane's synthesized count is set by its arithmetic: the pilot unit's
   two 16 x 16 products and one 15 x 13 product, which the fit-latency cap
   needs as separate multipliers, the six pipelined 16 x 16 pool
   multipliers, the 24-bit CORDIC with its eight guard bits, the slicer and
-  the gain update. About 5,250 of its cells are flip-flops, latches and
+  the gain update. About 5,170 of its cells are flip-flops, latches and
   clock gates.
 * The top's synthesized count is set by the fit's four 24 x 26 products,
-  the FIFOs of the six map streams and of the merge, the pilot plan, and
-  about 4,540 flip-flops, latches and clock gates.
-* Placement adds repair buffers (about 4,300 a lane and 4,400 at the top)
-  and the tie cells of flops without a reset (542 a lane). The clock tree
-  (889 and 925 buffers), hold buffers (406 and 953) and routing repairs add
-  another 2,400 cells a lane and 3,000 at the top.
-* The ECO adds the RxMER summary (162 flops, four clock gates and about
-  900 gates synthesized), rebuilds the cones of the APB answer registers,
-  and adds clock, repair and hold buffers: 1,668 cells more than the
-  released top after routing.
-
-* Release 1.2 adds spare cells in place of filler (Spare cells below): a
-  lane's 36 clusters and the top's 48, each of 16 spares and 5 tie cells,
-  and at the top the scan multiplexers of 3 spare flops, in the row "spares
-  and their ties", which no other row counts. The spare stage also adds
-  the spare flops' leaf buffers (15 a lane, 45 at the top) and hold cells
-  on their scan paths (10 a lane, 117 at the top, build spare-2 of
-  ``runs/spares.rst``). These serve the spares only and are
-  listed there, apart from the design's cells, as are the utilizations
-  with and without spares.
+  the FIFOs of the six map streams and of the merge, the pilot plan, the
+  RxMER summary, and about 4,700 flip-flops, latches and clock gates.
+* Placement adds repair buffers and the tie cells of flops without a
+  reset; the clock tree, hold buffers and routing repairs add the rest.
+* The spare stage adds a lane's 36 clusters and the top's 48, each of 16
+  spares and 5 tie cells, the spare flops' leaf buffers and the hold cells
+  on their scan paths, and at the top the ECO stage's hold buffers on paths
+  whose wires the spares' routing moved (Spare cells below,
+  ``runs/mend.rst``).
 
 The limit files plan 34,000 synthesized cells a lane and 24,000 at the top,
 and the size check allows 1.5 times each (51,000 and 36,000), counting
@@ -847,8 +835,8 @@ flop's data, A1 the scan data and S the scan enable. The pair is one spare
 flop: it shifts, resets and takes its data as the scan flop does, and a
 metal-only change joins its data on A0. The multiplexer is named after the
 flop (``spare_cNN_scanI`` beside ``spare_cNN_flopI``) and is counted with
-the spares. At the top three spare flops are built so, where release 1.1
-left no 16.8 um run within reach (``runs/spares.rst``).
+the spares. In the layout of run signoff-11 every spare flop found a
+16.8 um run within reach, so none is built so.
 
 Clusters stand on a regular grid of points at the centres of equal cells
 over the level's rows: six columns by six rows over the lane's rows (36
