@@ -241,7 +241,7 @@ with K = 2,547,003 (2^22 divided by the gain of the 20 steps, rounded),
 Q = 6,588,397 (pi/2 in units of 2^-22 rad, rounded) and t = 3294199,
 1944679, 1027515, 521583, 261803, 131029, 65531, 32767, 16384, 8192, 4096,
 2048, 1024, 512, 256, 128, 64, 32, 16, 8 (atan 2^-i in units of 2^-22 rad,
-rounded). After step i, |z| < 2^(22 - i). |x| and |y| never exceed
+rounded). After step i, abs(z) < 2^(22 - i). abs(x) and abs(y) never exceed
 2^22 + 4, so cos and sin lie within [-16384, 16384] and need no saturation.
 
 The CORDIC error at a bin is nearly the same from one symbol to the next, so
@@ -250,7 +250,7 @@ is therefore held close to cos and sin of the exact angle rounded to 2^-14.
 Over all 65,536 values of phi, phi = 0 gives exactly (16384, 0), the worst
 error of cos or sin against the exact value is 0.548 LSB and the rms error
 0.285 LSB. 1,581 values of phi give a pair that differs from the correctly
-rounded one, by 1 LSB in one or both parts, and none of them has |phi| below
+rounded one, by 1 LSB in one or both parts, and none of them has abs(phi) below
 222. The model's self-check ``test_cordic_accuracy`` measures these figures.
 
 Equalizer, slicer and gain update (lane)
