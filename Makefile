@@ -74,10 +74,10 @@ lane_env = DESIGN_NAME=pgt_lane RESULTS_DIR=$(L) REPORTS_DIR=$(L)/reports WIRE_O
   SLOW_LIB_FILES="$(LANE_LIBS)" FAST_LIB_FILES="$(LANE_FAST_LIBS)" $(LANE_LAYOUT_SETTINGS) $(LANE_CLOSE_SETTINGS)
 
 # Floorplan and placement settings of the lane
-# An empty die area sizes the die height from the utilization at the given width.
-# The outline is frozen: 53% of the core less the macros for the routed cell area (614,635 um2,
-# runs/routing.rst); an empty value sizes the height from the utilization of the placed cells.
-LANE_DIE_AREA   ?= 0 0 1150 1421.28
+# The outline is frozen: 53% of the core less the macros for the routed cell area (660,480 um2,
+# run signoff-11), rounded down to the site rows under the die-area limit; an empty value sizes the
+# height from the utilization of the placed cells.
+LANE_DIE_AREA   ?= 0 0 1150 1496.88
 LANE_UTILIZATION := 53
 LANE_HALO       := 20 20
 LANE_PORT_EDGE  := east
