@@ -151,9 +151,10 @@ bits   field            reset  meaning
 7:4    ``mu_acq``       3      step for the first ``acq_symbols`` symbols
 15:8   ``acq_symbols``  32     symbols in acquisition after arming
 31:16  ``gap_limit``    256    lost-symbol limit in units of 16 clk cycles.
-                               ``gap_limit`` x 16 must exceed the longest
-                               interval between two ``fft_sop``. A smaller
-                               value, 0 included, loses symbols.
+                               ``gap_limit`` x 16 + 1 must be at least the
+                               longest interval between two ``fft_sop``,
+                               counted in clk cycles with ``fft_ready`` 1.
+                               A smaller value, 0 included, loses symbols.
 =====  ===============  =====  ============================================
 
 A write to ``CONFIG`` while armed ends with ``pslverr`` and changes nothing.

@@ -583,9 +583,13 @@ Lost symbols
 ~~~~~~~~~~~~
 
 From the start of each symbol the block counts the clk cycles in which
-``fft_ready`` is 1. The loss is declared when the count reaches
-``gap_limit`` x 16 before the next ``fft_sop`` has started a symbol, because
-the scattered-pilot phase and the stored ramp can then no longer be trusted.
+``fft_ready`` is 1. The count starts at the clk edge at which a symbol
+starts, one cycle after its ``fft_sop`` beat is taken, or later if that beat
+waits for its plan. The loss is declared when the count reaches
+``gap_limit`` x 16 and no later ``fft_sop`` beat has been taken, because the
+scattered-pilot phase and the stored ramp can then no longer be trusted. A
+taken ``fft_sop`` beat ends the count, so the symbol that it starts is never
+dropped.
 Nothing is timed from arming to the first symbol. On a loss the block
 disarms at once and ends the symbol in progress as cut short.
 ``STATUS.gap_lost`` is set, and ``map_loaded`` and ``gains_loaded`` are
