@@ -251,7 +251,7 @@ TOP_LAYOUT_SETTINGS := CORE_MARGIN=4.0 SPINE_WIDTH=$(TOP_SPINE_WIDTH) CHANNEL_HE
   ROUTE_RESERVE_METAL2=0.25 ROUTE_RESERVE_METAL3=0.25 ROUTE_RESERVE_UPPER=0.1 \
   SCAN_SEGMENTS=8 TEST_MODE_PORT=test_mode SCAN_ENABLE_PORT=test_se SCAN_ENABLE_LANE_PIN=test_se \
   SCAN_IN_PORT=scan_in SCAN_OUT_PORT=scan_out SCAN_EXCLUDE_CLOCK_PORTS="clk tck" \
-  SCAN_SYNC_FIRST_STAGE=*first_stage* LANE_SCAN_CHAINS=$(L)/scan_chains.txt
+  SCAN_SYNC_FIRST_STAGE=*first_stage* SCAN_TAIL_CLOCK_MUX=*clock_mux.u_cell LANE_SCAN_CHAINS=$(L)/scan_chains.txt
 
 $(T)/synth.hash: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/flow.mk FORCE
 	$(call stamp,$(TOP_SYNTH_SETTINGS))
@@ -289,10 +289,11 @@ top_settings_cts      = $(TOP_CLOSE_SETTINGS) $(TOP_FAST_LIBS)
 top_settings_route    = $(TOP_CLOSE_SETTINGS) $(TOP_FAST_LIBS)
 top_settings_eco      = $(TOP_CLOSE_SETTINGS) $(TOP_FAST_LIBS) $(ECO_MARGINS)
 
-# The ECO after routing raises the top's hold target to 0.15 ns on the lanes' views. Flat timing puts
-# the input budgets at the mean clock arrival over the lanes' registers too, which the lanes' fast
-# views place up to 0.08 ns earlier than the top's own registers (runs/views_per_corner.rst).
-TOP_ECO_HOLD_MARGIN := 0.1
+# The ECO after routing raises the top's hold target to 0.25 ns on the lanes' views. Flat timing puts
+# the input budgets at the mean clock arrival over the lanes' registers too, which comes 0.11 ns
+# before the mean over the top's own registers at the fast corner (run signoff-12), and the
+# input ports then missed hold by 0.026 ns at a target of 0.15 ns.
+TOP_ECO_HOLD_MARGIN := 0.2
 $(T)/eco.hash $(T)/eco.odb: private ECO_HOLD_MARGIN := $(TOP_ECO_HOLD_MARGIN)
 top_settings_final    = $(TOP_CLOSE_SETTINGS) $(TOP_FAST_LIBS)
 

@@ -186,7 +186,44 @@ for {set i 0} {$i < $segments} {incr i} {
 }
 
 # STITCH
-set sync_pattern [flow_env SCAN_SYNC_FIRST_STAGE]
+set ::sync_pattern [flow_env SCAN_SYNC_FIRST_STAGE]
+set ::mux_pattern [flow_env SCAN_TAIL_CLOCK_MUX]
+
+# The cell that drives a flop's clock, through buffers and inverters
+proc clock_driver {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|inv|clkbuf|clkinv)_} [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set net NULL
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return ""
+}
+
+proc tail_allowed {flop} {
+  if {$::sync_pattern ne "" && [string match $::sync_pattern [$flop getName]]} {
+    return 0
+  }
+  if {$::mux_pattern ne ""} {
+    set driver [clock_driver $flop]
+    if {$driver ne "" && [string match $::mux_pattern [$driver getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
 set chain_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
 puts $chain_file "# segment index length scan_in scan_out clock lockup, then its cells in shift order"
 set start 0
@@ -195,15 +232,20 @@ for {set i 0} {$i < $segments} {incr i} {
   set members [lrange $flops $start [expr {$start + $length - 1}]]
   incr start $length
 
-  # No segment ends on a synchronizer's first stage.
-  if {$sync_pattern ne "" && [string match $sync_pattern [[lindex $members end] getName]]} {
+  # No segment ends on a synchronizer's first stage, nor at the top on a flop behind the test
+  # clock mux: its lockup latch would take pclk in func, and the lane's scan input would then be
+  # a pclk to clk crossing.
+  if {![tail_allowed [lindex $members end]]} {
     for {set k [expr {$length - 2}]} {$k >= 0} {incr k -1} {
-      if {![string match $sync_pattern [[lindex $members $k] getName]]} {
+      if {[tail_allowed [lindex $members $k]]} {
         set swap [lindex $members $k]
         lset members $k [lindex $members end]
         lset members end $swap
         break
       }
+    }
+    if {![tail_allowed [lindex $members end]]} {
+      error "segment $i has no flop that may end it"
     }
   }
 
