@@ -14,10 +14,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # TopMetal2 straps run from the west edge to the east edge, over the lanes, and carry the supply taps.
+# They are 16 um wide because the current from the edge taps to the spine runs mostly along them;
+# at 10 um the drop at nominal power reached 0.82% (limit 0.8%) once the lanes grew to 1,496.88 um.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 3.0 -pitch 50.16 -offset 12.0
-add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 60.0 -offset 20.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal2 -width 16.0 -pitch 60.0 -offset 20.0 -extend_to_boundary
 # Via stacks at most two cuts wide: a full-width stack in every row closes about seven Metal2 and
 # Metal4 tracks along each strap, which the global router saw as a column of overflow.
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
