@@ -7,10 +7,10 @@ SL := $(BUILD)/spare_lane
 ST := $(BUILD)/spare_top
 SPARE_THREADS := 4
 
-# Grids: six by six clusters over the lane's rows, three columns of sixteen in the spine. A lane
+# Grids: six columns of seven clusters over the lane's rows, three columns of sixteen in the spine. A lane
 # cluster's leaf buffer takes a register leaf anywhere in the lane, since every other tree net there
 # clocks its flops too early for the port registers' skew; in the spine it takes one within 300 um.
-SPARE_LANE_SETTINGS := SPARE_COLUMNS=6 SPARE_ROWS=6 SPARE_CLOCK_ROOT=port:clk SPARE_LEAF_REACH=150 SPARE_BUFFER_REACH=1500 SPARE_TIE_LOADS=7 SPARE_REROUTE_ROUNDS=0 SPARE_SPLIT_DISTANCE=150
+SPARE_LANE_SETTINGS := SPARE_COLUMNS=6 SPARE_ROWS=7 SPARE_CLOCK_ROOT=port:clk SPARE_LEAF_REACH=150 SPARE_BUFFER_REACH=1500 SPARE_TIE_LOADS=7 SPARE_REROUTE_ROUNDS=0 SPARE_SPLIT_DISTANCE=150
 SPARE_TOP_SETTINGS  := SPARE_COLUMNS=3 SPARE_ROWS=16 SPARE_CLOCK_ROOT=inst:u_clock_ctrl.u_top_gate.u_cell/GCLK \
   SPARE_LEAF_REACH=150 SPARE_TIE_LOADS=7 SPARE_REROUTE_ROUNDS=0 SPARE_SPLIT_DISTANCE=150
 SPARE_SCRIPTS := flow/spares/spares.tcl flow/spares/procs.tcl

@@ -15,12 +15,13 @@ start = "build/spare_lane/start.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "the spare stage adds spare cells in free sites of the routed lane and moves, resizes or removes none of its cells"
 
-# Goals from the spare plan (runs/spares.rst, Plan): 36 clusters of 16 spares and 5 tie cells, at
-# most one leaf buffer a cluster and two hold buffers a spare flop; rerouted nets are the plan's new
-# and joined nets with a quarter more for neighbours that the router moves.
+# Goals from the spare plan (runs/spares.rst, Plan): 42 clusters of 16 spares and 5 tie cells (882
+# cells), at most one leaf buffer a cluster and two hold buffers a spare flop (1,092 in all); rerouted
+# nets are the plan's new and joined nets with a quarter more for neighbours that the router moves.
+# Seven rows of clusters in place of six keep every site within reach on the 1,496.88 um lane.
 [[goal]]
 figure = "cells_added"
-max = 950
+max = 1100
 
 [[goal]]
 figure = "cells_removed"
@@ -36,7 +37,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1000
+max = 1170
 
 # Power and IR drop judge the sustained workload: from the first symbol after the gains are loaded
 # and tracking has settled to the end of the last symbol, as the bench prints them.
