@@ -141,7 +141,8 @@ LANE_CLOSE_SETTINGS := FLOW_MODES="func shift capture" CLOCK_PORTS=clk PORT_BUFF
 # Above 0 they force a repair of a layout that meets timing.
 export ECO_SETUP_MARGIN ?= 0
 export ECO_HOLD_MARGIN  ?= 0
-ECO_MARGINS = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+export FLOW_EXTRA_SDC   ?=
+ECO_MARGINS = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) FLOW_EXTRA_SDC=$(FLOW_EXTRA_SDC)
 
 define lane_stage
 $(L)/$(1).hash: $$(lane_input_$(1)) $$(lane_script_$(1)) $(FLOW_COMMON) $(LANE_SDC) tools/flow.mk FORCE
@@ -283,18 +284,19 @@ top_script_eco       := flow/common/eco.tcl
 top_script_final     := flow/common/finish.tcl
 top_input_cts        := $(T)/placed.odb flow/common/scenes.tcl $(L)/views/pgt_lane_fast.lib
 top_input_route      := $(T)/cts.odb flow/common/scenes.tcl
-top_input_eco        := $(T)/route.odb flow/common/scenes.tcl
+TOP_HOLD_GUARD       := constraints/pgt_top_hold_guard.sdc
+top_input_eco        := $(T)/route.odb flow/common/scenes.tcl $(TOP_HOLD_GUARD)
 top_input_final      := $(T)/eco.odb flow/common/scenes.tcl scripts/extract_parasitics.tcl
 top_settings_cts      = $(TOP_CLOSE_SETTINGS) $(TOP_FAST_LIBS)
 top_settings_route    = $(TOP_CLOSE_SETTINGS) $(TOP_FAST_LIBS)
 top_settings_eco      = $(TOP_CLOSE_SETTINGS) $(TOP_FAST_LIBS) $(ECO_MARGINS)
 
-# The ECO after routing raises the top's hold target to 0.25 ns on the lanes' views. Flat timing puts
-# the input budgets at the mean clock arrival over the lanes' registers too, which comes 0.11 ns
-# before the mean over the top's own registers at the fast corner (run signoff-12), and the
-# input ports then missed hold by 0.026 ns at a target of 0.15 ns.
-TOP_ECO_HOLD_MARGIN := 0.2
+# The ECO after routing raises the top's hold target to 0.15 ns on the lanes' views, and keeps 0.15 ns
+# more on the link and scan inputs (constraints/pgt_top_hold_guard.sdc), since flat timing puts their
+# budgets at the mean clock arrival over the lanes' registers too.
+TOP_ECO_HOLD_MARGIN := 0.1
 $(T)/eco.hash $(T)/eco.odb: private ECO_HOLD_MARGIN := $(TOP_ECO_HOLD_MARGIN)
+$(T)/eco.hash $(T)/eco.odb: private FLOW_EXTRA_SDC := $(TOP_HOLD_GUARD)
 top_settings_final    = $(TOP_CLOSE_SETTINGS) $(TOP_FAST_LIBS)
 
 # Clock tree, routing and finish of the top

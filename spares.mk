@@ -28,8 +28,9 @@ SPARE_LANE_VIEWS := $(SL)/views/pgt_lane.lef $(foreach corner,slow typ fast,$(SL
 $(SL)/route.odb $(SL)/eco.odb $(SL)/final.odb $(ST)/route.odb $(ST)/eco.odb $(ST)/final.odb: THREADS := $(SPARE_THREADS)
 $(SL)/views/pgt_lane_%.lib $(ST)/views/pgt_top_%.lib: THREADS := $(SPARE_THREADS)
 
-# The top's ECO stage keeps the top's hold target, for flat timing with the lanes.
+# The top's ECO stage keeps the top's hold target and input guard, for flat timing with the lanes.
 $(ST)/eco.hash $(ST)/eco.odb: private ECO_HOLD_MARGIN := $(TOP_ECO_HOLD_MARGIN)
+$(ST)/eco.hash $(ST)/eco.odb: private FLOW_EXTRA_SDC := $(TOP_HOLD_GUARD)
 
 # STAGES
 # spare_stage: level tag, folder, environment, settings, inputs of the spare stage
@@ -56,7 +57,7 @@ $(eval $(call spare_stage,lane,route,$(spare_input_lane) $(SPARE_SCRIPTS),flow/s
 $(eval $(call spare_stage,lane,eco,$(SL)/route.odb flow/common/eco.tcl,flow/common/eco.tcl))
 $(eval $(call spare_stage,lane,final,$(SL)/eco.odb flow/common/finish.tcl scripts/extract_parasitics.tcl,flow/common/finish.tcl))
 $(eval $(call spare_stage,top,route,$(spare_input_top) $(SPARE_SCRIPTS),flow/spares/spares.tcl))
-$(eval $(call spare_stage,top,eco,$(ST)/route.odb flow/common/eco.tcl,flow/common/eco.tcl))
+$(eval $(call spare_stage,top,eco,$(ST)/route.odb flow/common/eco.tcl $(TOP_HOLD_GUARD),flow/common/eco.tcl))
 $(eval $(call spare_stage,top,final,$(ST)/eco.odb flow/common/finish.tcl scripts/extract_parasitics.tcl,flow/common/finish.tcl))
 
 $(SL)/scan_chains.txt $(SL)/start.def $(SL)/reports/spares.txt: $(SL)/route.odb ;

@@ -14,10 +14,14 @@ proc read_scene_libraries {} {
 }
 
 # The first mode read is the one that commands without a scene use.
+# FLOW_EXTRA_SDC, where a stage sets it, is read after the constraints in every mode.
 proc read_modes {} {
   foreach mode [flow_env FLOW_MODES func] {
     set ::TIMING_MODE $mode
     read_sdc -mode $mode $::env(SDC_FILE)
+    if {[flow_env FLOW_EXTRA_SDC] ne ""} {
+      read_sdc -mode $mode $::env(FLOW_EXTRA_SDC)
+    }
   }
   unset ::TIMING_MODE
 }
