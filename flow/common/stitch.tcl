@@ -189,7 +189,7 @@ for {set i 0} {$i < $segments} {incr i} {
 set ::sync_pattern [flow_env SCAN_SYNC_FIRST_STAGE]
 set ::mux_pattern [flow_env SCAN_TAIL_CLOCK_MUX]
 
-# The cell that drives a flop's clock, through buffers and inverters
+# The cell that drives a flop's clock, through buffers, inverters and clock gates
 proc clock_driver {flop} {
   set net [[$flop findITerm CLK] getNet]
   for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
@@ -199,14 +199,21 @@ proc clock_driver {flop} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![regexp {^sg13g2_(buf|inv|clkbuf|clkinv)_} [[$driver getMaster] getName]]} {
-      return $driver
+    if {$driver eq ""} {
+      return ""
     }
-    set net NULL
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal]} {
-        set net [$iterm getNet]
+    set master [[$driver getMaster] getName]
+    if {[regexp {^sg13g2_s?lgcp_} $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^sg13g2_(buf|inv|clkbuf|clkinv)_} $master]} {
+      set net NULL
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} {
+          set net [$iterm getNet]
+        }
       }
+    } else {
+      return $driver
     }
   }
   return ""
