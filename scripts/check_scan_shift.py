@@ -72,6 +72,15 @@ def netlist_name(name):
     return "\\" + name.replace("\\", "") + " "
 
 
+# The netlist escapes a name only where it needs it, so a plain one (a spare flop) is also searched bare
+def find_instance(text, cell):
+    match = re.search(re.escape(netlist_name(cell)) + r"\s*\((.*?)\);", text, re.S)
+    if not match:
+        bare = cell.replace("\\", "")
+        match = re.search(r"(?<=\s)" + re.escape(bare) + r"\s*\((.*?)\);", text, re.S)
+    return match
+
+
 # FAULTS
 # Gives each named cell the scan data net of another, in one pass over the netlist text
 def rewire(lane_netlist, cells):
@@ -80,7 +89,7 @@ def rewire(lane_netlist, cells):
     spans = {}
     for cell in cells:
         name = netlist_name(cell)
-        match = re.search(re.escape(name) + r"\s*\((.*?)\);", text, re.S)
+        match = find_instance(text, cell)
         pin = match and re.search(r"\.SCD\(([^()]*)\)", match.group(1))
         if not pin:
             fail(f"no scan data pin of {name.strip()} in {lane_netlist}")
@@ -123,7 +132,7 @@ def stuck_cell(top_netlist, top, folder):
     name = netlist_name(top[segment][1][position])
     with open(top_netlist) as handle:
         text = handle.read()
-    match = re.search(re.escape(name) + r"\s*\((.*?)\);", text, re.S)
+    match = find_instance(text, top[segment][1][position])
     pin = match and re.search(r"\.Q\(([^()]*)\)", match.group(1))
     if not pin or "endmodule" not in text:
         fail(f"no output pin of {name.strip()} in {top_netlist}")
