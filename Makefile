@@ -292,8 +292,8 @@ top_settings_route    = $(TOP_CLOSE_SETTINGS) $(TOP_FAST_LIBS)
 top_settings_eco      = $(TOP_CLOSE_SETTINGS) $(TOP_FAST_LIBS) $(ECO_MARGINS)
 
 # The ECO after routing raises the top's hold target to 0.15 ns on the lanes' views, and keeps 0.15 ns
-# more on the link and scan inputs (constraints/pgt_top_hold_guard.sdc), since flat timing puts their
-# budgets at the mean clock arrival over the lanes' registers too.
+# more on the link inputs (constraints/pgt_top_hold_guard.sdc), since flat timing puts their budgets
+# at the mean clock arrival over the lanes' registers too.
 TOP_ECO_HOLD_MARGIN := 0.1
 $(T)/eco.hash $(T)/eco.odb: private ECO_HOLD_MARGIN := $(TOP_ECO_HOLD_MARGIN)
 $(T)/eco.hash $(T)/eco.odb: private FLOW_EXTRA_SDC := $(TOP_HOLD_GUARD)
