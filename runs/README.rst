@@ -81,6 +81,17 @@ signoff-11   top    routed       +0.251   0        +0.148  2 [3]     0      657,
 signoff-11   slane  whole run    +0.551   0        +0.097  --        0 [2]  672,402      signoff.rst
 signoff-11   stop   whole run    +0.276   0        +0.071  --        0 [2]  676,588      signoff.rst
 drc-flat-3   stop   flat DRC     --       --       --      --        [5]    --           drc_extra_top.rst
+signoff-12   lane   routed       +0.513   0        +0.107  0         0      662,818      outline.rst
+signoff-12   slane  whole run    +0.530   0        +0.094  --        0 [2]  674,730      outline.rst
+signoff-12   stop   whole run    +0.208   0        +0.071  --        0 [2]  663,695      outline.rst
+outline-1    top    ECO          --       --       --      --        --     --           outline.rst
+outline-2    stop   subset       --       --       --      --        --     --           outline.rst
+signoff-13   slane  whole run    +0.530   0        +0.096  --        0 [2]  676,769      outline.rst
+signoff-13   stop   whole run    -0.015   -0.015   +0.124  --        2 [7]  676,372      outline.rst
+signoff-14   lane   routed       +0.513   0        +0.107  0         0      662,818      outline.rst
+signoff-14   top    routed       +0.387   0        +0.148  3 [3]     0      663,958      outline.rst
+signoff-14   slane  whole run    +0.530   0        +0.096  --        0 [2]  676,769      outline.rst
+signoff-14   stop   whole run    +0.261   0        +0.124  --        0 [2]  681,173      outline.rst
 ===========  =====  ===========  =======  =======  ======  ========  =====  ===========  =================================
 
 [1] includes the map SRAM; the lanes are black boxes at this level.
@@ -100,6 +111,9 @@ no other.
 [6] the kit's extra rules with the lanes as black boxes on their passing
 run of signoff-10, under sign-off 1.6d.
 
+[7] the kit's deck: two ``TM2.bR`` markers beside a TopMetal2 strap that
+the layout tool added in the channel.
+
 Run signoff-10 is signoff-9 repeated under sign-off 1.6d, with the same
 record. The mend trials and signoff-11 lay out the mended RTL; their lane
 and top rows give the flow's own final figures (setup at slow, hold at
@@ -108,4 +122,4 @@ bench, coverage, mutants, DRC and LVS. The worst setup and hold paths of signoff
 named in ``worst_paths.rst``. In release 1.2, slane is the spare lane, stop
 the spare top and metal the metal top (``spares.rst``, ``metal.rst``).
 
-Layout pictures: ``lane_placed.png`` and ``top_placed.png`` (run place-2), ``lane_routed.png`` and ``top_routed.png`` (run signoff-11), ``top_congestion_before.png`` (route-4) and ``top_congestion_after.png`` (gr-16), ``spare_lane.png`` and ``spare_top.png`` (run signoff-11) and ``metal_top.png`` (metal-3).
+Layout pictures: ``lane_placed.png`` and ``top_placed.png`` (run place-2), ``lane_routed.png`` and ``top_routed.png`` (run signoff-14), ``top_congestion_before.png`` (route-4) and ``top_congestion_after.png`` (gr-16), ``spare_lane.png`` and ``spare_top.png`` (run signoff-14) and ``metal_top.png`` (metal-3).

@@ -17,18 +17,18 @@ pgt_lane,wire_length_um,1.88426e+06
 pgt_lane_spares,bench_clear_cycles,2047
 pgt_lane_spares,bench_sustained_from_ns,1.13877e+06
 pgt_lane_spares,bench_sustained_to_ns,1.30214e+06
-pgt_lane_spares,cell_area_um2,672402
-pgt_lane_spares,core_area_um2,1.13424e+06
-pgt_lane_spares,die_area_um2,1.63447e+06
+pgt_lane_spares,cell_area_um2,676769
+pgt_lane_spares,core_area_um2,1.22082e+06
+pgt_lane_spares,die_area_um2,1.72141e+06
 pgt_lane_spares,excepted_endpoints,0
 pgt_lane_spares,exceptions,5
-pgt_lane_spares,hold_slack_ns,0.097393
+pgt_lane_spares,hold_slack_ns,0.096184
 pgt_lane_spares,period_ns,8.333
-pgt_lane_spares,power_mw,30.693
-pgt_lane_spares,setup_slack_ns,0.550746
+pgt_lane_spares,power_mw,31.158
+pgt_lane_spares,setup_slack_ns,0.529742
 pgt_lane_spares,synth_cells,32993
-pgt_lane_spares,timed_endpoints,70169
-pgt_lane_spares,wire_length_um,1.87792e+06
+pgt_lane_spares,timed_endpoints,70229
+pgt_lane_spares,wire_length_um,1.93927e+06
 pgt_top,bench_clear_cycles,2047
 pgt_top,bench_sustained_from_ns,1.13877e+06
 pgt_top,bench_sustained_to_ns,1.30214e+06
@@ -83,17 +83,17 @@ pgt_top_rxmer,wire_length_um,3.05047e+06
 pgt_top_spares,bench_clear_cycles,2047
 pgt_top_spares,bench_sustained_from_ns,1.13877e+06
 pgt_top_spares,bench_sustained_to_ns,1.30214e+06
-pgt_top_spares,cell_area_um2,676588
-pgt_top_spares,core_area_um2,7.80759e+06
-pgt_top_spares,die_area_um2,7.87353e+06
-pgt_top_spares,excepted_endpoints,21036
+pgt_top_spares,cell_area_um2,681173
+pgt_top_spares,core_area_um2,8.21583e+06
+pgt_top_spares,die_area_um2,8.28308e+06
+pgt_top_spares,excepted_endpoints,21060
 pgt_top_spares,exceptions,17
-pgt_top_spares,hold_slack_ns,0.071253
+pgt_top_spares,hold_slack_ns,0.124362
 pgt_top_spares,max_delays_ns,8.333
 pgt_top_spares,multicycles,9
 pgt_top_spares,period_ns,8.333
-pgt_top_spares,power_mw,143.422
-pgt_top_spares,setup_slack_ns,0.27621
+pgt_top_spares,power_mw,145.479
+pgt_top_spares,setup_slack_ns,0.260592
 pgt_top_spares,synth_cells,35358
 pgt_top_spares,timed_endpoints,65203
-pgt_top_spares,wire_length_um,3.13212e+06
+pgt_top_spares,wire_length_um,3.17617e+06

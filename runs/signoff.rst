@@ -739,3 +739,80 @@ estimate, typ); spare spread worst 199.1 um (lane) and 176.6 um (top); the
 channels hold 322 link repeaters and 3 link diodes and no other cell; MBIST
 with a stuck bit in each of the 17 SRAMs; scan shift through the 8 chains.
 Mutant survivors and their answers are in ``tb/README.rst``.
+
+Outline at 53%: runs signoff-12 and signoff-13
+----------------------------------------------
+
+Both were ``make signoff THREADS=4 SIGNOFF_JOBS=8`` in clean clones with
+an empty build folder and an empty HOME, on 2026-12-23. ``runs/outline.rst``
+gives the causes and fixes.
+
+Run signoff-12 (b064d70, the lane at 1150 x 1496.88 um) gave ``SIGNOFF
+PASS pgt_lane_spares`` (30 checks) and failed the spare top on
+``crossings`` (a lockup latch on ``pclk`` ahead of lane 0's scan input) and
+``ir`` (0.817% on VDD, 0.808% on VSS, limit 0.8%). Own checks failed on the
+spare spread of the lane (one site 200.04 um from a free spare flop) and on
+flat hold (-0.026 ns at the FFT inputs, func and capture at fast).
+
+Run signoff-13 (689d3ab, with the fixes of trials outline-1 and
+outline-2) gave ``SIGNOFF PASS pgt_lane_spares`` (30 checks), and every own
+check passed: flat timing setup +0.180 ns and hold +0.037 ns, stagger
+6.776 ns, hold buffers 0.82% and 2.44%, both spare spreads, IR drop at 1.25
+times 0.655% at the top. The spare top passed ``ir`` (0.629%) and
+``crossings`` and failed two groups::
+
+  FAIL  slack        91 of 93 items passed, 170 s
+        fail setup/func/slow_1p08V_125C: -0.014759 ns (at least 0), scan_in[1] to u_apb.config_value[29]$_DFFE_PP0P_/SCD
+  FAIL  drc          3 of 4 items passed, 610 s
+        fail rule/TM2.bR: 2 of '5.25. TM2.bR : Min. space of TopMetal2 lines if, at least one line is wider than 2.5 µm
+        and the parallel run is more than 50.0 µm is 5.0 um' at (618.24, 1537.78) in pgt_top, (2123.04, 1537.78) in pgt_top
+
+The slack miss is the input hold guard's own work: three delay cells
+(0.82 ns) on ``scan_in[1]``, whose first flop is a pclk flop under the
+crossing's maximum delay of 8.333 ns in func. The guard now covers the link
+inputs only. The DRC markers lie between the 16 um VSS strap at y 1,527.56
+um and a 4 um VDD strap at y 1,542 um that the layout tool added in the
+channel, since no VDD strap lay wholly inside it (``PDN-0263``, one strap
+added). The TopMetal2 offset now follows the channel, so that one strap of
+each rail lies inside it, and the power stage stops otherwise.
+
+Outline at 53%: run signoff-14
+------------------------------
+
+``make signoff THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_RUN=signoff-14`` in a clean
+clone of bbd5fe1, with an empty build folder and an empty HOME, on
+2026-12-23 from 07:21 to 08:26 (65 minutes). It built the lane and the top
+on the new outlines, the spare lane and the spare top, the hand-off (52
+files and the manifest), the two whole runs and the own checks, and make
+exited 0. ``runs/signoff.csv`` is its record. Lines from the two runs::
+
+  PASS  mutants      2 of 2 items passed, 869 s
+  PASS  ir           2 of 2 items passed, 546 s
+  PASS  goals        7 of 7 items passed, 0 s
+  SIGNOFF PASS pgt_lane_spares: 30 passed; not applicable: rebuilt, levels, faults, record
+  SIGNOFF PASS pgt_top_spares: 31 passed; not applicable: rebuilt, faults, record
+
+=================================  ==================  ==================
+figure                             spare lane          spare top
+=================================  ==================  ==================
+sign-off setup / hold slack        +0.530 / +0.096 ns  +0.261 / +0.124 ns
+synthesized cells (all / logic)    32,993 / 31,895     35,358 / 34,402
+cells added, moved, removed        948, 0, 0           1,196, 0, 0
+nets rerouted                      762                 1,476
+cell area                          676,769 um2         681,173 um2
+utilization (floorplan check)      54.36%              55.07% (spine)
+power, sustained workload          31.16 mW            145.48 mW
+IR drop (sign-off)                 0.090%              0.600%
+coverage (lines, branches)         98.55%, 97.41%      99.11%, 98.57%
+mutants (all, control)             26 of 30, 17 of 20  27 of 30, 16 of 20
+=================================  ==================  ==================
+
+Own checks of the same run: flat timing setup +0.465 ns and hold +0.044 ns
+(every mode, spare top with its lanes); stagger launches at least 6.756 ns
+apart over 8 chains of 3,207 to 3,208 flops; hold buffers 0.82% (lane) and
+2.41% (top); idle power 7.25% of full load (estimate, typ); IR drop at 1.25
+times the power 0.654% at the top and 0.747% in total (workload, VDD;
+estimate, typ); spare spread worst 183.6 um (lane) and 179.2 um (top); the
+channels hold 328 link repeaters and 10 link diodes and no other cell;
+MBIST with a stuck bit in each of the 17 SRAMs; scan shift through the 8
+chains; the four-state reset check. The lane after routing is at 53.24%.
