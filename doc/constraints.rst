@@ -127,8 +127,8 @@ registers, so each budget is what the top side of the path uses, as a share
 of the lane clock's period. The figures below are for the slow corner
 (1.08 V, 125 C) and the first outline of the lane, 1150 um by 1315 um
 beside a 400 um spine, which put the farthest lane pin about 1.2 mm from
-the middle of the spine. The frozen lane is 1,421.28 um tall, so that pin
-moves about 0.11 mm further away. At 0.5 ns per mm this adds about 0.05 ns
+the middle of the spine. The frozen lane is 1,496.88 um tall, so that pin
+moves about 0.18 mm further away. At 0.5 ns per mm this adds about 0.09 ns
 to the longest link, which the 0.3 ns margin of each budget covers, so the
 budgets were kept.
 

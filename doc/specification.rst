@@ -54,12 +54,12 @@ count                                  lane    top     block
 first estimate                         17,000  12,000  80,000
 synthesized, all cells                 32,993  35,358  --
 synthesized, buffers and ties aside    31,895  34,402  --
-placed, after detailed placement       36,798  39,082  186,274
-routed, without fill                   39,490  42,541  200,501
+placed, after detailed placement       36,802  39,435  186,643
+routed, without fill                   39,773  42,746  201,838
 spares, their ties and leaf buffers    821     1,337   4,621
 =====================================  ======  ======  =======
 
-The block is four lanes and the top. All counts come from run signoff-11
+The block is four lanes and the top. All counts come from run signoff-14
 (``make signoff`` from a clean clone), the synthesized ones from the size
 check and the others from the DEF files with macros and fill cells left
 out. The last row counts what the spare stage adds to each level (its
@@ -76,7 +76,7 @@ out. The last row counts what the spare stage adds to each level (its
   RxMER summary, and about 4,700 flip-flops, latches and clock gates.
 * Placement adds repair buffers and the tie cells of flops without a
   reset; the clock tree, hold buffers and routing repairs add the rest.
-* The spare stage adds a lane's 36 clusters and the top's 48, each of 16
+* The spare stage adds a lane's 42 clusters and the top's 48, each of 16
   spares and 5 tie cells, the spare flops' leaf buffers and the hold cells
   on their scan paths, and at the top the ECO stage's hold buffers on paths
   whose wires the spares' routing moved (Spare cells below,
@@ -759,25 +759,27 @@ and 3. APB, TAP, scan, clocks and resets enter on the south edge.
 gates at the die centre. Each lane's clk pin sits at the middle of its port
 edge, so the four are equidistant from the gates.
 
-The outlines are frozen. The lane is 1,150 um wide and 1,421.28 um tall
-(1,634,472 um2). Its core, 2 um inside the die and held to the site grid,
-is 1,619,105 um2, of which the four macros take 460,740 um2. The routed
-lane's cells (616,727 um2 in run signoff-5) fill 53.2% of the remaining 1,158,365 um2, the
-partition target of 53%. The height was set from the routed cell area and
-not from the placed one, because the tree and the repairs add about 7% of
-area after placement.
+The outlines are frozen. The lane is 1,150 um wide and 1,496.88 um tall
+(1,721,412 um2). Its core, 2 um inside the die and held to the site grid,
+is 1,705,688 um2, of which the four macros take 460,740 um2. The height is
+53% of the remaining area for the routed cells of the mended lane (660,480
+um2 in run signoff-11), rounded down to a whole number of 3.78 um rows
+under the die-area limit of 1,725,000 um2, and the routed lane's cells
+(662,818 um2 in run signoff-14) fill 53.2% of the remaining 1,244,948 um2.
+The height is set from the routed cell area and not from the placed one,
+because the tree and the repairs add about 7% of area after placement.
 
 The top's core holds the two lane columns and the spine side by side, and
 the two lane rows with the channel between them:
 
 * width: 2 x 1,150 + 400 = 2,700 um, a whole number of 0.48 um sites, plus a
   4.32 um margin on each side gives 2,708.64 um;
-* height: 2 x 1,421.28 + 50 = 2,892.56 um, rounded down to 765 rows of
-  3.78 um (2,891.70 um), plus a 7.56 um margin at each end gives 2,906.82 um;
-* the channels are what the rounding leaves: 2,891.70 - 2 x 1,421.28 =
+* height: 2 x 1,496.88 + 50 = 3,043.76 um, rounded down to 805 rows of
+  3.78 um (3,042.90 um), plus a 7.56 um margin at each end gives 3,058.02 um;
+* the channels are what the rounding leaves: 3,042.90 - 2 x 1,496.88 =
   49.14 um, within the 50 um limit.
 
-The top die is therefore 2,708.64 x 2,906.82 um (7,873,529 um2). The spine
+The top die is therefore 2,708.64 x 3,058.02 um (8,283,075 um2). The spine
 is 400 um wide. The first plan's spine of about 250 um held the top's 29,900
 synthesized cells at 80% utilization after placement, and 400 um brings
 them to 55% (runs/placement.rst), so the 400 um spine replaced it before
@@ -839,12 +841,12 @@ flop's data, A1 the scan data and S the scan enable. The pair is one spare
 flop: it shifts, resets and takes its data as the scan flop does, and a
 metal-only change joins its data on A0. The multiplexer is named after the
 flop (``spare_cNN_scanI`` beside ``spare_cNN_flopI``) and is counted with
-the spares. In the layout of run signoff-11 every spare flop found a
+the spares. In the layout of run signoff-14 every spare flop found a
 16.8 um run within reach, so none is built so.
 
 Clusters stand on a regular grid of points at the centres of equal cells
-over the level's rows: six columns by six rows over the lane's rows (36
-clusters), and three columns by sixteen rows over the spine's rows at the
+over the level's rows: six columns by seven rows over the lane's rows (42
+clusters, about 191 um by 213 um apart), and three columns by sixteen rows over the spine's rows at the
 top (48 clusters, about 127 um by 180 um apart). A point that falls in a
 macro or its halo moves to the nearest edge of the halo inside the rows.
 The spine has only two clusters' width, so a third column keeps every site
