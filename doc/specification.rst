@@ -56,7 +56,7 @@ synthesized, all cells                 32,993  35,358  --
 synthesized, buffers and ties aside    31,895  34,402  --
 placed, after detailed placement       36,802  39,435  186,643
 routed, without fill                   39,773  42,746  201,838
-spares, their ties and leaf buffers    821     1,337   4,621
+spares, their ties and leaf buffers    948     1,196   4,988
 =====================================  ======  ======  =======
 
 The block is four lanes and the top. All counts come from run signoff-14
