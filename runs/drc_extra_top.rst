@@ -229,3 +229,22 @@ every one of the 4,096 markers at an off-grid vertex of the kit's own
 1 um, failed as expected. The layout laid out from the mended RTL so shows
 the same markers as release 1.2, and nothing else under the main rules.
 The flat run with the extra rules was not repeated on this layout.
+
+Run drc-flat-4 (the spare top of signoff-14)
+--------------------------------------------
+
+``make drc-flat-top THREADS=3`` in a clean clone of bbd5fe1 whose build
+folder held only copies of signoff-14's routed spare top and spare lane
+(no sign-off run), on 2026-12-23 from 08:29 to 09:09 (40 minutes), under
+sign-off 1.6d::
+
+  FAIL  drc          3 of 4 items passed, 1639 s
+          fail rule/metal1_pin_Offgrid: 4096 of '3.1 metal1_pin_Offgrid: ...' at (1937.49, 2888.94) in pgt_top, ...
+
+``make check-drc-extra-markers`` with ``DRC_EXTRA_OUT`` on that run put
+every one of the 4,096 markers at an off-grid vertex of the kit's own
+``RM_IHPSG13_1P_512x32_c2_bm_bist`` (cell ``RM_IHPSG13_1P_BLDRV``, 8
+places), and its test, with one marker moved 1 um, failed as expected. On
+the new outlines the flat reading again shows these markers and nothing
+else under the main rules, so the ``tool:`` row stays. The flat run with
+the extra rules was not repeated on this layout.
