@@ -18,6 +18,33 @@ found a fault of the flow that the old, ECO-based starts had not met. The
 trials are named mend-1 to mend-9 in ``runs/README.rst`` (mend-5 was stopped
 at its top routing, once mend-3 had shown the stitching fault).
 
+Faults mended in the RTL
+------------------------
+
+Each mend has a test that fails on the RTL of release 1.2 and passes on the
+mended RTL.
+
+=====================================  ===========================================  =========================================
+fault                                  mend                                         test
+=====================================  ===========================================  =========================================
+a disarm dropped a symbol whose        a held sop sets the pending disarm, and the  bench apb run (disarm after arming and
+``fft_sop`` was already taken          symbol leaves whole; a held sop also stops   after a cut symbol), gap run (sop around
+                                       the lost-symbol event                        the limit)
+the 14-step CORDIC drifted the stored  a quarter turn and 20 steps at 2^-22 rad     model checks ``test_cordic_accuracy``,
+gains on a static channel until        with eight guard bits: (16384, 0) at phi =   ``test_cordic_small_angles``,
+4096-QAM bins were sliced wrong        0, worst error 0.548 LSB                     ``test_static_channel``; bench fit run
+                                                                                    over phi of -24,440 to 24,439
+a reset of one side cleared the data   request data and answer are not reset by     bench apb run (rst_n sweep, presetn cuts
+of the APB crossing                    the other side's reset; the pclk side        of a CTRL write, CONFIG after presetn),
+                                       trusts an answer only while its request      tap run (rst_n around MBIST_RUN)
+                                       stands
+the lane took map words in reset       ``mapq_ready`` resets to 0                   lane-alone bench
+at MULTS = 8 a lane cleared 1.59       a queued gain write waits behind reads       lane-alone bench at MULTS 5 to 8
+cycles a bin                           unless its queue is full (1.499 cycles)
+the raw ``test_se`` started the        ``test_se`` passes a two-stage               stagger check's raw-port and latency
+stagger guard                          synchronizer first                           rules; bench modes run
+=====================================  ===========================================  =========================================
+
 Size of the mended lane
 -----------------------
 

@@ -63,3 +63,53 @@ Run signoff-10 was ``make signoff`` in a clean clone of 6376284 (release
 freshly installed machine, and gave SIGNOFF PASS for the three levels with
 ``runs/signoff.csv`` byte for byte as release 1.2's record and every own
 check at signoff-9's figures (``runs/signoff.rst``).
+
+Top figures by release
+----------------------
+
+Release 1.0 (signoff-5) against release 1.1 (signoff-7, ECO top):
+
+========================================================  =========================  =========================
+figure                                                    release 1.0                release 1.1
+========================================================  =========================  =========================
+sign-off setup / hold slack                               +0.541 / +0.078 ns         +0.154 / +0.126 ns
+flat timing with the lanes, setup / hold                  +0.365 / +0.019 ns         +0.118 / +0.027 ns
+synthesized cells (all / without buffers and ties)        34,359 / 33,397            35,381 / 34,392
+cells after routing, without fill                         40,389                     42,676
+cell area                                                 627,334 um2                657,054 um2
+power, sustained workload (sign-off)                      137.38 mW                  138.69 mW
+IR drop (sign-off)                                        0.745%                     0.746%
+IR drop at 1.25 times, total workload / shift (estimate)  0.898% / 0.592%            0.896% / 0.605%
+idle power against full load (estimate)                   6.59%                      6.80%
+chains                                                    8 of 3,118 to 3,119 flops  8 of 3,138 to 3,139 flops
+stagger launch separation                                 7.751 ns                   7.308 ns
+hold buffers, top                                         0.58%                      1.52%
+mutants (all, control)                                    28 of 30, 15 of 20         27 of 30, 15 of 20
+coverage (lines, branches)                                98.9%, 98.4%               98.95%, 98.43%
+die                                                       2708.64 x 2906.82 um       same
+========================================================  =========================  =========================
+
+Release 1.1 (signoff-7, ECO top) against release 1.2 (signoff-9, metal top):
+
+============================================================  =========================  =========================================================
+figure                                                        release 1.1                release 1.2
+============================================================  =========================  =========================================================
+sign-off setup / hold slack                                   +0.154 / +0.126 ns         +0.124 / +0.105 ns
+flat timing with the lanes, setup / hold                      +0.118 / +0.027 ns         +0.075 / +0.012 ns
+synthesized cells (all / without buffers and ties)            35,381 / 34,392            35,416 / 34,461
+cells after routing, without fill                             42,676                     43,849, of which 1,011 spares, scan multiplexers and ties
+cells added, moved, removed, resized by the stage (sign-off)  2,120, 137, 449, 0 (ECO)   spare top 1,173, 0, 0, 0; metal top 0, 0, 0, 0
+nets rerouted by the stage (sign-off)                         5,376 (ECO)                spare top 1,531; metal top 16
+cell area (spares, scan multiplexers and ties)                657,054 um2                673,874 um2 (14,729 um2)
+power, sustained workload (sign-off)                          138.69 mW                  142.47 mW
+IR drop (sign-off)                                            0.746%                     0.764%
+IR drop at 1.25 times, total workload / shift (estimate)      0.896% / 0.605%            0.918% / 0.612%
+idle power against full load (estimate)                       6.80%                      7.52%
+chains                                                        8 of 3,138 to 3,139 flops  8 of 3,186 to 3,187 flops
+stagger launch separation                                     7.308 ns                   6.646 ns
+hold buffers, top                                             1.52%                      1.87%
+masks that differ from the start                              all (new base layers)      Metal1 to Metal4, Via1 to Via3 (from the spare top)
+mutants (all, control)                                        27 of 30, 15 of 20         27 of 30, 15 of 20
+coverage (lines, branches)                                    98.95%, 98.43%             98.96%, 98.43%
+die                                                           2708.64 x 2906.82 um       same
+============================================================  =========================  =========================================================
