@@ -134,16 +134,28 @@ module pgt_lane_tb;
   // Every action happens at the falling clk edge. A transfer presented there with its ready high is
   // taken at the next rising edge, which is stamped cycle + 1.
 
-  // MAP WORDS, always offered, symbol after symbol
+  // MAP WORDS, symbol after symbol
+  // Offered in every cycle, or with map_sparse after a random gap of 0 to 20 cycles, as the top's
+  // map reader may fall behind. An offered word is held until taken.
   bit map_on = 1'b0;
+  bit map_sparse = 1'b0;
+  bit map_offered = 1'b0;
+  int map_gap = 0;
   int map_taken = 0;
 
   always @(negedge clk) begin : map_driver
-    mapq_valid = map_on;
+    if (!map_offered && map_gap > 0)
+      map_gap--;
+    else if (!map_offered)
+      map_offered = map_on;
+    mapq_valid = map_offered;
     for (int i = 0; i < 4; i++)
       mapq_codes[4 * i +: 4] = codes[4 * (map_taken % 256) + i];
-    if (map_on && mapq_ready === 1'b1)
+    if (map_offered && mapq_ready === 1'b1) begin
       map_taken++;
+      map_offered = 1'b0;
+      map_gap = map_sparse ? $urandom_range(20) : 0;
+    end
   end
 
   // INPUT MESSAGES, one every two cycles as the distributor sends them, then the end mark
@@ -246,6 +258,41 @@ module pgt_lane_tb;
     gacc_req = 1'b0;
   endtask
 
+  // QUIET LANE
+  // With nothing offered but map words, the lane holds nothing and needs no clock.
+  task automatic check_quiet(input int cycles, input string what);
+    for (int k = 1; k <= cycles; k++) begin
+      @(negedge clk);
+      if (lane_busy !== 1'b0)
+        fail($sformatf("lane_busy is %b in cycle %0d %s, with nothing offered", lane_busy, k, what));
+    end
+  endtask
+
+  // ONE SYMBOL
+  // codes and inputs as symbol 0, its sums, its ramp 2,500 cycles after them, and its items
+  task automatic run_symbol(input string what);
+    int unsigned limit;
+    sums = 0;
+    ramp_cycle = 0;
+    items = 0;
+    input_next = 0;
+    input_rest = 1'b0;
+    input_done = 1'b0;
+    input_on = 1'b1;
+    limit = cycle + TIMEOUT_CYCLES;
+    while ((items < BINS || !input_done) && cycle < limit)
+      @(negedge clk);
+    repeat (20)
+      @(negedge clk);
+    input_on = 1'b0;
+    if (!input_done)
+      fail($sformatf("%s: input stopped at lane bin %0d", what, input_next));
+    if (sums != 1)
+      fail($sformatf("%s: %0d sums for one symbol", what, sums));
+    if (items != BINS)
+      fail($sformatf("%s: %0d items of %0d left the lane", what, items, BINS));
+  endtask
+
   // RESET CHECK
   // Every input handshake stays refused and every output invalid while rst_n is asserted, with
   // each input offered.
@@ -288,7 +335,6 @@ module pgt_lane_tb;
   // RUN
   initial begin : run
     logic [31:0] data;
-    int unsigned limit;
     int first_active;
     int last_active;
     int gaps [1:4];
@@ -303,6 +349,7 @@ module pgt_lane_tb;
       @(negedge clk);
     rst_n = 1'b1;
     map_on = 1'b1;
+    check_quiet(10, "after the power-on reset");
 
     // unity gains, read back at both banks
     for (int j = EDGE_BINS; j < BINS - EDGE_BINS; j++)
@@ -313,19 +360,8 @@ module pgt_lane_tb;
         fail($sformatf("gain of lane bin %0d reads 0x%08h, expected 0x00002000", j, data));
     end
 
-    // one symbol, its ramp 2,500 cycles after its sums
-    input_on = 1'b1;
-    limit = cycle + TIMEOUT_CYCLES;
-    while ((items < BINS || !input_done) && cycle < limit)
-      @(negedge clk);
-    repeat (20)
-      @(negedge clk);
-    if (!input_done)
-      fail($sformatf("input stopped at lane bin %0d", input_next));
-    if (sums != 1)
-      fail($sformatf("%0d sums for one symbol", sums));
-    if (items != BINS)
-      fail($sformatf("%0d items of %0d left the lane", items, BINS));
+    // one symbol, map words in every cycle
+    run_symbol("first symbol");
 
     // schedule
     if (errors == 0) begin
@@ -358,6 +394,13 @@ module pgt_lane_tb;
     repeat (50)
       @(negedge clk);
     reset_in_traffic();
+    map_taken = 0;
+    check_quiet(10, "after rst_n");
+
+    // the symbol again after the reset, map words at random gaps, so the walker's map queue
+    // also takes a word in the cycle that it moves on from its only one
+    map_sparse = 1'b1;
+    run_symbol("symbol after rst_n, sparse map words");
     repeat (10)
       @(negedge clk);
 
