@@ -196,6 +196,11 @@ first. That symbol's ``fft_sop`` beat and the beat after it are taken, and
 ``fft_ready`` then stays low until the plan is ready (at most 2,200 cycles
 after arming).
 
+Two plans are kept, the one in use and the next. The plan of symbol n + 1
+takes the place of that of symbol n - 1, so a plan that is ready before the
+fit of symbol n - 1 has sent its ramp waits for it. This happens when the
+output is held back and symbols that keep no bin are still taken.
+
 Least-squares fit (top)
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -413,6 +418,12 @@ after beat 2047 or when a beat with ``fft_sop`` arrives first (cut short).
 At the end every lane gets an end-of-symbol mark. A beat whose
 ``fft_index`` differs from the expected 2n is still taken at its counted
 position, and ``INDEX_ERRORS`` counts it.
+
+At most four symbols are taken that a lane has not yet walked to its end: the
+one that the lanes process and three behind it. The ``fft_sop`` beat of a
+fifth and the beat after it are taken, and ``fft_ready`` then stays low until
+every lane is near the end of the oldest. With ``dm_ready`` low and kept
+bins, the store and gain interlock below usually holds the input back first.
 
 Lane input and ordering rules
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -196,6 +196,55 @@ task automatic run_stall();
   disarm_and_drain(40.0, drained);
   if (drained)
     check_gains(37, 1'b0, "gains after the stall case");
+  held_output();
+endtask
+
+// OUTPUT HELD FROM THE FIRST SYMBOL
+// Six back-to-back symbols of the excluded case with dm_ready low from the start. The lanes stop
+// in symbol 0, and since no bin is kept, symbols 1 to 3 are still taken whole. The plan of
+// symbol 4 is then ready while the fit of symbol 2 waits for the lanes, so the plan must wait for
+// its slot. Input must stop after symbol 4's sop beat and the beat after it, and every symbol
+// must leave in full once dm_ready rises.
+task automatic held_output();
+  int unsigned limit;
+  int low_run;
+  bit drained;
+  logic [31:0] symbols_before;
+  logic [31:0] fit_zero_before;
+  make_excluded_case(6);
+  load_map();
+  apb_read(SYMBOLS_ADDR, symbols_before);
+  apb_read(FIT_ZERO_ADDR, fit_zero_before);
+  clear_status();
+  arm(case_pattern);
+  clear_status();
+  set_period(0);
+  dm_held = 1'b1;
+  ready_mode = READY_HELD;
+  expect_output(0, case_symbols);
+  start_driver(0, case_symbols);
+  low_run = 0;
+  limit = cycle + case_symbols * BEATS_PER_SYMBOL + 5000;
+  while (low_run < 1000 && cycle < limit) begin
+    @(negedge clk);
+    low_run = (fft_valid && fft_ready === 1'b0) ? low_run + 1 : 0;
+  end
+  $display("dm_ready held low: input stopped %0d cycles after arming, at symbol %0d beat %0d", cycle - arm_cycle,
+           drive_symbol, drive_beat - symbol_first_beat[drive_symbol]);
+  if (low_run < 1000)
+    fail("the input did not stop while dm_ready was held low");
+  if (drive_symbol != 4 || drive_beat - symbol_first_beat[4] != 2)
+    fail($sformatf("input stopped at symbol %0d beat %0d, expected symbol 4 beat 2", drive_symbol,
+                   drive_beat - symbol_first_beat[drive_symbol]));
+  dm_held = 1'b0;
+  wait_driver(case_symbols * BEATS_PER_SYMBOL + 5000);
+  apb_write(CTRL_ADDR, 32'd0);
+  wait_output(20000);
+  ready_mode = READY_ALWAYS;
+  expect_clean_status("after the held output");
+  apb_expect(SYMBOLS_ADDR, symbols_before + case_symbols, 32'hFFFF_FFFF, "SYMBOLS after the held output");
+  apb_expect(FIT_ZERO_ADDR, fit_zero_before + case_fit_zero, 32'hFFFF_FFFF, "FIT_ZERO after the held output");
+  disarm_and_drain(40.0, drained);
 endtask
 
 // EDGE

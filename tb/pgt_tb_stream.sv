@@ -272,10 +272,12 @@ endtask
 localparam int READY_ALWAYS = 0;
 localparam int READY_STALLS = 1;
 localparam int READY_BY_RUN = 2;      // the run holds chosen beats (mer_ready)
+localparam int READY_HELD = 3;        // low while dm_held is set
 
 bit judging = 1'b0;                // outputs are judged from the second power-on reset on
 bit monitor_on = 1'b0;
 int ready_mode = READY_ALWAYS;
+bit dm_held = 1'b0;
 int monitor_next;                  // expected beat number in expect.hex
 int monitor_end;
 int beats_checked = 0;
@@ -305,6 +307,8 @@ function automatic bit next_ready();
     return 1'b1;
   if (ready_mode == READY_BY_RUN)
     return mer_ready();
+  if (ready_mode == READY_HELD)
+    return !dm_held;
   if (stall_left == 0) begin
     stall_low = !stall_low;
     case ($urandom_range(5))
