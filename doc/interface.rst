@@ -414,6 +414,10 @@ banks, 2 and 3 gain banks.
 While ``rst_n`` is asserted, ``lin_ready``, ``mapq_ready``, ``gacc_ack``,
 ``lout_valid`` and ``sum_valid`` are 0, so the lane takes and sends nothing.
 The two ready outputs can rise from the first clk edge after the release.
+After the release ``lane_busy`` stays 0 until the lane takes an input message
+or a ramp, ``gacc_req`` rises or an MBIST run starts. Map words alone do not
+set it. The map stream may offer a word in any cycle or leave gaps of any
+length.
 
 A lane takes exactly one ramp per symbol, sends exactly one sum per symbol,
 and emits exactly 1,024 items per symbol. ``sum_valid`` and ``ramp_valid``

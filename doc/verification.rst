@@ -11,8 +11,9 @@ as well as passing on the design.
   specification and compares every ``dm_`` beat with the model. The
   sign-off command runs its twelve runs on the RTL, on the synthesized and
   the routed netlists, for coverage and for mutants. A lane-alone bench
-  (``make bench-lane-alone``) checks the lane's ports in reset and its
-  throughput at every ``MULTS`` from 5 to 8.
+  (``make bench-lane-alone``) checks the lane's ports in reset, ``lane_busy``
+  after reset, map words after random gaps and its throughput at every
+  ``MULTS`` from 5 to 8.
 * The project's own checks cover what the sign-off command does not measure:
 
   - reset and stagger checks on the RTL ("Reset and stagger checks")
