@@ -93,6 +93,8 @@ signoff-14   top    routed       +0.387   0        +0.148  3 [3]     0      663,
 signoff-14   slane  whole run    +0.530   0        +0.096  --        0 [2]  676,769      outline.rst
 signoff-14   stop   whole run    +0.261   0        +0.124  --        0 [2]  681,173      outline.rst
 drc-flat-4   stop   flat DRC     --       --       --      --        [5]    --           drc_extra_top.rst
+signoff-15   slane  whole run    +0.530   0        +0.096  --        0 [2]  676,769      signoff.rst
+signoff-15   stop   whole run    +0.261   0        +0.124  --        0 [2]  681,173      signoff.rst
 ===========  =====  ===========  =======  =======  ======  ========  =====  ===========  =================================
 
 [1] includes the map SRAM; the lanes are black boxes at this level.

@@ -816,3 +816,30 @@ estimate, typ); spare spread worst 183.6 um (lane) and 179.2 um (top); the
 channels hold 328 link repeaters and 10 link diodes and no other cell;
 MBIST with a stuck bit in each of the 17 SRAMs; scan shift through the 8
 chains; the four-state reset check. The lane after routing is at 53.24%.
+
+Bench checks for three faults: run signoff-15
+---------------------------------------------
+
+``make signoff THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_RUN=signoff-15`` in a clean
+clone of 4aab9fd, with an empty build folder and an empty HOME, on
+2026-12-24 from 07:30 to 09:24 (114 minutes). The
+RTL, constraints and flow are those of signoff-14. The bench's stall run has
+its held-output part and the lane-alone bench its ``lane_busy`` and sparse
+map checks (``tb/README.rst``). make exited 0, and ``runs/signoff.csv`` came
+out unchanged. Lines from the two runs::
+
+  PASS  gatesim      24 of 24 items passed, 1442 s
+  PASS  mutants      2 of 2 items passed, 1758 s
+  SIGNOFF PASS pgt_lane_spares: 30 passed; not applicable: rebuilt, levels, faults, record
+  PASS  gatesim      24 of 24 items passed, 1234 s
+  PASS  mutants      2 of 2 items passed, 1692 s
+  SIGNOFF PASS pgt_top_spares: 31 passed; not applicable: rebuilt, faults, record
+
+Every layout figure of signoff-14 repeated: setup and hold slack +0.530 and
++0.096 ns (spare lane) and +0.261 and +0.124 ns (spare top), IR drop at the
+top 0.600%, flat timing +0.465 and +0.044 ns, stagger 6.756 ns, hold buffers
+0.82% and 2.41%, idle power 7.25% (estimate). Both levels drew the same
+mutants as in signoff-14 and left the same survivors (26 of 30 and 17 of 20
+in the lane, 27 of 30 and 16 of 20 at the top). Branch coverage at the top
+rose from 98.57% to 98.68% with the held-output part; the other coverage
+figures did not move.

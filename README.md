@@ -25,6 +25,9 @@ utilization after routing) and the top at 2708.64 x 3058.02 um, each with
 its spare cells. Run signoff-14, `make signoff` in a clean clone of commit
 bbd5fe1, gave SIGNOFF PASS for the spare lane and the spare top, every own
 check passed, and make exited 0 (`runs/signoff.rst`, `runs/outline.rst`).
+Run signoff-15 repeated it on commit 4aab9fd, with the bench's checks for
+three faults that had passed it (`tb/README.rst`), and gave the same
+verdicts and figures.
 
 The ECO stage of release 1.1 and the metal-only stage of release 1.2
 (`eco/`, `eco.mk`, `metal.mk`, `flow/eco/`, `flow/metal/`,
